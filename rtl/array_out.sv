@@ -140,10 +140,21 @@ module array_out (
   assign command_waiting = port_waiting | due_count != 3'd0;
 
   // CHECKS
+  // A command can still arrive while command_waiting is high, because the
+  // issue unit sees it a cycle late. What must hold is that the queue never
+  // takes more commands than it has entries.
+  logic [3:0] queue_used;
+
+  always_comb begin
+    queue_used = 4'(due_count);
+    for (int stage = 0; stage < SHIFT_LATENCY - 1; stage++) begin
+      queue_used = queue_used + 4'(due_token[stage]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(command_valid && command_waiting));
-      assert (due_count <= 3'(COMMAND_DEPTH));
+      assert (!(command_valid && queue_used >= 4'(COMMAND_DEPTH) && !port_load));
     end
   end
 

@@ -33,7 +33,8 @@ module weight_fifo (
   logic [1:0] slot [4];
   logic [1:0] request_slot;               // next slot to allocate
   logic [1:0] fill_slot;                  // slot of the next beat
-  logic [1:0] shift_slot;                 // oldest slot
+  logic [1:0] shift_slot;                 // next slot to shift
+  logic [1:0] read_slot;                  // slot being shifted
   logic       request_allocate;
   logic       tile_written;
   logic       shift_last;
@@ -176,7 +177,8 @@ module weight_fifo (
   // The slices register the next read enables and address, so the macros
   // see row 0 two cycles after shift_start. The central read registers are
   // copies of the slice registers and drive the slot states and the fill
-  // arbitration.
+  // arbitration. A shift_start in the last read cycle of a shift takes over
+  // the read address, so back-to-back tiles leave no gap at the array.
   logic       read_a;
   logic       read_b;
   logic [7:0] read_address;
@@ -215,7 +217,7 @@ module weight_fifo (
       read_b <= shift_read_b;
       read_pending <= read_a | read_b;
       row_valid <= read_pending;
-      if (shift_last) begin
+      if (shift_start) begin
         shift_slot <= shift_slot + 2'd1;
       end
     end
@@ -225,6 +227,9 @@ module weight_fifo (
     read_address <= shift_address;
   end
 
+  // shift_slot moves on at shift_start, so the next tile shows as available
+  // while the current one is still being read.
+  assign read_slot = shift_slot - 2'd1;
   assign shift_busy = shift_start | read_a | read_b;
   assign tile_available = slot[shift_slot] == SLOT_FULL && !shift_start;
 
@@ -297,7 +302,7 @@ module weight_fifo (
         slot[index] <= SLOT_FULL;
       end else if (shift_start && shift_slot == index) begin
         slot[index] <= SLOT_SHIFTING;
-      end else if (shift_last && shift_slot == index) begin
+      end else if (shift_last && read_slot == index) begin
         slot[index] <= SLOT_FREE;
       end
     end
@@ -439,7 +444,7 @@ module weight_fifo (
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(request_push && request_full));
-      assert (!(shift_start && (read_a || read_b)));
+      assert (!(shift_start && (read_a || read_b) && !shift_last));
       assert (!shift_start || slot[shift_slot] == SLOT_FULL);
       assert (!(in_move && slot[fill_slot] != SLOT_FILLING));
     end
