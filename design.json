@@ -19,14 +19,38 @@
     "rtl/mxu_seq.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.15, "target_ns": 1.15}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "csr_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.15,
+      "target_ns": 1.15
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mxu_seq_tb",
-    "files": ["tb/mxu_seq_tb.sv"],
+    "files": [
+      "tb/mxu_seq_tb_pkg.sv",
+      "tb/weight_source.sv",
+      "tb/array_model.sv",
+      "tb/ub_model.sv",
+      "tb/mxu_seq_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -46,9 +70,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mxu_seq_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mxu_seq_func.sdc"]},
-  "goal": {"figure": "bench_min_stream_busy_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/mxu_seq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_stream_busy_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

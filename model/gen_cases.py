@@ -119,11 +119,10 @@ def workload():
 
 
 def preload():
-    program = [read_weights(0x0800_0000, 4), WaitIdle(5000)]
-    for k in range(4):
+    # Four slots and the shadow weights hold five tiles.
+    program = [read_weights(0x0800_0000, 5), WaitIdle(5000)]
+    for k in range(5):
         program.append(multiply(0x1000 + k * 128, 128, acc=k * 128))
-    program.append(read_weights(0x0810_0000, 1))
-    program.append(multiply(0x1200, 128, acc=0x200))
     return program
 
 

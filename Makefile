@@ -1,0 +1,68 @@
+# Josselin-SEQ build and checks. `make ci` is what continuous integration runs.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include model/model.mk
+
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RTL := $(shell jq -r '.files[]' design.json)
+BENCH := $(shell jq -r '.bench.files[]' design.json)
+BENCH_TESTS := $(shell jq -r '.bench.plusargs[]' design.json | sed 's/+test=//')
+PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
+
+.PHONY: help lint bench cases model-test signoff-ci early ci signoff
+
+help:
+	@echo "make lint | bench | cases | model-test | model | synth | flow-place | eqcheck | early | flow-check | ci | signoff"
+
+# SIMULATION MODELS
+# The kit ships RVT models only; the LVT cells that the RTL instantiates are
+# given the RVT cells' behaviour, and the kit's file is read where it lies.
+build/sim/asap7_seq_lvt.v: scripts/kit_alias.py $(KIT_SEQ_MODEL)
+	mkdir -p $(@D)
+	python3 scripts/kit_alias.py $(KIT_SEQ_MODEL) L > $@
+
+VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	--timescale 1ns/1ps
+SIM_MODELS := macros/fakeram_256x128.v macros/fakeregfile_128x64.v build/sim/asap7_seq_lvt.v -v $(KIT_SEQ_MODEL)
+
+lint: build/sim/asap7_seq_lvt.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
+	  --top-module mxu_seq $(RTL) $(SIM_MODELS)
+
+# BENCH
+# The same twelve runs as the sign-off bench check, built once in Verilator.
+build/bench/obj/Vmxu_seq_tb: $(RTL) $(BENCH) $(SIM_MODELS:-v=) build/sim/asap7_seq_lvt.v
+	mkdir -p build/bench
+	verilator $(VERILATOR_FLAGS) --top-module mxu_seq_tb -Mdir build/bench/obj $(RTL) $(BENCH) $(SIM_MODELS) \
+	  > build/bench/build.log 2>&1 || { tail -30 build/bench/build.log; exit 1; }
+
+bench: build/bench/obj/Vmxu_seq_tb
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  build/bench/obj/Vmxu_seq_tb +test=$$test +period_ns=$(PERIOD_NS) > build/bench/$$test.log 2>&1; \
+	  last=$$(grep -v "^- " build/bench/$$test.log | tail -1); echo "$$test: $$last"; \
+	  grep -h '^FIGURE' build/bench/$$test.log | sed 's/^/  /'; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
+# REFERENCE MODEL
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code -- tests/cases
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/mxu_seq.toml --only lock,design,bench --out build/signoff/ci
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
+
+signoff:
+	signoff run signoff/mxu_seq.toml --out build/signoff/full
+
+ci: model-test cases signoff-ci synth flow-place flow-check eqcheck-place early

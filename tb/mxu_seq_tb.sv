@@ -1,0 +1,1396 @@
+`timescale 1ns/1ps
+
+module mxu_seq_tb;
+  import mxu_seq_tb_pkg::*;
+
+  localparam int MAX_RECORDS = 1 << 17;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONTROL    = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_ERROR      = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_ISSUED     = 12'h020;
+  localparam logic [11:0] REG_BUSY       = 12'h024;
+  localparam logic [11:0] REG_STALLED    = 12'h028;
+  localparam logic [11:0] REG_TILES      = 12'h02C;
+  localparam logic [31:0] ID_VALUE       = 32'h4A53_4551;
+
+  localparam logic [8:0] ERR_WT_LAST = 9'h020;
+  localparam logic [8:0] ERR_TAG     = 9'h080;
+  localparam logic [8:0] ERR_ARRAY   = 9'h100;
+
+  // SETTINGS
+  string       test_name = "workload";
+  string       case_path = "";
+  real         period_ns = 1.15;
+  logic [31:0] seed = 32'd1;
+  logic [31:0] data_seed = 32'd0;
+  longint      watchdog_cycles = 400000;
+
+  // CLOCK AND RESETS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic csr_aresetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.15;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // BLOCK PORTS
+  logic           csr_clk_phase;
+  logic           scan_en = 1'b0;
+  logic           scan_mode = 1'b0;
+  logic [7:0]     scan_in = '0;
+  logic [7:0]     scan_out;
+
+  logic           inst_valid = 1'b0;
+  logic           inst_ready;
+  logic [127:0]   inst_data = '0;
+
+  logic           wt_req_valid;
+  logic           wt_req_ready;
+  logic [31:0]    wt_req_addr;
+  logic           wt_valid;
+  logic           wt_ready;
+  logic [511:0]   wt_data;
+  logic           wt_last;
+
+  logic           ub_rd_valid;
+  logic           ub_rd_ready;
+  logic [19:0]    ub_rd_addr;
+  logic           ub_rd_host;
+  logic           ub_rd_last;
+  logic           ub_wr_valid;
+  logic           ub_wr_ready;
+  logic [19:0]    ub_wr_addr;
+  logic           ub_wr_host;
+  logic [4:0]     ub_wr_tag;
+  logic           ub_wr_last;
+  logic           ub_done_valid;
+  logic           ub_done_ready;
+  logic [4:0]     ub_done_tag;
+
+  logic [1023:0]  arr_wt_row;
+  logic           arr_wt_valid;
+  logic           arr_wt_start;
+  logic           arr_cmd_valid;
+  logic           arr_cmd_ready;
+  logic [1:0]     arr_cmd_op;
+  logic [11:0]    arr_cmd_rows;
+  logic [11:0]    arr_cmd_acc_addr;
+  logic [3:0]     arr_cmd_flags;
+
+  logic           csr_awvalid = 1'b0;
+  logic           csr_awready;
+  logic [11:0]    csr_awaddr = '0;
+  logic           csr_wvalid = 1'b0;
+  logic           csr_wready;
+  logic [31:0]    csr_wdata = '0;
+  logic [3:0]     csr_wstrb = '0;
+  logic           csr_bvalid;
+  logic           csr_bready = 1'b0;
+  logic [1:0]     csr_bresp;
+  logic           csr_arvalid = 1'b0;
+  logic           csr_arready;
+  logic [11:0]    csr_araddr = '0;
+  logic           csr_rvalid;
+  logic           csr_rready = 1'b0;
+  logic [31:0]    csr_rdata;
+  logic [1:0]     csr_rresp;
+  logic           csr_irq;
+
+  mxu_seq dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .csr_aresetn      (csr_aresetn),
+    .csr_clk_phase    (csr_clk_phase),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .inst_valid       (inst_valid),
+    .inst_ready       (inst_ready),
+    .inst_data        (inst_data),
+    .wt_req_valid     (wt_req_valid),
+    .wt_req_ready     (wt_req_ready),
+    .wt_req_addr      (wt_req_addr),
+    .wt_valid         (wt_valid),
+    .wt_ready         (wt_ready),
+    .wt_data          (wt_data),
+    .wt_last          (wt_last),
+    .ub_rd_valid      (ub_rd_valid),
+    .ub_rd_ready      (ub_rd_ready),
+    .ub_rd_addr       (ub_rd_addr),
+    .ub_rd_host       (ub_rd_host),
+    .ub_rd_last       (ub_rd_last),
+    .ub_wr_valid      (ub_wr_valid),
+    .ub_wr_ready      (ub_wr_ready),
+    .ub_wr_addr       (ub_wr_addr),
+    .ub_wr_host       (ub_wr_host),
+    .ub_wr_tag        (ub_wr_tag),
+    .ub_wr_last       (ub_wr_last),
+    .ub_done_valid    (ub_done_valid),
+    .ub_done_ready    (ub_done_ready),
+    .ub_done_tag      (ub_done_tag),
+    .arr_wt_row       (arr_wt_row),
+    .arr_wt_valid     (arr_wt_valid),
+    .arr_wt_start     (arr_wt_start),
+    .arr_cmd_valid    (arr_cmd_valid),
+    .arr_cmd_ready    (arr_cmd_ready),
+    .arr_cmd_op       (arr_cmd_op),
+    .arr_cmd_rows     (arr_cmd_rows),
+    .arr_cmd_acc_addr (arr_cmd_acc_addr),
+    .arr_cmd_flags    (arr_cmd_flags),
+    .csr_awvalid      (csr_awvalid),
+    .csr_awready      (csr_awready),
+    .csr_awaddr       (csr_awaddr),
+    .csr_wvalid       (csr_wvalid),
+    .csr_wready       (csr_wready),
+    .csr_wdata        (csr_wdata),
+    .csr_wstrb        (csr_wstrb),
+    .csr_bvalid       (csr_bvalid),
+    .csr_bready       (csr_bready),
+    .csr_bresp        (csr_bresp),
+    .csr_arvalid      (csr_arvalid),
+    .csr_arready      (csr_arready),
+    .csr_araddr       (csr_araddr),
+    .csr_rvalid       (csr_rvalid),
+    .csr_rready       (csr_rready),
+    .csr_rdata        (csr_rdata),
+    .csr_rresp        (csr_rresp),
+    .csr_irq          (csr_irq)
+  );
+
+  // NEIGHBOR MODELS
+  int unsigned latency_min = 10;
+  int unsigned latency_max = 40;
+  int unsigned bubble_pct = 0;
+  int unsigned request_ready_pct = 100;
+  int          early_last_tile = -1;
+  int          missing_last_tile = -1;
+  int unsigned read_ready_pct = 100;
+  int unsigned write_ready_pct = 100;
+  int unsigned done_min = 5;
+  int unsigned done_max = 80;
+  logic        send_stray_done = 1'b0;
+  logic        hold_array_ready = 1'b0;
+
+  logic        weights_idle;
+  int unsigned tiles_delivered;
+  int unsigned beat_in_tile;
+  int unsigned requests_taken;
+  logic        array_idle;
+  logic        swap_seen;
+  logic [11:0] swap_tile;
+  int unsigned shifts_started;
+  int unsigned shifts_done;
+  int          tile_load_max;
+  int          shift_latency_max;
+  int unsigned array_failures;
+  logic        ub_idle;
+  int unsigned stray_dones_sent;
+  int unsigned ub_failures;
+
+  weight_source u_weights (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .seed              (seed),
+    .data_seed         (data_seed),
+    .latency_min       (latency_min),
+    .latency_max       (latency_max),
+    .bubble_pct        (bubble_pct),
+    .request_ready_pct (request_ready_pct),
+    .early_last_tile   (early_last_tile),
+    .missing_last_tile (missing_last_tile),
+    .wt_req_valid      (wt_req_valid),
+    .wt_req_ready      (wt_req_ready),
+    .wt_req_addr       (wt_req_addr),
+    .wt_valid          (wt_valid),
+    .wt_ready          (wt_ready),
+    .wt_data           (wt_data),
+    .wt_last           (wt_last),
+    .idle              (weights_idle),
+    .tiles_delivered   (tiles_delivered),
+    .beat_in_tile      (beat_in_tile),
+    .requests_taken    (requests_taken)
+  );
+
+  array_model u_array (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .data_seed         (data_seed),
+    .hold_ready        (hold_array_ready),
+    .arr_wt_row        (arr_wt_row),
+    .arr_wt_valid      (arr_wt_valid),
+    .arr_wt_start      (arr_wt_start),
+    .arr_cmd_valid     (arr_cmd_valid),
+    .arr_cmd_ready     (arr_cmd_ready),
+    .arr_cmd_op        (arr_cmd_op),
+    .arr_cmd_rows      (arr_cmd_rows),
+    .idle              (array_idle),
+    .swap_seen         (swap_seen),
+    .swap_tile         (swap_tile),
+    .shifts_started    (shifts_started),
+    .shifts_done       (shifts_done),
+    .tile_load_max     (tile_load_max),
+    .shift_latency_max (shift_latency_max),
+    .failures          (array_failures)
+  );
+
+  ub_model u_ub (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .seed              (seed),
+    .read_ready_pct    (read_ready_pct),
+    .write_ready_pct   (write_ready_pct),
+    .done_min          (done_min),
+    .done_max          (done_max),
+    .send_stray_done   (send_stray_done),
+    .ub_rd_valid       (ub_rd_valid),
+    .ub_rd_ready       (ub_rd_ready),
+    .ub_rd_addr        (ub_rd_addr),
+    .ub_wr_valid       (ub_wr_valid),
+    .ub_wr_ready       (ub_wr_ready),
+    .ub_wr_addr        (ub_wr_addr),
+    .ub_wr_tag         (ub_wr_tag),
+    .ub_wr_last        (ub_wr_last),
+    .ub_done_valid     (ub_done_valid),
+    .ub_done_ready     (ub_done_ready),
+    .ub_done_tag       (ub_done_tag),
+    .idle              (ub_idle),
+    .stray_dones_sent  (stray_dones_sent),
+    .failures          (ub_failures)
+  );
+
+  // FAILURES
+  int unsigned failure_count = 0;
+  string       first_failure = "";
+  longint      cycle = 0;
+
+  task automatic fail(input string message);
+    if (failure_count == 0) first_failure = message;
+    failure_count = failure_count + 1;
+    $display("BENCH FAIL: %s (cycle %0d)", message, cycle);
+    $error("%s", message);
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $finish;
+    end
+  end
+
+  // CASE FILE
+  logic [159:0] records[MAX_RECORDS];
+  int           record_count = 0;
+  logic [159:0] program_records[$];
+  logic [20:0]  expected_activation_reads[$];
+  logic [20:0]  expected_host_reads[$];
+  logic [21:0]  expected_writes[$];
+  logic [31:0]  expected_commands[$];
+  logic [31:0]  expected_requests[$];
+  logic [11:0]  expected_tiles[$];
+  logic [8:0]   expected_error = '0;
+  logic [31:0]  expected_issued = '0;
+  logic         has_expected_error = 1'b0;
+  logic         has_expected_issued = 1'b0;
+
+  task automatic load_case();
+    int handle;
+    handle = $fopen(case_path, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s not found", case_path));
+      return;
+    end
+    $fclose(handle);
+    for (int i = 0; i < MAX_RECORDS; i++) records[i] = '1;
+    $readmemh(case_path, records);
+    record_count = -1;
+    for (int i = 0; i < MAX_RECORDS; i++) begin
+      logic [31:0] kind;
+      kind = records[i][159:128];
+      if (kind == 32'h0) begin
+        record_count = i;
+        break;
+      end
+      if (kind > 32'h0B) begin
+        fail($sformatf("case %s: record %0d has type 0x%0h", case_path, i, kind));
+        return;
+      end
+    end
+    if (record_count < 0) fail($sformatf("case %s has no end record", case_path));
+  endtask
+
+  // Expected lists of one pass through the case, from the start of the file.
+  task automatic clear_expected();
+    program_records.delete();
+    expected_activation_reads.delete();
+    expected_host_reads.delete();
+    expected_writes.delete();
+    expected_commands.delete();
+    expected_requests.delete();
+    expected_tiles.delete();
+    has_expected_error = 1'b0;
+    has_expected_issued = 1'b0;
+    command_log_start.delete();
+    command_log_rows.delete();
+    command_log_op.delete();
+  endtask
+
+  task automatic load_expected();
+    clear_expected();
+    for (int i = 0; i < record_count; i++) begin
+      logic [127:0] payload;
+      payload = records[i][127:0];
+      case (records[i][159:128])
+        32'h01, 32'h0A, 32'h0B: program_records.push_back(records[i]);
+        32'h02: expected_activation_reads.push_back(payload[20:0]);
+        32'h03: expected_host_reads.push_back(payload[20:0]);
+        32'h04: expected_writes.push_back(payload[21:0]);
+        32'h05: expected_commands.push_back(payload[31:0] & 32'hFFFF_FFF3);
+        32'h06: expected_requests.push_back(payload[31:0]);
+        32'h07: expected_tiles.push_back(payload[11:0]);
+        32'h08: begin
+          expected_error = payload[8:0];
+          has_expected_error = 1'b1;
+        end
+        32'h09: begin
+          expected_issued = payload[31:0];
+          has_expected_issued = 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // PORT MONITORS
+  longint      command_log_start[$];
+  int unsigned command_log_rows[$];
+  logic [1:0]  command_log_op[$];
+  longint      swaps_checked = 0;
+  logic        any_shift = 1'b0;
+
+  always @(posedge clk) begin
+    if (ub_rd_valid === 1'b1 && ub_rd_ready === 1'b1) begin
+      logic [20:0] seen;
+      seen = {ub_rd_last, ub_rd_addr};
+      if (ub_rd_host === 1'b1) begin
+        if (expected_host_reads.size() == 0)
+          fail($sformatf("unexpected host read of 0x%05h", ub_rd_addr));
+        else if (seen !== expected_host_reads[0])
+          fail($sformatf("host read 0x%05h last %b, expected 0x%05h last %b", ub_rd_addr, ub_rd_last,
+                         expected_host_reads[0][19:0], expected_host_reads[0][20]));
+        if (expected_host_reads.size() != 0) void'(expected_host_reads.pop_front());
+      end else begin
+        if (expected_activation_reads.size() == 0)
+          fail($sformatf("unexpected activation read of 0x%05h", ub_rd_addr));
+        else if (seen !== expected_activation_reads[0] || ub_rd_host !== 1'b0)
+          fail($sformatf("activation read 0x%05h last %b, expected 0x%05h last %b", ub_rd_addr,
+                         ub_rd_last, expected_activation_reads[0][19:0], expected_activation_reads[0][20]));
+        if (expected_activation_reads.size() != 0) void'(expected_activation_reads.pop_front());
+      end
+    end
+
+    if (ub_wr_valid === 1'b1 && ub_wr_ready === 1'b1) begin
+      logic [21:0] seen;
+      seen = {ub_wr_last, ub_wr_host, ub_wr_addr};
+      if (expected_writes.size() == 0)
+        fail($sformatf("unexpected UB write of 0x%05h", ub_wr_addr));
+      else if (seen !== expected_writes[0])
+        fail($sformatf("UB write 0x%05h host %b last %b, expected 0x%05h host %b last %b", ub_wr_addr,
+                       ub_wr_host, ub_wr_last, expected_writes[0][19:0], expected_writes[0][20],
+                       expected_writes[0][21]));
+      if (expected_writes.size() != 0) void'(expected_writes.pop_front());
+    end
+
+    if (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) begin
+      logic [31:0] seen;
+      seen = {arr_cmd_flags, arr_cmd_acc_addr, arr_cmd_rows, 2'b00, arr_cmd_op};
+      if (expected_commands.size() == 0)
+        fail($sformatf("unexpected array command 0x%08h", seen));
+      else if (seen !== expected_commands[0])
+        fail($sformatf("array command 0x%08h (op %0d rows %0d acc 0x%03h flags 0x%h), expected 0x%08h",
+                       seen, arr_cmd_op, arr_cmd_rows, arr_cmd_acc_addr, arr_cmd_flags,
+                       expected_commands[0]));
+      if (expected_commands.size() != 0) void'(expected_commands.pop_front());
+      command_log_start.push_back(cycle);
+      command_log_rows.push_back(arr_cmd_rows);
+      command_log_op.push_back(arr_cmd_op);
+    end
+
+    if (wt_req_valid === 1'b1 && wt_req_ready === 1'b1) begin
+      if (expected_requests.size() == 0)
+        fail($sformatf("unexpected weight request 0x%08h", wt_req_addr));
+      else if (wt_req_addr !== expected_requests[0])
+        fail($sformatf("weight request 0x%08h, expected 0x%08h", wt_req_addr, expected_requests[0]));
+      if (expected_requests.size() != 0) void'(expected_requests.pop_front());
+      if (requests_taken + 1 > shifts_started + 4)
+        fail($sformatf("weight request %0d sent with only %0d tiles shifted: no slot can be free",
+                       requests_taken + 1, shifts_started));
+    end
+
+    // swap_seen is registered by the array model, so this is the swap of the previous cycle.
+    if (swap_seen === 1'b1 && rst_n === 1'b1) begin
+      if (expected_tiles.size() == 0)
+        fail($sformatf("unexpected swap of tile %0d", swap_tile));
+      else if (swap_tile !== expected_tiles[0])
+        fail($sformatf("swap of tile %0d, expected tile %0d", swap_tile, expected_tiles[0]));
+      if (expected_tiles.size() != 0) void'(expected_tiles.pop_front());
+      swaps_checked <= swaps_checked + 1;
+    end
+
+    if (arr_wt_start === 1'b1) any_shift <= 1'b1;
+  end
+
+  // RESET AND FOUR-STATE CHECKS
+  int  core_release_edges = 0;
+  int  csr_release_edges = 0;
+  int  power_up_edges = 0;
+  int  both_reset_edges = 8;
+  logic last_phase = 1'b0;
+  logic core_window;
+  logic csr_window;
+
+  assign core_window = !rst_n || core_release_edges < 2;
+  assign csr_window = !csr_aresetn || csr_release_edges < 2;
+
+  always @(posedge clk) begin
+    logic [7:0] core_handshakes;
+    logic [4:0] csr_handshakes;
+    core_handshakes = {inst_ready, wt_req_valid, wt_ready, ub_rd_valid, ub_wr_valid, ub_done_ready,
+                       arr_wt_valid, arr_cmd_valid};
+    csr_handshakes = {csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid};
+
+    if (power_up_edges < 3) begin
+      power_up_edges <= power_up_edges + 1;
+    end else begin
+      if (core_window) begin
+        if (core_handshakes !== 8'h00)
+          fail($sformatf("core valid/ready outputs 0b%b in reset (inst_ready, wt_req_valid, wt_ready, ub_rd_valid, ub_wr_valid, ub_done_ready, arr_wt_valid, arr_cmd_valid)",
+                         core_handshakes));
+      end else begin
+        if ($isunknown({core_handshakes, arr_wt_start, csr_clk_phase}))
+          fail("unknown core control output after reset");
+        if (ub_done_ready !== 1'b1)
+          fail("ub_done_ready low outside reset");
+      end
+      if (csr_window) begin
+        if (csr_handshakes !== 5'h00)
+          fail($sformatf("csr valid/ready outputs 0b%b in reset (awready, wready, bvalid, arready, rvalid)",
+                         csr_handshakes));
+      end else if ($isunknown({csr_handshakes, csr_irq})) begin
+        fail("unknown csr output after reset");
+      end
+      if ((rst_n || csr_aresetn) && both_reset_edges >= 8 && csr_clk_phase === last_phase)
+        fail("csr_clk_phase did not alternate");
+    end
+
+    if (!rst_n) core_release_edges <= 0;
+    else if (core_release_edges < 2) core_release_edges <= core_release_edges + 1;
+    if (!csr_aresetn) csr_release_edges <= 0;
+    else if (csr_clk_phase === 1'b1 && csr_release_edges < 2) csr_release_edges <= csr_release_edges + 1;
+    if (!rst_n && !csr_aresetn) both_reset_edges <= 0;
+    else if (both_reset_edges < 8) both_reset_edges <= both_reset_edges + 1;
+    last_phase <= csr_clk_phase;
+  end
+
+  // QUIET DETECTION
+  int quiet_cycles = 0;
+
+  always @(posedge clk) begin
+    if (inst_valid === 1'b0 && ub_rd_valid === 1'b0 && ub_wr_valid === 1'b0 && arr_cmd_valid === 1'b0 &&
+        wt_req_valid === 1'b0 && arr_wt_valid === 1'b0 && arr_wt_start === 1'b0 && array_idle &&
+        ub_idle && weights_idle && rst_n)
+      quiet_cycles <= quiet_cycles + 1;
+    else
+      quiet_cycles <= 0;
+  end
+
+  // AXI4-LITE MASTER
+  // It runs on clk and acts only at the edges that end a csr_clk_phase cycle. Its outputs change at
+  // the falling edge of clk, so that the block's gated csr_clk never samples them as they move.
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    logic [3:0]  aw_delay;
+    logic [3:0]  w_delay;
+    int          ticket;
+  } write_request_t;
+
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [3:0]  ar_delay;
+    int          ticket;
+  } read_request_t;
+
+  localparam int IDLE = 0;
+  localparam int ADDRESS = 1;
+  localparam int RESPONSE = 2;
+
+  write_request_t write_queue[$];
+  read_request_t  read_queue[$];
+  int             writes_posted = 0;
+  int             reads_posted = 0;
+  logic [1:0]     write_response[int];
+  longint         write_accept_edge[int];
+  logic [31:0]    read_data[int];
+  logic [1:0]     read_response[int];
+  longint         read_accept_edge[int];
+  logic           write_finished[int];
+  logic           read_finished[int];
+
+  int             write_state = IDLE;
+  int             read_state = IDLE;
+  write_request_t write_current;
+  read_request_t  read_current;
+  logic           aw_taken = 1'b0;
+  logic           w_taken = 1'b0;
+  int             aw_wait = 0;
+  int             w_wait = 0;
+  int             ar_wait = 0;
+  longint         csr_edge = 0;
+  int unsigned    response_ready_pct = 100;
+  logic [31:0]    axi_random = 32'h0;
+
+  logic           awvalid_next = 1'b0;
+  logic           wvalid_next = 1'b0;
+  logic           bready_next = 1'b0;
+  logic           arvalid_next = 1'b0;
+  logic           rready_next = 1'b0;
+  logic [11:0]    awaddr_next = '0;
+  logic [31:0]    wdata_next = '0;
+  logic [3:0]     wstrb_next = '0;
+  logic [11:0]    araddr_next = '0;
+
+  always @(posedge clk) begin
+    logic [31:0] state;
+    state = axi_random;
+
+    // Requests cut by a reset lose their response; held ones wait for the release.
+    if (!csr_aresetn) begin
+      if (write_state == RESPONSE || (write_state == ADDRESS && (aw_taken || w_taken))) begin
+        write_response[write_current.ticket] = 2'b11;
+        write_accept_edge[write_current.ticket] = -1;
+        write_finished[write_current.ticket] = 1'b1;
+        write_state = IDLE;
+        awvalid_next <= 1'b0;
+        wvalid_next <= 1'b0;
+        bready_next <= 1'b0;
+      end
+      if (read_state == RESPONSE) begin
+        read_data[read_current.ticket] = '0;
+        read_response[read_current.ticket] = 2'b11;
+        read_accept_edge[read_current.ticket] = -1;
+        read_finished[read_current.ticket] = 1'b1;
+        read_state = IDLE;
+        rready_next <= 1'b0;
+      end
+    end
+
+    if (csr_clk_phase === 1'b1) begin
+      // WRITE CHANNELS
+      case (write_state)
+        IDLE: begin
+          if (write_queue.size() != 0) begin
+            write_current = write_queue.pop_front();
+            aw_taken = 1'b0;
+            w_taken = 1'b0;
+            aw_wait = write_current.aw_delay;
+            w_wait = write_current.w_delay;
+            awaddr_next <= write_current.addr;
+            wdata_next <= write_current.data;
+            wstrb_next <= write_current.strb;
+            write_state = ADDRESS;
+          end
+        end
+        ADDRESS: begin
+          if (csr_awvalid === 1'b1 && csr_awready === 1'b1) aw_taken = 1'b1;
+          if (csr_wvalid === 1'b1 && csr_wready === 1'b1) w_taken = 1'b1;
+          if (aw_taken && w_taken) begin
+            write_accept_edge[write_current.ticket] = csr_edge;
+            write_state = RESPONSE;
+          end
+        end
+        RESPONSE: begin
+          if (csr_bvalid === 1'b1 && csr_bready === 1'b1) begin
+            write_response[write_current.ticket] = csr_bresp;
+            write_finished[write_current.ticket] = 1'b1;
+            write_state = IDLE;
+          end
+        end
+        default: ;
+      endcase
+      if (write_state == ADDRESS) begin
+        awvalid_next <= !aw_taken && aw_wait == 0;
+        wvalid_next <= !w_taken && w_wait == 0;
+        if (aw_wait > 0) aw_wait = aw_wait - 1;
+        if (w_wait > 0) w_wait = w_wait - 1;
+      end else begin
+        awvalid_next <= 1'b0;
+        wvalid_next <= 1'b0;
+      end
+      bready_next <= (write_state == RESPONSE) && draw(state, 0, 99) < response_ready_pct;
+
+      // READ CHANNELS
+      case (read_state)
+        IDLE: begin
+          if (read_queue.size() != 0) begin
+            read_current = read_queue.pop_front();
+            ar_wait = read_current.ar_delay;
+            araddr_next <= read_current.addr;
+            read_state = ADDRESS;
+          end
+        end
+        ADDRESS: begin
+          if (csr_arvalid === 1'b1 && csr_arready === 1'b1) begin
+            read_accept_edge[read_current.ticket] = csr_edge;
+            read_state = RESPONSE;
+          end
+        end
+        RESPONSE: begin
+          if (csr_rvalid === 1'b1 && csr_rready === 1'b1) begin
+            read_data[read_current.ticket] = csr_rdata;
+            read_response[read_current.ticket] = csr_rresp;
+            read_finished[read_current.ticket] = 1'b1;
+            read_state = IDLE;
+          end
+        end
+        default: ;
+      endcase
+      if (read_state == ADDRESS) begin
+        arvalid_next <= ar_wait == 0;
+        if (ar_wait > 0) ar_wait = ar_wait - 1;
+      end else begin
+        arvalid_next <= 1'b0;
+      end
+      rready_next <= (read_state == RESPONSE) && draw(state, 0, 99) < response_ready_pct;
+
+      csr_edge <= csr_edge + 1;
+    end
+    axi_random <= state;
+  end
+
+  // INPUT DRIVE
+  logic         inst_valid_next = 1'b0;
+  logic [127:0] inst_data_next = '0;
+
+  always @(negedge clk) begin
+    inst_valid <= inst_valid_next;
+    inst_data <= inst_data_next;
+    csr_awvalid <= awvalid_next;
+    csr_awaddr <= awaddr_next;
+    csr_wvalid <= wvalid_next;
+    csr_wdata <= wdata_next;
+    csr_wstrb <= wstrb_next;
+    csr_bready <= bready_next;
+    csr_arvalid <= arvalid_next;
+    csr_araddr <= araddr_next;
+    csr_rready <= rready_next;
+  end
+
+  // CSR ACCESS TASKS
+  logic axi_random_delays = 1'b0;
+
+  // Callers post at a falling edge, so that the engines see a request at one defined edge.
+  task automatic post_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            input int aw_delay, input int w_delay, output int ticket);
+    write_request_t request;
+    ticket = writes_posted;
+    writes_posted = writes_posted + 1;
+    write_finished[ticket] = 1'b0;
+    request.addr = addr;
+    request.data = data;
+    request.strb = strb;
+    request.aw_delay = 4'(aw_delay);
+    request.w_delay = 4'(w_delay);
+    request.ticket = ticket;
+    write_queue.push_back(request);
+  endtask
+
+  task automatic post_read(input logic [11:0] addr, input int ar_delay, output int ticket);
+    read_request_t request;
+    ticket = reads_posted;
+    reads_posted = reads_posted + 1;
+    read_finished[ticket] = 1'b0;
+    request.addr = addr;
+    request.ar_delay = 4'(ar_delay);
+    request.ticket = ticket;
+    read_queue.push_back(request);
+  endtask
+
+  task automatic csr_write_timed(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                 input int aw_delay, input int w_delay, output logic [1:0] response);
+    int ticket;
+    @(negedge clk);
+    post_write(addr, data, strb, aw_delay, w_delay, ticket);
+    while (write_finished[ticket] !== 1'b1) @(posedge clk);
+    response = write_response[ticket];
+  endtask
+
+  task automatic csr_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] response;
+    logic [31:0] state;
+    int aw_delay;
+    int w_delay;
+    state = seed ^ 32'(writes_posted * 7919);
+    aw_delay = axi_random_delays ? draw(state, 0, 3) : 0;
+    w_delay = axi_random_delays ? draw(state, 0, 3) : 0;
+    csr_write_timed(addr, data, 4'hF, aw_delay, w_delay, response);
+    if (response !== 2'b00)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %0d", data, addr, response));
+  endtask
+
+  task automatic csr_read_response(input logic [11:0] addr, output logic [31:0] data,
+                                   output logic [1:0] response);
+    int ticket;
+    logic [31:0] state;
+    state = seed ^ 32'(reads_posted * 104729);
+    @(negedge clk);
+    post_read(addr, axi_random_delays ? draw(state, 0, 3) : 0, ticket);
+    while (read_finished[ticket] !== 1'b1) @(posedge clk);
+    data = read_data[ticket];
+    response = read_response[ticket];
+  endtask
+
+  task automatic csr_read(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] response;
+    csr_read_response(addr, data, response);
+    if (response !== 2'b00) fail($sformatf("read of 0x%03h answered %0d", addr, response));
+  endtask
+
+  task automatic csr_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    csr_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, addr, data, value, mask));
+  endtask
+
+  task automatic wait_csr_edges(input int count);
+    int seen;
+    seen = 0;
+    while (seen < count) begin
+      @(posedge clk);
+      if (csr_clk_phase === 1'b1) seen = seen + 1;
+    end
+  endtask
+
+  // INSTRUCTION DRIVER
+  logic        driver_stop = 1'b0;
+  logic        driver_running = 1'b0;
+  int          driver_next = 0;
+  int unsigned gap_pct = 0;
+  longint      last_idle_wait_end = 0;
+  logic [31:0] driver_random = 32'h0;
+
+  function automatic logic [127:0] make_instruction(input logic [3:0] opcode, input logic [3:0] flags,
+                                                    input logic reuse, input logic [11:0] count,
+                                                    input logic [19:0] ub_base, input logic [7:0] stride,
+                                                    input logic [11:0] acc_addr, input logic [31:0] wt_addr);
+    logic [127:0] data;
+    data = '0;
+    data[3:0] = opcode;
+    data[7:4] = flags;
+    data[8] = reuse;
+    data[27:16] = count;
+    data[51:32] = ub_base;
+    data[59:52] = stride;
+    data[75:64] = acc_addr;
+    data[127:96] = wt_addr;
+    return data;
+  endfunction
+
+  task automatic push_instruction(input logic [127:0] data);
+    inst_valid_next <= 1'b1;
+    inst_data_next <= data;
+    do @(posedge clk); while (!(inst_valid === 1'b1 && inst_ready === 1'b1 && rst_n === 1'b1));
+    inst_valid_next <= 1'b0;
+  endtask
+
+  task automatic wait_idle(input longint timeout, output logic reached);
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    reached = 1'b0;
+    while (!reached) begin
+      @(posedge clk);
+      if (quiet_cycles >= 32) begin
+        csr_read(REG_STATUS, status);
+        if (status[13:0] == 14'h0 && quiet_cycles >= 32) reached = 1'b1;
+      end
+      if (!reached && cycle - start > timeout) return;
+      if (driver_stop) return;
+    end
+  endtask
+
+  // Runs the program records from index first; stops early, between instructions, on driver_stop.
+  task automatic run_program(input int first);
+    logic reached;
+    driver_running = 1'b1;
+    @(posedge clk);
+    for (int i = first; i < program_records.size(); i++) begin
+      logic [31:0]  kind;
+      logic [127:0] payload;
+      if (driver_stop) begin
+        driver_next = i;
+        driver_running = 1'b0;
+        return;
+      end
+      kind = program_records[i][159:128];
+      payload = program_records[i][127:0];
+      case (kind)
+        32'h01: begin
+          if (gap_pct != 0 && draw(driver_random, 0, 99) < gap_pct)
+            repeat (draw(driver_random, 1, 8)) @(posedge clk);
+          push_instruction(payload);
+        end
+        32'h0A: begin
+          for (longint n = 0; n < longint'(payload[31:0]) && !driver_stop; n++) @(posedge clk);
+        end
+        32'h0B: begin
+          wait_idle(longint'(payload[31:0]), reached);
+          if (!reached && !driver_stop)
+            fail($sformatf("program record %0d: not idle within %0d cycles", i, payload[31:0]));
+          last_idle_wait_end = cycle;
+        end
+        default: ;
+      endcase
+    end
+    driver_next = program_records.size();
+    driver_running = 1'b0;
+  endtask
+
+  function automatic int first_instruction();
+    for (int i = 0; i < program_records.size(); i++)
+      if (program_records[i][159:128] == 32'h01) return i;
+    return -1;
+  endfunction
+
+  // CASE CHECKS
+  logic [31:0] issued_before = '0;
+
+  task automatic start_counts();
+    csr_read(REG_ISSUED, issued_before);
+  endtask
+
+  task automatic finish_pass(input string what, input logic check_error, input logic check_issued,
+                             input logic [8:0] extra_error);
+    logic reached;
+    logic [31:0] value;
+    while (driver_running) @(posedge clk);
+    wait_idle(watchdog_cycles, reached);
+    if (!reached) fail($sformatf("%s: block not idle at the end of the case", what));
+    if (expected_activation_reads.size() != 0)
+      fail($sformatf("%s: %0d activation reads missing", what, expected_activation_reads.size()));
+    if (expected_host_reads.size() != 0)
+      fail($sformatf("%s: %0d host reads missing", what, expected_host_reads.size()));
+    if (expected_writes.size() != 0)
+      fail($sformatf("%s: %0d UB writes missing", what, expected_writes.size()));
+    if (expected_commands.size() != 0)
+      fail($sformatf("%s: %0d array commands missing", what, expected_commands.size()));
+    if (expected_requests.size() != 0)
+      fail($sformatf("%s: %0d weight requests missing", what, expected_requests.size()));
+    if (expected_tiles.size() != 0)
+      fail($sformatf("%s: %0d tile swaps missing", what, expected_tiles.size()));
+    if (check_error) begin
+      logic [8:0] injected;
+      injected = extra_error;
+      if ((early_last_tile >= 0 && int'(tiles_delivered) > early_last_tile) ||
+          (missing_last_tile >= 0 && int'(tiles_delivered) > missing_last_tile))
+        injected = injected | ERR_WT_LAST;
+      if (!has_expected_error) fail($sformatf("%s: case has no ERROR record", what));
+      csr_expect(REG_ERROR, 32'h1FF, {23'h0, expected_error | injected}, $sformatf("%s: ERROR", what));
+    end
+    if (check_issued) begin
+      if (!has_expected_issued) fail($sformatf("%s: case has no ISSUED record", what));
+      csr_read(REG_ISSUED, value);
+      if (value - issued_before !== expected_issued)
+        fail($sformatf("%s: ISSUED grew by %0d, expected %0d", what, value - issued_before, expected_issued));
+    end
+  endtask
+
+  task automatic run_case(input string what, input logic [8:0] extra_error);
+    load_expected();
+    start_counts();
+    driver_stop = 1'b0;
+    run_program(0);
+    finish_pass(what, 1'b1, 1'b1, extra_error);
+  endtask
+
+  // RESETS
+  task automatic power_up();
+    rst_n = 1'b0;
+    csr_aresetn = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    csr_aresetn = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
+  task automatic release_between_edges(input logic core, input logic csr);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (core) rst_n = 1'b1;
+    if (csr) csr_aresetn = 1'b1;
+  endtask
+
+  // Waits until the weight stream is inside a tile and the array has had a command.
+  task automatic wait_mid_traffic();
+    longint start;
+    start = cycle;
+    do @(posedge clk);
+    while (!((beat_in_tile >= 75 && command_log_start.size() != 0) || cycle - start > 6000 ||
+             (!driver_running && quiet_cycles > 8)));
+    $display("reset in mid-traffic at cycle %0d: tile %0d beat %0d, %0d array commands", cycle,
+             tiles_delivered, beat_in_tile, command_log_start.size());
+  endtask
+
+  // Offers read and write held through the coming csr reset; they start at one csr edge.
+  int held_read_ticket;
+  int held_write_ticket;
+
+  task automatic start_held_access(input logic [11:0] read_addr);
+    while (!(write_state == IDLE && read_state == IDLE && write_queue.size() == 0 && read_queue.size() == 0)) @(posedge clk);
+    @(negedge clk);
+    post_write(REG_ID, 32'hFFFF_FFFF, 4'hF, 0, 0, held_write_ticket);
+    post_read(read_addr, 0, held_read_ticket);
+    do @(posedge clk);
+    while (!(write_state == ADDRESS && read_state == ADDRESS && write_current.ticket == held_write_ticket &&
+             read_current.ticket == held_read_ticket));
+  endtask
+
+  task automatic check_held_access(input logic [31:0] expected_read, input longint release_edge);
+    while (!(write_finished[held_write_ticket] == 1'b1 && read_finished[held_read_ticket] == 1'b1)) @(posedge clk);
+    if (read_response[held_read_ticket] !== 2'b00 || read_data[held_read_ticket] !== expected_read)
+      fail($sformatf("read held through the csr reset: 0x%08h response %0d, expected 0x%08h",
+                     read_data[held_read_ticket], read_response[held_read_ticket], expected_read));
+    if (write_response[held_write_ticket] !== 2'b00)
+      fail($sformatf("write held through the csr reset answered %0d", write_response[held_write_ticket]));
+    // The third csr_clk edge after the release is the first that can take a transfer.
+    $display("held read taken at csr_clk edge %0d after the release, held write at edge %0d",
+             read_accept_edge[held_read_ticket] - release_edge + 1,
+             write_accept_edge[held_write_ticket] - release_edge + 1);
+    if (read_accept_edge[held_read_ticket] - release_edge + 1 > 5)
+      fail("read held through the csr reset taken late");
+  endtask
+
+  task automatic take_held_instruction();
+    longint start;
+    start = cycle;
+    do @(posedge clk); while (!(inst_valid === 1'b1 && inst_ready === 1'b1));
+    inst_valid_next <= 1'b0;
+    $display("held instruction taken at clk edge %0d after the core reset release", cycle - start + 1);
+    if (cycle - start + 1 > 6) fail("instruction held through the core reset taken late");
+  endtask
+
+  task automatic run_reset_test(input logic reset_core, input logic reset_csr);
+    int first;
+    longint release_edge;
+    logic [31:0] value;
+
+    // a register written before the reset
+    csr_write(REG_IRQ_ENABLE, 32'h15A);
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h15A, "IRQ_ENABLE before the reset");
+
+    load_expected();
+    start_counts();
+    first = first_instruction();
+    if (first < 0) begin
+      fail("case has no instruction");
+      return;
+    end
+    driver_stop = 1'b0;
+    fork
+      run_program(0);
+    join_none
+    wait_mid_traffic();
+
+    if (reset_core) begin
+      driver_stop = 1'b1;
+      while (driver_running) @(posedge clk);
+    end
+    if (reset_csr) start_held_access(REG_IRQ_ENABLE);
+    else @(posedge clk);
+    if (reset_core) begin
+      inst_valid_next <= 1'b1;
+      inst_data_next <= program_records[first][127:0];
+    end
+
+    // Asserted after the falling edge that raised the held valids, before the next rising edge.
+    #(period_ns * 0.75);
+    if (reset_core) rst_n = 1'b0;
+    if (reset_csr) csr_aresetn = 1'b0;
+    if (reset_core) load_expected();
+    repeat (24) @(posedge clk);
+
+    if (reset_core && !reset_csr) begin
+      csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h15A, "IRQ_ENABLE during the core reset");
+      csr_write(REG_ERROR, 32'h1FF);
+      csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR cleared during the core reset");
+      start_counts();
+    end
+
+    if (reset_csr) begin
+      release_between_edges(1'b0, 1'b1);
+      release_edge = csr_edge;
+      check_held_access(32'h0, release_edge);
+      csr_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the csr reset");
+      csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0, "IRQ_ENABLE after the csr reset");
+      if (reset_core) begin
+        csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR after both resets");
+        start_counts();
+      end
+    end
+
+    if (reset_core) begin
+      release_between_edges(1'b1, 1'b0);
+      take_held_instruction();
+      driver_stop = 1'b0;
+      run_program(first + 1);
+      finish_pass("replay after the reset", 1'b1, 1'b1, 9'h0);
+      if (!reset_csr) csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h15A, "IRQ_ENABLE after the core reset");
+    end else begin
+      // The core ran through the csr reset, so the counts split at it.
+      finish_pass("case through the csr reset", 1'b0, 1'b0, 9'h0);
+      csr_read(REG_ERROR, value);
+      if ((value[8:0] & ~expected_error) != 9'h0)
+        fail($sformatf("ERROR 0x%03h has bits the case does not set (0x%03h)", value[8:0], expected_error));
+      csr_read(REG_ISSUED, value);
+      if (value > expected_issued)
+        fail($sformatf("ISSUED %0d after the csr reset exceeds the case's %0d", value, expected_issued));
+    end
+  endtask
+
+  // ERRORS THAT ONLY THE NEIGHBORS CAN CAUSE
+  task automatic run_injected_errors();
+    logic [127:0] activate;
+    int unsigned stray_before;
+    logic [31:0] issued;
+
+    if (tiles_delivered < 2) fail("errors: the case delivers fewer than two tiles, so wt_last was not tested");
+    csr_write(REG_ERROR, 32'h1FF);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR after clearing");
+
+    stray_before = stray_dones_sent;
+    @(posedge clk);
+    send_stray_done <= 1'b1;
+    @(posedge clk);
+    send_stray_done <= 1'b0;
+    while (stray_dones_sent == stray_before) @(posedge clk);
+    wait_csr_edges(8);
+    csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_TAG}, "ERROR after a stray ub_done");
+    csr_write(REG_ERROR, 32'h1FF);
+
+    csr_read(REG_ISSUED, issued);
+    activate = make_instruction(4'd4, 4'h5, 1'b0, 12'd8, 20'h0F000, 8'd1, 12'h010, 32'h0);
+    for (int r = 0; r < 8; r++) expected_writes.push_back({r == 7, 1'b0, 20'h0F000 + 20'(r)});
+    expected_commands.push_back({4'h5, 12'h010, 12'd8, 2'b00, 2'd2});
+    @(posedge clk);
+    hold_array_ready <= 1'b1;
+    push_instruction(activate);
+    begin
+      int offered;
+      offered = 0;
+      while (offered < 8) begin
+        @(posedge clk);
+        if (arr_cmd_valid === 1'b1) offered = offered + 1;
+      end
+    end
+    hold_array_ready <= 1'b0;
+    finish_pass("activate against a busy array", 1'b0, 1'b0, 9'h0);
+    csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_ARRAY}, "ERROR after the array was not ready");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 1, "ISSUED after the activate");
+  endtask
+
+  // REGISTER TEST
+  task automatic run_csr_test();
+    logic [1:0]  response;
+    logic [31:0] value;
+    logic [31:0] issued;
+    logic [31:0] stalled;
+    logic [31:0] busy;
+    logic [31:0] tiles;
+    logic [127:0] activate;
+    int write_ticket;
+    int read_ticket;
+    logic same_edge;
+    int unsigned shifts_before;
+    longint rows_before;
+    logic [11:0] unmapped[6];
+    logic [11:0] read_only[6];
+
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h030, 12'h800, 12'hFFC};
+    read_only = '{REG_ID, REG_STATUS, REG_ISSUED, REG_BUSY, REG_STALLED, REG_TILES};
+
+    // reset values
+    csr_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    csr_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL reset");
+    csr_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR reset");
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0, "IRQ_ENABLE reset");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, 32'h0, "ISSUED reset");
+    csr_expect(REG_BUSY, 32'hFFFF_FFFF, 32'h0, "BUSY reset");
+    csr_expect(REG_STALLED, 32'hFFFF_FFFF, 32'h0, "STALLED reset");
+    csr_expect(REG_TILES, 32'hFFFF_FFFF, 32'h0, "TILES reset");
+    csr_expect(12'h002, 32'hFFFF_FFFF, ID_VALUE, "ID with address bits [1:0] set");
+    if (csr_irq !== 1'b0) fail("csr_irq high after reset");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      logic [11:0] addr;
+      addr = unmapped[i];
+      csr_read_response(addr, value, response);
+      if (response !== 2'b10 || value !== 32'h0)
+        fail($sformatf("read of unmapped 0x%03h: 0x%08h response %0d", addr, value, response));
+    end
+    csr_write_timed(12'h014, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
+    if (response !== 2'b10) fail($sformatf("write to unmapped 0x014 answered %0d", response));
+    csr_write_timed(12'hFFC, 32'hFFFF_FFFF, 4'hF, 1, 0, response);
+    if (response !== 2'b10) fail($sformatf("write to unmapped 0xFFC answered %0d", response));
+
+    // read-only registers
+    foreach (read_only[i]) begin
+      logic [11:0] addr;
+      addr = read_only[i];
+      csr_write_timed(addr, 32'hFFFF_FFFF, 4'hF, 0, 0, response);
+      if (response !== 2'b00) fail($sformatf("write to read-only 0x%03h answered %0d", addr, response));
+    end
+    csr_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, 32'h0, "ISSUED after a write");
+    csr_expect(REG_TILES, 32'hFFFF_FFFF, 32'h0, "TILES after a write");
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0, "IRQ_ENABLE after unmapped writes");
+
+    // byte enables, and address and data in either order
+    csr_write_timed(REG_IRQ_ENABLE, 32'h0000_01FF, 4'b0001, 0, 3, response);
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0FF, "IRQ_ENABLE after a low-byte write");
+    csr_write_timed(REG_IRQ_ENABLE, 32'h0000_0100, 4'b0010, 3, 0, response);
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h1FF, "IRQ_ENABLE after a second-byte write");
+    csr_write_timed(REG_IRQ_ENABLE, 32'h0000_00A5, 4'b1111, 2, 2, response);
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0A5, "IRQ_ENABLE after a full write");
+    csr_write_timed(REG_IRQ_ENABLE, 32'h0000_0000, 4'b1100, 0, 0, response);
+    csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0A5, "IRQ_ENABLE after a write of the upper bytes");
+
+    // write and read of one register at one edge
+    same_edge = 1'b0;
+    for (int attempt = 0; attempt < 4 && !same_edge; attempt++) begin
+      csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h0A5, "IRQ_ENABLE before the same-edge access");
+      while (!(write_state == IDLE && read_state == IDLE)) @(posedge clk);
+      @(negedge clk);
+      post_write(REG_IRQ_ENABLE, 32'h15A, 4'hF, 0, 0, write_ticket);
+      post_read(REG_IRQ_ENABLE, 0, read_ticket);
+      while (!(write_finished[write_ticket] == 1'b1 && read_finished[read_ticket] == 1'b1)) @(posedge clk);
+      if (write_accept_edge[write_ticket] == read_accept_edge[read_ticket]) begin
+        same_edge = 1'b1;
+        if (read_data[read_ticket][8:0] !== 9'h0A5)
+          fail($sformatf("read at the edge of a write returned 0x%03h, expected the old 0x0A5",
+                         read_data[read_ticket][8:0]));
+      end
+      csr_expect(REG_IRQ_ENABLE, 32'h1FF, 32'h15A, "IRQ_ENABLE after the same-edge write");
+      csr_write(REG_IRQ_ENABLE, 32'h0A5);
+    end
+    if (!same_edge) fail("a write and a read were never taken at one edge");
+    csr_write(REG_IRQ_ENABLE, 32'h0);
+
+    // pause
+    csr_write(REG_CONTROL, 32'h1);
+    csr_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL pause");
+    csr_read(REG_ISSUED, issued);
+    csr_read(REG_BUSY, busy);
+    csr_read(REG_STALLED, stalled);
+    clear_expected();
+    activate = make_instruction(4'd4, 4'h3, 1'b0, 12'd8, 20'h0F000, 8'd2, 12'h020, 32'h0);
+    for (int r = 0; r < 8; r++) expected_writes.push_back({r == 7, 1'b0, 20'h0F000 + 20'(2 * r)});
+    expected_commands.push_back({4'h3, 12'h020, 12'd8, 2'b00, 2'd2});
+    @(posedge clk);
+    push_instruction(activate);
+    repeat (200) @(posedge clk);
+    if (expected_writes.size() != 8 || expected_commands.size() != 1)
+      fail("an instruction issued while paused");
+    csr_expect(REG_STATUS, 32'h0F00_0000, 32'h0800_0000, "STATUS stall cause while paused");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued, "ISSUED while paused");
+    csr_read(REG_STALLED, value);
+    if (value - stalled < 150) fail($sformatf("STALLED grew by %0d in 200 paused cycles", value - stalled));
+    csr_write(REG_CONTROL, 32'h0);
+    finish_pass("activate after the pause", 1'b0, 1'b0, 9'h0);
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 1, "ISSUED after the pause");
+    csr_expect(REG_BUSY, 32'hFFFF_FFFF, busy + 8, "BUSY after an 8-row activate");
+    csr_expect(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS when idle");
+
+    // errors and the interrupt
+    csr_read(REG_ISSUED, issued);
+    push_instruction(make_instruction(4'hF, 4'h0, 1'b0, 12'd1, 20'h0, 8'd1, 12'h0, 32'h0));
+    repeat (40) @(posedge clk);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h001, "ERROR after an unknown opcode");
+    wait_csr_edges(2);
+    if (csr_irq !== 1'b0) fail("csr_irq high with no enable");
+    csr_write(REG_IRQ_ENABLE, 32'h001);
+    wait_csr_edges(3);
+    if (csr_irq !== 1'b1) fail("csr_irq low with err_opcode enabled");
+    csr_write(REG_IRQ_ENABLE, 32'h002);
+    wait_csr_edges(3);
+    if (csr_irq !== 1'b0) fail("csr_irq high with only err_count enabled");
+    push_instruction(make_instruction(4'd4, 4'h0, 1'b0, 12'd0, 20'h100, 8'd1, 12'h0, 32'h0));
+    repeat (40) @(posedge clk);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h003, "ERROR after a count of zero");
+    if (csr_irq !== 1'b1) fail("csr_irq low with err_count set and enabled");
+    csr_write(REG_ERROR, 32'h001);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h002, "ERROR after clearing bit 0");
+    if (csr_irq !== 1'b1) fail("csr_irq low after clearing an unenabled bit");
+    csr_write(REG_ERROR, 32'h002);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h000, "ERROR after clearing bit 1");
+    wait_csr_edges(3);
+    if (csr_irq !== 1'b0) fail("csr_irq high with ERROR clear");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued, "ISSUED after two dropped instructions");
+    csr_write(REG_IRQ_ENABLE, 32'h0);
+
+    // the case, with the counters
+    csr_read(REG_BUSY, busy);
+    csr_read(REG_TILES, tiles);
+    csr_read(REG_STALLED, stalled);
+    shifts_before = shifts_done;
+    run_case("csr case", 9'h0);
+    rows_before = 0;
+    foreach (command_log_rows[i]) rows_before = rows_before + command_log_rows[i];
+    csr_expect(REG_BUSY, 32'hFFFF_FFFF, busy + 32'(rows_before), "BUSY after the case");
+    csr_expect(REG_TILES, 32'hFFFF_FFFF, tiles + (shifts_done - shifts_before), "TILES after the case");
+    csr_read(REG_STALLED, value);
+    if (value < stalled) fail("STALLED decreased");
+  endtask
+
+  // FIGURES
+  function automatic real busy_percent(input longint from_cycle, output logic valid);
+    longint first_start;
+    longint last_start;
+    longint last_end;
+    longint busy;
+    first_start = -1;
+    last_start = -1;
+    last_end = -1;
+    busy = 0;
+    valid = 1'b0;
+    foreach (command_log_start[i]) begin
+      if (command_log_op[i] != 2'd2 && command_log_start[i] >= from_cycle) begin
+        if (first_start < 0) first_start = command_log_start[i];
+        last_start = command_log_start[i];
+        last_end = command_log_start[i] + command_log_rows[i] - 1;
+      end
+    end
+    if (first_start < 0) return 0.0;
+    foreach (command_log_start[i])
+      if (command_log_start[i] >= first_start && command_log_start[i] <= last_start)
+        busy = busy + command_log_rows[i];
+    valid = 1'b1;
+    return 100.0 * real'(busy) / real'(last_end - first_start + 1);
+  endfunction
+
+  // TEST SELECTION
+  initial begin
+    logic valid;
+    real percent;
+
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 32'h9E37_79B9;
+      for (int i = 0; i < test_name.len(); i++) seed = next_random(seed ^ 32'(test_name[i]));
+    end
+    void'($value$plusargs("data_seed=%h", data_seed));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    case_path = {"tests/cases/", test_name, ".hex"};
+    void'($value$plusargs("case=%s", case_path));
+    driver_random = seed ^ 32'h0D71_7E00;
+    axi_random = seed ^ 32'h0A11_0000;
+
+    case (test_name)
+      "workload", "preload": ;
+      "hazards": begin
+        read_ready_pct = 70;
+        write_ready_pct = 70;
+      end
+      "errors": begin
+        read_ready_pct = 80;
+        write_ready_pct = 80;
+        early_last_tile = 0;
+        missing_last_tile = 1;
+      end
+      "prefetch": begin
+        bubble_pct = 10;
+        request_ready_pct = 70;
+      end
+      "review": begin
+        read_ready_pct = 90;
+        write_ready_pct = 90;
+      end
+      "reset_core", "reset_csr", "reset_both": begin
+        read_ready_pct = 80;
+        write_ready_pct = 80;
+        bubble_pct = 5;
+      end
+      "csr": begin
+        axi_random_delays = 1'b1;
+        response_ready_pct = 60;
+      end
+      "random1", "random2": begin
+        read_ready_pct = 60;
+        write_ready_pct = 60;
+        bubble_pct = 10;
+        request_ready_pct = 60;
+        gap_pct = 10;
+        axi_random_delays = 1'b1;
+        response_ready_pct = 70;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s, case %s, seed %0d, data seed 0x%08h, period %0.3f ns", test_name, case_path, seed,
+             data_seed, period_ns);
+
+    load_case();
+    power_up();
+
+    if (failure_count == 0) begin
+      case (test_name)
+        "csr": run_csr_test();
+        "reset_core": run_reset_test(1'b1, 1'b0);
+        "reset_csr": run_reset_test(1'b0, 1'b1);
+        "reset_both": run_reset_test(1'b1, 1'b1);
+        "errors": begin
+          run_case("errors case", 9'h0);
+          run_injected_errors();
+        end
+        default: run_case(test_name, 9'h0);
+      endcase
+    end
+
+    repeat (4) @(posedge clk);
+    if (test_name == "workload") begin
+      percent = busy_percent(0, valid);
+      if (!valid) fail("workload: no matrix-multiply to measure");
+      else $display("FIGURE stream_busy_pct %0.2f", percent);
+    end
+    if (test_name == "preload") begin
+      percent = busy_percent(last_idle_wait_end, valid);
+      if (!valid) fail("preload: no matrix-multiply after the last idle wait");
+      else $display("FIGURE preload_busy_pct %0.2f", percent);
+    end
+    if (any_shift) begin
+      $display("FIGURE tile_load_cycles %0d", tile_load_max);
+      $display("FIGURE shift_latency_cycles %0d", shift_latency_max);
+    end
+
+    if (array_failures != 0 || ub_failures != 0)
+      fail($sformatf("%0d array and %0d UB model checks failed", array_failures, ub_failures));
+    if (failure_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d checks failed, first: %s", failure_count, first_failure);
+    end
+    $finish;
+  end
+
+endmodule
