@@ -157,10 +157,10 @@ def hazards():
     program.append(multiply(0x00000, 128, acc=0x500, reuse=1))
     program.append(write_host(0xFFE01, 3, stride=255))
 
-    # more write streams than scoreboard entries
-    for k in range(18):
-        program.append(read_host(0x4000 + 16 * k, 4))
-    program.append(multiply(0x4000, 288, acc=0x600))
+    # more one-row write streams than the 32 scoreboard entries
+    for k in range(40):
+        program.append(read_host(0x4000 + 16 * k, 1))
+    program.append(multiply(0x4000, 640, acc=0x600))
 
     # count 4095
     program.append(multiply(0x8000, 4095, acc=0x000, reuse=1, flags=0xF))

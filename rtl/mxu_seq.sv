@@ -1,6 +1,6 @@
 // Matrix-unit sequencer with the weight FIFO of one 128x128 INT8 array.
 module mxu_seq #(
-  parameter int SCOREBOARD_ENTRIES = 16
+  parameter int SCOREBOARD_ENTRIES = 32
 ) (
   // CLOCKS AND RESETS
   input  logic           clk,
