@@ -12,7 +12,7 @@ BENCH := $(shell jq -r '.bench.files[]' design.json)
 BENCH_TESTS := $(shell jq -r '.bench.plusargs[]' design.json | sed 's/+test=//')
 PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 
-.PHONY: help lint bench cases model-test signoff-ci early ci signoff
+.PHONY: help lint bench cases model-test signoff-ci early ci signoff place-checks
 
 help:
 	@echo "make lint | bench | cases | model-test | model | synth | flow-place | eqcheck | early | flow-check | ci | signoff"
@@ -57,7 +57,7 @@ model-test:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/mxu_seq.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/mxu_seq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
@@ -65,4 +65,17 @@ early: $(FLOW_RESULTS)/3_place.def
 signoff:
 	signoff run signoff/mxu_seq.toml --out build/signoff/full
 
-ci: model-test cases signoff-ci synth flow-place flow-check eqcheck-place early
+ci: model-test cases signoff-ci synth flow-place flow-check place-checks eqcheck-place early
+
+# PLACED DESIGN CHECKS
+# The flow through placement fails on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply.
+PLACE_CHECK_LOG := $(FLOW_WORK)/logs/3_place_checks.log
+PLACE_CHECK_SDC ?= constraints/mxu_seq_func.sdc
+
+place-checks: $(FLOW_RESULTS)/3_place.odb flow/place_checks.tcl $(PLACE_CHECK_SDC)
+	PROJECT_SDC=$(abspath $(PLACE_CHECK_SDC)) $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(abspath flow/place_checks.tcl) RUN_LOG_NAME_STEM=3_place_checks > /dev/null
+	@grep -E "FLOW-CHECK|unconstrained|not found|STA-[0-9]+" $(PLACE_CHECK_LOG) || true
+	@grep -q "FLOW-CHECK failures 0" $(PLACE_CHECK_LOG)
+	@! grep -qiE "unconstrained endpoint|not found|^\[?(Warning|ERROR).*STA-[0-9]+" $(PLACE_CHECK_LOG)
