@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Messages between the two markers come from the constraints alone, not from
+# reading the libraries of both corners.
+puts "FLOW-CHECK constraints begin"
 read_sdc $::env(PROJECT_SDC)
 
 set block [ord::get_db_block]
@@ -9,6 +13,7 @@ set failures 0
 # CONSTRAINTS
 # Every endpoint is timed, and no clock or loop is left open.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+puts "FLOW-CHECK constraints end"
 
 # MACROS
 # Each macro is placed, inside the core, on the manufacturing grid, and clear of every other macro.
