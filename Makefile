@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include model/model.mk
+include scripts/checks.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell jq -r '.files[]' design.json)
