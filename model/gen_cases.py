@@ -119,8 +119,14 @@ def workload():
 
 
 def preload():
+    # 16-row multiplies on preloaded tiles, so that the tile's age and not the
+    # array holds each one back to 128 cycles after its shift
+    program = [read_weights(0x0810_0000, 3), WaitIdle(5000)]
+    for k in range(3):
+        program.append(multiply(0x3000 + k * 16, 16, acc=k * 16))
+
     # Four slots and the shadow weights hold five tiles.
-    program = [read_weights(0x0800_0000, 5), WaitIdle(5000)]
+    program += [read_weights(0x0800_0000, 5), WaitIdle(5000)]
     for k in range(5):
         program.append(multiply(0x1000 + k * 128, 128, acc=k * 128))
     return program
@@ -224,6 +230,20 @@ def prefetch():
     program = [read_weights(0x2000_0000, 8), read_weights(0x2400_0000, 8)]
     for k in range(16):
         program.append(multiply(k * 256, 256, acc=(k % 16) * 256))
+
+    # Every request queue entry carries each address bit as 0 and as 1. The
+    # two reads above took entries 0 and 1, so pattern k lands in entry k + 2
+    # and its complement four pushes later.
+    patterns = [0x5A5A_5A5A, 0x3C3C_C3C3, 0x0FF0_F00F, 0x6996_9669]
+    for address in patterns + [pattern ^ 0xFFFF_FFFF for pattern in patterns]:
+        program.append(read_weights(address, 1))
+    for k in range(8):
+        program.append(multiply(0x1000 + k * 16, 16, acc=k * 16))
+
+    # More than 256 tiles in one read-weights, across a carry into bit 30
+    program.append(read_weights(0xBFE0_0200, 258))
+    for k in range(258):
+        program.append(multiply(0x2000 + k, 1, acc=k))
     return program
 
 
@@ -248,6 +268,15 @@ def review():
     for k in range(4):
         program.append(multiply(0x0600 + k * 128, 128, acc=0x600 + k * 128))
     program.append(write_host(0x8000, 256))
+
+    # MM1 fresh, its successor in the shadow and the third tile complete in
+    # the FIFO, then an activate, then MM2 on the shadow tile
+    program.append(WaitIdle(20000))
+    program.append(read_weights(0x3020_0000, 3))
+    program.append(multiply(0x0A00, 256, acc=0x000))
+    program.append(activate(0x9000, 256, acc=0x000, flags=0x5))
+    program.append(multiply(0x0B00, 256, acc=0x100))
+    program.append(multiply(0x0C00, 128, acc=0x200))
     return program
 
 

@@ -19,6 +19,9 @@ module array_model
   output logic [11:0]    swap_tile,
   output int unsigned    shifts_started,
   output int unsigned    shifts_done,
+  output int unsigned    swaps,
+  output int unsigned    swaps_on_time,     // array idle and last row in the cycle before, next row 0 now
+  output int unsigned    swaps_after_activate,  // the next row 0 in the swap cycle, previous command an activate
   output int             tile_load_max,
   output int             shift_latency_max,
   output int unsigned    failures
@@ -37,6 +40,9 @@ module array_model
   int          shift_tile;
   longint      first_row_cycle;
   longint      last_start;
+  longint      last_row_end;
+  logic [1:0]  last_op;
+  logic        computed;                  // the array computed in the previous cycle
   int unsigned failure_count = 0;
   int          load_max = 0;
   int          latency_max = 0;
@@ -58,6 +64,12 @@ module array_model
       shift_tile <= -1;
       first_row_cycle <= 0;
       last_start <= 0;
+      last_row_end <= -2;
+      last_op <= 2'd0;
+      computed <= 1'b0;
+      swaps <= 0;
+      swaps_on_time <= 0;
+      swaps_after_activate <= 0;
       shifts_started <= 0;
       shifts_done <= 0;
       swap_seen <= 1'b0;
@@ -90,11 +102,20 @@ module array_model
               break;
             end
           end
+          // The tightest legal swap: the tile's last row came in the cycle
+          // before, and row 0 of the next tile comes in this one. With the
+          // array idle before it, the tile's age held the multiply back.
+          if (arr_wt_valid === 1'b1 && shift_rows == 0) begin
+            if (last_row_end == cycle - 1 && !computed) swaps_on_time <= swaps_on_time + 1;
+            if (last_op == 2'd2) swaps_after_activate <= swaps_after_activate + 1;
+          end
+          swaps <= swaps + 1;
           swapped = 1'b1;
           swap_seen <= 1'b1;
           swap_tile <= tile[11:0];
           active_valid <= 1'b1;
         end
+        last_op <= arr_cmd_op;
       end else if (busy > 0) begin
         busy = busy - 1;
       end
@@ -132,6 +153,7 @@ module array_model
             if (span != TILE_ROWS)
               fail($sformatf("tile %0d took %0d cycles from first to last row", tile, span));
             void'(shift_start.pop_front());
+            last_row_end <= cycle;
             shift_rows <= 0;
             shifts_done <= shifts_done + 1;
           end else begin
@@ -149,6 +171,7 @@ module array_model
         last_start <= cycle;
       end
 
+      computed <= (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) || busy_left > 0;
       ready_next <= (busy == 0) && !hold_ready;
       busy_left <= busy;
       idle <= (busy == 0) && (shift_start.size() == 0);

@@ -186,6 +186,9 @@ module mxu_seq_tb;
   logic [11:0] swap_tile;
   int unsigned shifts_started;
   int unsigned shifts_done;
+  int unsigned swaps;
+  int unsigned swaps_on_time;
+  int unsigned swaps_after_activate;
   int          tile_load_max;
   int          shift_latency_max;
   int unsigned array_failures;
@@ -234,6 +237,9 @@ module mxu_seq_tb;
     .swap_tile         (swap_tile),
     .shifts_started    (shifts_started),
     .shifts_done       (shifts_done),
+    .swaps             (swaps),
+    .swaps_on_time     (swaps_on_time),
+    .swaps_after_activate (swaps_after_activate),
     .tile_load_max     (tile_load_max),
     .shift_latency_max (shift_latency_max),
     .failures          (array_failures)
@@ -298,6 +304,15 @@ module mxu_seq_tb;
   logic [31:0]  expected_issued = '0;
   logic         has_expected_error = 1'b0;
   logic         has_expected_issued = 1'b0;
+  longint       command_log_start[$];
+  int unsigned  command_log_rows[$];
+  logic [1:0]   command_log_op[$];
+  longint       read_cycle[int];        // UB row: cycle of its latest read
+  longint       write_cycle[int];       // UB row: cycle of its latest write
+  logic [4:0]   stream_tags[$];         // tag of each write stream, at its first row
+  longint       stream_starts[$];
+  logic [4:0]   done_tags[$];
+  longint       done_cycles[$];
 
   task automatic load_case();
     int handle;
@@ -339,6 +354,8 @@ module mxu_seq_tb;
     command_log_start.delete();
     command_log_rows.delete();
     command_log_op.delete();
+    read_cycle.delete();
+    write_cycle.delete();
   endtask
 
   task automatic load_expected();
@@ -368,16 +385,15 @@ module mxu_seq_tb;
   endtask
 
   // PORT MONITORS
-  longint      command_log_start[$];
-  int unsigned command_log_rows[$];
-  logic [1:0]  command_log_op[$];
   longint      swaps_checked = 0;
   logic        any_shift = 1'b0;
+  logic        write_first = 1'b1;
 
   always @(posedge clk) begin
     if (ub_rd_valid === 1'b1 && ub_rd_ready === 1'b1) begin
       logic [20:0] seen;
       seen = {ub_rd_last, ub_rd_addr};
+      read_cycle[int'(ub_rd_addr)] = cycle;
       if (ub_rd_host === 1'b1) begin
         if (expected_host_reads.size() == 0)
           fail($sformatf("unexpected host read of 0x%05h", ub_rd_addr));
@@ -398,6 +414,12 @@ module mxu_seq_tb;
     if (ub_wr_valid === 1'b1 && ub_wr_ready === 1'b1) begin
       logic [21:0] seen;
       seen = {ub_wr_last, ub_wr_host, ub_wr_addr};
+      write_cycle[int'(ub_wr_addr)] = cycle;
+      if (write_first) begin
+        stream_tags.push_back(ub_wr_tag);
+        stream_starts.push_back(cycle);
+      end
+      write_first <= ub_wr_last === 1'b1;
       if (expected_writes.size() == 0)
         fail($sformatf("unexpected UB write of 0x%05h", ub_wr_addr));
       else if (seen !== expected_writes[0])
@@ -405,6 +427,13 @@ module mxu_seq_tb;
                        ub_wr_host, ub_wr_last, expected_writes[0][19:0], expected_writes[0][20],
                        expected_writes[0][21]));
       if (expected_writes.size() != 0) void'(expected_writes.pop_front());
+    end
+
+    if (!rst_n) write_first <= 1'b1;
+
+    if (ub_done_valid === 1'b1 && ub_done_ready === 1'b1) begin
+      done_tags.push_back(ub_done_tag);
+      done_cycles.push_back(cycle);
     end
 
     if (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) begin
@@ -489,13 +518,17 @@ module mxu_seq_tb;
         fail("csr_clk_phase did not alternate");
     end
 
-    if (!rst_n) core_release_edges <= 0;
-    else if (core_release_edges < 2) core_release_edges <= core_release_edges + 1;
     if (!csr_aresetn) csr_release_edges <= 0;
     else if (csr_clk_phase === 1'b1 && csr_release_edges < 2) csr_release_edges <= csr_release_edges + 1;
     if (!rst_n && !csr_aresetn) both_reset_edges <= 0;
     else if (both_reset_edges < 8) both_reset_edges <= both_reset_edges + 1;
     last_phase <= csr_clk_phase;
+  end
+
+  // Cleared asynchronously, so that a reset pulse between two edges opens the window too.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) core_release_edges <= 0;
+    else if (core_release_edges < 2) core_release_edges <= core_release_edges + 1;
   end
 
   // QUIET DETECTION
@@ -879,6 +912,25 @@ module mxu_seq_tb;
     csr_read(REG_ISSUED, issued_before);
   endtask
 
+  // An idle block holds each delivered tile that has not shifted as a full slot, in ring order from the
+  // shift pointer, and the shadow and active flags follow the shifts and swaps since the core reset.
+  task automatic check_idle_status(input string what);
+    logic [31:0] value;
+    logic [31:0] expected;
+    csr_read(REG_STATUS, value);
+    expected = '0;
+    if (requests_taken < shifts_started || requests_taken - shifts_started > 4) begin
+      fail($sformatf("%s: %0d tiles requested and %0d shifted when idle", what, requests_taken, shifts_started));
+      return;
+    end
+    for (int unsigned k = shifts_started; k < requests_taken; k++) expected[14 + 2 * (k % 4) +: 2] = 2'd2;
+    expected[22] = shifts_started > swaps;
+    expected[23] = swaps != 0;
+    if (value !== expected)
+      fail($sformatf("%s: STATUS 0x%08h when idle, expected 0x%08h (%0d requests, %0d shifts, %0d swaps)", what,
+                     value, expected, requests_taken, shifts_started, swaps));
+  endtask
+
   task automatic finish_pass(input string what, input logic check_error, input logic check_issued,
                              input logic [8:0] extra_error);
     logic reached;
@@ -886,6 +938,7 @@ module mxu_seq_tb;
     while (driver_running) @(posedge clk);
     wait_idle(watchdog_cycles, reached);
     if (!reached) fail($sformatf("%s: block not idle at the end of the case", what));
+    else check_idle_status(what);
     if (expected_activation_reads.size() != 0)
       fail($sformatf("%s: %0d activation reads missing", what, expected_activation_reads.size()));
     if (expected_host_reads.size() != 0)
@@ -994,6 +1047,7 @@ module mxu_seq_tb;
     int first;
     longint release_edge;
     logic [31:0] value;
+    logic [31:0] issued_mid_traffic;
 
     // a register written before the reset
     csr_write(REG_IRQ_ENABLE, 32'h15A);
@@ -1015,6 +1069,7 @@ module mxu_seq_tb;
     if (reset_core) begin
       driver_stop = 1'b1;
       while (driver_running) @(posedge clk);
+      csr_read(REG_ISSUED, issued_mid_traffic);
     end
     if (reset_csr) start_held_access(REG_IRQ_ENABLE);
     else @(posedge clk);
@@ -1035,6 +1090,8 @@ module mxu_seq_tb;
       csr_write(REG_ERROR, 32'h1FF);
       csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR cleared during the core reset");
       start_counts();
+      if (issued_before < issued_mid_traffic)
+        fail($sformatf("ISSUED fell from %0d to %0d in the core reset", issued_mid_traffic, issued_before));
     end
 
     if (reset_csr) begin
@@ -1068,13 +1125,258 @@ module mxu_seq_tb;
     end
   endtask
 
+  // CORE RESET PULSES WITH A COMMAND ON ITS WAY
+  // A reset pulse of one cycle holds the core in reset for the synchronizer's two edges. It is placed
+  // 5, 4 and 3 cycles before an activate would reach the port, with the command still in the delay
+  // line, and nothing of the activate may come out afterwards.
+  task automatic run_reset_pulses();
+    logic [127:0] activate;
+    int delay;
+    logic [31:0] error_before;
+
+    csr_read(REG_ERROR, error_before);
+    activate = make_instruction(4'd4, 4'h6, 1'b0, 12'd4, 20'h0E000, 8'd1, 12'h040, 32'h0);
+
+    // the activate's delay from its instruction to the port
+    clear_expected();
+    expect_stream(4'd4, 20'h0E000, 4, 12'h040);
+    expected_commands[0][31:28] = 4'h6;
+    @(posedge clk);
+    push_instruction(activate);
+    delay = 0;
+    do begin
+      @(posedge clk);
+      delay = delay + 1;
+    end while (arr_cmd_valid !== 1'b1 && delay < 100);
+    finish_pass("activate before the reset pulses", 1'b0, 1'b0, 9'h0);
+    $display("activate at the array port %0d cycles after its instruction", delay);
+
+    for (int early = 5; early >= 3; early--) begin
+      clear_expected();
+      write_ready_pct = 0;
+      @(posedge clk);
+      push_instruction(activate);
+      repeat (delay - early) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      repeat (40) @(posedge clk);
+      write_ready_pct = 80;
+      finish_pass($sformatf("reset pulse %0d cycles before the command", early), 1'b0, 1'b0, 9'h0);
+    end
+    csr_expect(REG_ERROR, 32'h1FF, error_before, "ERROR after the reset pulses");
+
+    // the block works after the pulses
+    clear_expected();
+    expect_stream(4'd4, 20'h0E000, 4, 12'h040);
+    expected_commands[0][31:28] = 4'h6;
+    @(posedge clk);
+    push_instruction(activate);
+    finish_pass("activate after the reset pulses", 1'b0, 1'b0, 9'h0);
+  endtask
+
+  // HAZARDS ON ONE SHARED ROW
+  task automatic expect_stream(input logic [3:0] opcode, input logic [19:0] base, input int count,
+                               input logic [11:0] acc_addr);
+    for (int r = 0; r < count; r++) begin
+      case (opcode)
+        4'd1: expected_writes.push_back({r == count - 1, 1'b1, base + 20'(r)});
+        4'd3: expected_activation_reads.push_back({r == count - 1, base + 20'(r)});
+        4'd4: expected_writes.push_back({r == count - 1, 1'b0, base + 20'(r)});
+        default: expected_host_reads.push_back({r == count - 1, base + 20'(r)});
+      endcase
+    end
+    if (opcode == 4'd3) expected_commands.push_back({4'h0, acc_addr, 12'(count), 2'b00, 2'd0});
+    if (opcode == 4'd4) expected_commands.push_back({4'h0, acc_addr, 12'(count), 2'b00, 2'd2});
+  endtask
+
+  task automatic push_stream(input logic [3:0] opcode, input logic [19:0] base, input int count,
+                             input logic [11:0] acc_addr);
+    expect_stream(opcode, base, count, acc_addr);
+    push_instruction(make_instruction(opcode, 4'h0, 1'b1, 12'(count), base, 8'd1, acc_addr, 32'h0));
+  endtask
+
+  // A write waits for the last command of an earlier read stream that it overlaps.
+  task automatic check_write_after_read(input int write_row, input int read_last_row);
+    if (!write_cycle.exists(write_row) || !read_cycle.exists(read_last_row))
+      fail($sformatf("row 0x%05h was not written or row 0x%05h not read", write_row, read_last_row));
+    else if (write_cycle[write_row] <= read_cycle[read_last_row])
+      fail($sformatf("write of row 0x%05h taken at cycle %0d, before the earlier read stream ended at %0d",
+                     write_row, write_cycle[write_row], read_cycle[read_last_row]));
+  endtask
+
+  // The stream's ub_done comes at least done_min cycles after its last row, so a read that waited
+  // for it is taken later than that after the write of any of its rows.
+  task automatic check_read_after_write(input int row);
+    if (!write_cycle.exists(row) || !read_cycle.exists(row))
+      fail($sformatf("row 0x%05h was not both written and read", row));
+    else if (read_cycle[row] <= write_cycle[row] + longint'(done_min))
+      fail($sformatf("read of row 0x%05h taken at cycle %0d, before the ub_done of its write at %0d", row,
+                     read_cycle[row], write_cycle[row]));
+  endtask
+
+  // Each pair overlaps in exactly one row, the first or last of a range. It runs after the hazards
+  // case, which leaves a tile in use for the reuse multiplies.
+  task automatic run_boundary_hazards();
+    logic [31:0] issued;
+    logic [8:0]  error_before;
+    logic [31:0] value;
+
+    csr_read(REG_ISSUED, issued);
+    csr_read(REG_ERROR, value);
+    error_before = value[8:0];
+    clear_expected();
+    done_min = 60;
+    done_max = 80;
+    @(posedge clk);
+
+    // read after write
+    push_stream(4'd4, 20'h06000, 8, 12'h010);
+    push_stream(4'd5, 20'h06007, 4, 12'h000);
+    push_stream(4'd4, 20'h07004, 4, 12'h020);
+    push_stream(4'd5, 20'h07000, 5, 12'h000);
+    push_stream(4'd4, 20'h08000, 8, 12'h030);
+    push_stream(4'd3, 20'h08007, 2, 12'h040);
+    push_stream(4'd3, 20'h07FFF, 2, 12'h050);
+    finish_pass("reads against one pending row", 1'b0, 1'b0, 9'h0);
+    check_read_after_write(32'h06007);
+    check_read_after_write(32'h07004);
+    check_read_after_write(32'h08007);
+    check_read_after_write(32'h08000);
+
+    // write after a slow read stream, and after a parked read
+    read_ready_pct = 25;
+    @(posedge clk);
+    push_stream(4'd5, 20'h09000, 64, 12'h000);
+    push_stream(4'd4, 20'h0903F, 4, 12'h060);
+    push_stream(4'd4, 20'h0A000, 16, 12'h070);
+    push_stream(4'd5, 20'h0A00F, 16, 12'h000);
+    push_stream(4'd4, 20'h0A01E, 2, 12'h080);
+    push_stream(4'd5, 20'h0B010, 64, 12'h000);
+    push_stream(4'd4, 20'h0B00D, 4, 12'h090);
+    finish_pass("writes against one earlier read row", 1'b0, 1'b0, 9'h0);
+    check_write_after_read(32'h0903F, 32'h0903F);
+    check_write_after_read(32'h0A01E, 32'h0A01E);
+    check_write_after_read(32'h0B00D, 32'h0B04F);
+
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 14, "ISSUED after the one-row hazards");
+    csr_expect(REG_ERROR, 32'h1FF, {23'h0, error_before}, "ERROR after the one-row hazards");
+    read_ready_pct = 70;
+    done_min = 5;
+    done_max = 80;
+  endtask
+
+  // SCOREBOARD FULL
+  // One-row read-hosts with ub_done held back 400 cycles fill every entry. Tags go out lowest free first,
+  // so stream j carries tag j mod N, and the stream after a full scoreboard waits for a ub_done.
+  task automatic run_scoreboard_full();
+    localparam int STREAMS = 40;
+    logic [31:0] issued;
+    logic [31:0] value;
+    logic [31:0] again;
+    int entries;
+
+    csr_read(REG_ISSUED, issued);
+    clear_expected();
+    stream_tags.delete();
+    stream_starts.delete();
+    done_tags.delete();
+    done_cycles.delete();
+    done_min = 400;
+    done_max = 400;
+    write_ready_pct = 100;
+    @(posedge clk);
+    for (int k = 0; k < STREAMS; k++) push_stream(4'd1, 20'h0C000 + 20'(4 * k), 1, 12'h0);
+
+    repeat (150) @(posedge clk);
+    csr_read(REG_STATUS, value);
+    repeat (40) @(posedge clk);
+    csr_read(REG_STATUS, again);
+    entries = int'(value[13:8]);
+    if (value[27:24] != 4'd4 || again !== value || entries < 8 || entries > 32)
+      fail($sformatf("scoreboard full: STATUS 0x%08h then 0x%08h, expected stall cause 4 and 8 to 32 entries held",
+                     value, again));
+    else $display("scoreboard full at %0d entries", entries);
+    finish_pass("one-row writes past the scoreboard", 1'b0, 1'b0, 9'h0);
+
+    if (stream_tags.size() != STREAMS || entries < 8) begin
+      fail($sformatf("scoreboard full: %0d write streams seen", stream_tags.size()));
+    end else begin
+      for (int j = 0; j < STREAMS; j++) begin
+        if (int'(stream_tags[j]) != j % entries)
+          fail($sformatf("write stream %0d carries tag %0d, expected the lowest free tag %0d", j, stream_tags[j],
+                         j % entries));
+        if (j >= entries) begin
+          longint freed;
+          freed = -1;
+          foreach (done_tags[i])
+            if (freed < 0 && done_tags[i] == stream_tags[j - entries] && done_cycles[i] > stream_starts[j - entries])
+              freed = done_cycles[i];
+          if (freed < 0 || stream_starts[j] <= freed)
+            fail($sformatf("write stream %0d with tag %0d started at cycle %0d, before the ub_done of that tag (%0d)",
+                           j, stream_tags[j], stream_starts[j], freed));
+        end
+      end
+    end
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + STREAMS, "ISSUED after the scoreboard was full");
+    done_min = 5;
+    done_max = 80;
+    write_ready_pct = 70;
+  endtask
+
   // ERRORS THAT ONLY THE NEIGHBORS CAN CAUSE
+  logic wt_last_watch_done = 1'b0;
+
+  // Each misplaced wt_last is seen on its own: the bit is cleared between the two tiles.
+  task automatic watch_wt_last();
+    logic [31:0] value;
+    while (tiles_delivered <= early_last_tile) @(posedge clk);
+    wait_csr_edges(4);
+    csr_read(REG_ERROR, value);
+    if (!value[5]) fail("err_wt_last not set by a wt_last on beat 17");
+    csr_write(REG_ERROR, {23'h0, ERR_WT_LAST});
+    csr_read(REG_ERROR, value);
+    if (value[5]) fail("err_wt_last not cleared");
+    if (int'(tiles_delivered) >= missing_last_tile)
+      fail("errors: the tile without wt_last arrived before err_wt_last was cleared");
+    while (int'(tiles_delivered) <= missing_last_tile) @(posedge clk);
+    wait_csr_edges(4);
+    csr_read(REG_ERROR, value);
+    if (!value[5]) fail("err_wt_last not set by a 256th beat without wt_last");
+    wt_last_watch_done = 1'b1;
+  endtask
+
+  // A fresh multiply with no tile owed, behind host traffic: dropped with err_no_tile and the interrupt,
+  // and the read-host behind it still issues. The errors case leaves no tile owed.
+  task automatic run_no_tile_drop();
+    logic [31:0] issued;
+    csr_write(REG_ERROR, 32'h1FF);
+    csr_write(REG_IRQ_ENABLE, 32'h010);
+    csr_read(REG_ISSUED, issued);
+    clear_expected();
+    @(posedge clk);
+    push_stream(4'd1, 20'h0D000, 2, 12'h0);
+    push_stream(4'd1, 20'h0D001, 2, 12'h0);
+    push_stream(4'd5, 20'h0D000, 2, 12'h0);
+    push_instruction(make_instruction(4'd3, 4'h0, 1'b0, 12'd16, 20'h0D100, 8'd1, 12'h0, 32'h0));
+    push_stream(4'd1, 20'h0D010, 1, 12'h0);
+    finish_pass("fresh multiply with no tile owed", 1'b0, 1'b0, 9'h0);
+    csr_expect(REG_ERROR, 32'h1FF, 32'h010, "ERROR after a fresh multiply with no tile owed");
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 4, "ISSUED around the dropped fresh multiply");
+    wait_csr_edges(2);
+    if (csr_irq !== 1'b1) fail("csr_irq low with err_no_tile set and enabled");
+    csr_write(REG_ERROR, 32'h010);
+    wait_csr_edges(3);
+    if (csr_irq !== 1'b0) fail("csr_irq high after err_no_tile was cleared");
+    csr_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic run_injected_errors();
     logic [127:0] activate;
     int unsigned stray_before;
     logic [31:0] issued;
 
-    if (tiles_delivered < 2) fail("errors: the case delivers fewer than two tiles, so wt_last was not tested");
     csr_write(REG_ERROR, 32'h1FF);
     csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR after clearing");
 
@@ -1107,6 +1409,57 @@ module mxu_seq_tb;
     finish_pass("activate against a busy array", 1'b0, 1'b0, 9'h0);
     csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_ARRAY}, "ERROR after the array was not ready");
     csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 1, "ISSUED after the activate");
+  endtask
+
+  // CORE EVENTS IN BOTH DIVIDER PHASES
+  task automatic push_in_phase(input logic phase);
+    do @(posedge clk); while (csr_clk_phase !== phase);
+  endtask
+
+  // Back-to-back instructions give events in adjacent clk cycles: the unknown opcode and the count of
+  // zero, the two issue errors and the two issues (the range error follows two cycles later). Each
+  // group starts once in either divider phase. It runs before any tile is swapped in.
+  task automatic run_event_phases();
+    logic [31:0] issued;
+    logic [127:0] unknown;
+    unknown = make_instruction(4'h7, 4'h0, 1'b0, 12'd1, 20'h0, 8'd1, 12'h0, 32'h0);
+    for (int phase = 0; phase < 2; phase++) begin
+      csr_write(REG_ERROR, 32'h1FF);
+      csr_read(REG_ISSUED, issued);
+      clear_expected();
+
+      // one decoder error
+      push_in_phase(phase[0]);
+      push_instruction(unknown);
+      repeat (40) @(posedge clk);
+      csr_expect(REG_ERROR, 32'h1FF, 32'h001, $sformatf("ERROR after one unknown opcode in phase %0d", phase));
+      csr_write(REG_ERROR, 32'h1FF);
+
+      // three decoder errors in adjacent cycles
+      push_in_phase(phase[0]);
+      push_instruction(unknown);
+      push_instruction(make_instruction(4'd4, 4'h0, 1'b0, 12'd0, 20'h0, 8'd1, 12'h0, 32'h0));
+      push_instruction(make_instruction(4'd1, 4'h0, 1'b0, 12'd2, 20'hFFFFF, 8'd1, 12'h0, 32'h0));
+      repeat (40) @(posedge clk);
+      csr_expect(REG_ERROR, 32'h1FF, 32'h007, $sformatf("ERROR after three decoder errors from phase %0d", phase));
+      csr_write(REG_ERROR, 32'h1FF);
+
+      // two issue errors in adjacent cycles
+      push_in_phase(phase[0]);
+      push_instruction(make_instruction(4'd3, 4'h0, 1'b1, 12'd4, 20'h0, 8'd1, 12'h0, 32'h0));
+      push_instruction(make_instruction(4'd3, 4'h0, 1'b0, 12'd4, 20'h0, 8'd1, 12'h0, 32'h0));
+      repeat (40) @(posedge clk);
+      csr_expect(REG_ERROR, 32'h1FF, 32'h018, $sformatf("ERROR after two issue errors from phase %0d", phase));
+      csr_write(REG_ERROR, 32'h1FF);
+
+      // two issues in adjacent cycles
+      push_in_phase(phase[0]);
+      push_stream(4'd1, 20'h0E000 + 20'(16 * phase), 1, 12'h0);
+      push_stream(4'd1, 20'h0E008 + 20'(16 * phase), 1, 12'h0);
+      finish_pass($sformatf("two read-hosts from phase %0d", phase), 1'b0, 1'b0, 9'h0);
+      csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 2, $sformatf("ISSUED after two read-hosts from phase %0d", phase));
+      csr_expect(REG_ERROR, 32'h1FF, 32'h000, "ERROR after the read-hosts");
+    end
   endtask
 
   // REGISTER TEST
@@ -1199,6 +1552,8 @@ module mxu_seq_tb;
     csr_write(REG_IRQ_ENABLE, 32'h0);
 
     // pause
+    csr_write_timed(REG_CONTROL, 32'hFFFF_FFFF, 4'b1110, 0, 0, response);
+    csr_expect(REG_CONTROL, 32'h1, 32'h0, "CONTROL after a write without byte 0");
     csr_write(REG_CONTROL, 32'h1);
     csr_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL pause");
     csr_read(REG_ISSUED, issued);
@@ -1249,6 +1604,8 @@ module mxu_seq_tb;
     if (csr_irq !== 1'b0) fail("csr_irq high with ERROR clear");
     csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued, "ISSUED after two dropped instructions");
     csr_write(REG_IRQ_ENABLE, 32'h0);
+
+    run_event_phases();
 
     // the case, with the counters
     csr_read(REG_BUSY, busy);
@@ -1317,7 +1674,7 @@ module mxu_seq_tb;
         read_ready_pct = 80;
         write_ready_pct = 80;
         early_last_tile = 0;
-        missing_last_tile = 1;
+        missing_last_tile = 3;
       end
       "prefetch": begin
         bubble_pct = 10;
@@ -1356,12 +1713,29 @@ module mxu_seq_tb;
     if (failure_count == 0) begin
       case (test_name)
         "csr": run_csr_test();
-        "reset_core": run_reset_test(1'b1, 1'b0);
+        "reset_core": begin
+          run_reset_test(1'b1, 1'b0);
+          run_reset_pulses();
+        end
         "reset_csr": run_reset_test(1'b0, 1'b1);
         "reset_both": run_reset_test(1'b1, 1'b1);
         "errors": begin
-          run_case("errors case", 9'h0);
+          load_expected();
+          start_counts();
+          fork
+            watch_wt_last();
+          join_none
+          run_program(0);
+          while (!wt_last_watch_done && quiet_cycles < 200) @(posedge clk);
+          if (!wt_last_watch_done) fail("errors: the case ends before the tile without wt_last");
+          finish_pass("errors case", 1'b1, 1'b1, 9'h0);
+          run_no_tile_drop();
           run_injected_errors();
+        end
+        "hazards": begin
+          run_case("hazards case", 9'h0);
+          run_boundary_hazards();
+          run_scoreboard_full();
         end
         default: run_case(test_name, 9'h0);
       endcase
@@ -1378,6 +1752,15 @@ module mxu_seq_tb;
       if (!valid) fail("preload: no matrix-multiply after the last idle wait");
       else $display("FIGURE preload_busy_pct %0.2f", percent);
     end
+    // A fresh multiply may swap in the cycle after its tile's last row, with the next tile's row 0
+    // arriving in the swap cycle, and after an activate the next tile's shift must have waited for it.
+    if (any_shift)
+      $display("%0d swaps, %0d on time, %0d right after an activate with the next row 0 arriving", swaps,
+               swaps_on_time, swaps_after_activate);
+    if (test_name == "preload" && swaps_on_time == 0)
+      fail("no swap in the cycle after its tile's last row with the next tile's row 0 arriving");
+    if (test_name == "review" && swaps_after_activate == 0)
+      fail("no swap right after an activate with the next tile's row 0 arriving");
     if (any_shift) begin
       $display("FIGURE tile_load_cycles %0d", tile_load_max);
       $display("FIGURE shift_latency_cycles %0d", shift_latency_max);

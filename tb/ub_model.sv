@@ -117,7 +117,7 @@ module ub_model
         if (done_is_stray) begin
           stray_count <= stray_count + 1;
         end else begin
-          foreach (stream_rows[ub_done_tag][i]) begin
+          for (int i = 0; i < stream_rows[ub_done_tag].size(); i++) begin
             int row;
             row = stream_rows[ub_done_tag][i];
             pending_rows[row] = pending_rows[row] - 1;
