@@ -1,0 +1,184 @@
+Josselin-SEQ design review
+==========================
+
+The plan was checked before design work by working concrete cases through
+it: normal programs, limits, errors, resets and mode changes, and the
+budgets recomputed by hand. R1 to R10 are the faults found in the first
+plan. R11 to R14 were found in a second pass over the issue timing and the
+CSR sampling. Each fault below has a failing case, and the fix is now part
+of the specification and of *Josselin-SEQ ports and registers*.
+
+Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
+sign-off timing and the two Murphi models (``make model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A core reset alone left the neighbors out of step. Reset 75 beats
+       into a tile: after release the fill took the high half of row 37 as
+       row 0 of a new tile, a stale ``ub_done`` freed a new entry, and an
+       array command lost its reads.
+     - high
+     - The array's command logic, this array's UB port and its weight
+       channel reset with ``rst_n``. The block counts beats, and a
+       ``wt_last`` out of place sets ``err_wt_last``.
+     - ``reset_core`` (mid-tile and mid-write, neighbor models reset
+       alongside, then a full program, and one-cycle reset pulses while an
+       activate is in the command delay line), ``errors`` (misplaced
+       ``wt_last``)
+   * - R2
+     - An activate from 0xFFF80 for 256 rows wrapped to 0x0007F, and a read
+       of 0x00000 to 0x000FF saw no overlap. A count of zero took an entry
+       that no ``ub_done`` freed, and 16 of them hung the block.
+     - high
+     - The decoder computes each range end with a carry and drops, with an
+       error bit, a count of zero, a range past 0xFFFFF, zero tiles and a
+       reuse with no active tile.
+     - ``errors`` (counts 0 and 4,095, stride 0, a range ending at
+       0xFFFFF, each error bit), ``hazards`` (every scoreboard entry held,
+       tags taken lowest free first)
+   * - R3
+     - At reset entry ``inst_ready`` was still 1 at the next edge, so a
+       transfer was taken as the queue cleared. At power-up ``csr_clk``
+       stopped and the AXI4-Lite valid and ready outputs stayed unknown.
+     - high
+     - Every valid and ready output is ANDed with its domain's
+       synchronizer output. The divider is reset only while both resets
+       are asserted, so ``csr_clk`` runs through a reset of either domain.
+     - ``reset_core``, ``reset_csr``, ``reset_both`` (reset between edges
+       with valid held high, in mid-traffic, and an access in the first
+       cycle after release), the four-state run after power-up
+   * - R4
+     - RW(8 tiles), RW(8 tiles), then the matrix-multiplies: the stream
+       stalled inside the first request, the second could not issue, and
+       the multiply behind it never freed a slot.
+     - high
+     - A request queue of four takes read-weights without waiting, one
+       ``wt_req`` per tile goes out only while a slot is free, and a stuck
+       read-weights raises ``err_prefetch`` and is dropped.
+     - ``prefetch`` (that program runs to the end, then a read-weights of
+       258 tiles), ``errors`` (a program past the limit raises
+       ``err_prefetch``), both models (deadlock freedom)
+   * - R5
+     - ``csr_clk_phase`` sat with the ``csr_`` ports at 50% of
+       ``csr_clk``, 1.15 ns, on a path that changes at every ``clk`` edge,
+       leaving 0 ps inside the block.
+     - high
+     - It is timed by ``clk`` at 50% of ``clk``. Every other ``csr_``
+       output is registered on ``csr_clk``.
+     - sign-off timing in ``func`` at SS and FF
+   * - R6
+     - With a command queue in the array, MM1 waited behind a 512-row MM0,
+       the shadow counted as free, and tile 2 overwrote tile 1 before MM1
+       swapped it in.
+     - high
+     - The array takes no command ahead: ``arr_cmd_ready`` means the
+       command starts now, and a fresh multiply swaps as it starts. The
+       next shift starts no earlier (see R12).
+     - ``review`` (a 512-row multiply, then 256-row fresh multiplies,
+       results against the model), ``workload``, pipeline model
+   * - R7
+     - A beat accepted as a same-group shift was decided reached the
+       single-port macros at the same edge as the first shift read, losing
+       a row or a beat.
+     - high
+     - Fill and shift are arbitrated at the macros. The fill write waits in
+       its slice write register and holds the fill pipeline, and the shift
+       keeps its latency.
+     - ``preload``, ``workload``, ``random1``, ``random2`` (shifts that
+       start on the filling group in several beat phases), pipeline model
+   * - R8
+     - MM0, ACT0, WH0, MM1: WH0 waited on ACT0's write and, with in-order
+       issue, held MM1 about 500 cycles, leaving the array about a third
+       busy.
+     - medium
+     - Write-hosts park in a two-entry buffer in the UB controller and
+       later instructions issue. Later writes also check parked reads, and
+       activation reads go ahead of host reads.
+     - ``hazards`` (that loop, with MM1 issuing while WH0 is parked), both
+       models
+   * - R9
+     - Back-to-back 128-row multiplies on preloaded tiles idled the array 5
+       or more cycles per tile, because each waited for a registered
+       residency flag after the shift.
+     - medium
+     - A fresh multiply may issue 128 cycles after its tile's shift, on the
+       shift's fixed schedule.
+     - ``preload`` (``preload_busy_pct`` of 99 or more)
+   * - R10
+     - The outline was sized on about twice the real cell area. At 52% the
+       core is about 190 x 284 um, and the first sketch's strips, 12 um
+       channels and halos did not fit in it.
+     - medium
+     - Outline derived from a flop count, 14 um channels so that the kit's
+       tap insertion reaches them, slices back to back, 52% counted on the
+       routed design.
+     - CI floorplan check, the first full pass's measured area sets the
+       outline at RTL freeze
+   * - R11
+     - With ``SHIFT_LATENCY`` 4 a fresh multiply may issue 128 cycles after
+       its tile's shift. A command that reached the array in its issue
+       cycle would swap the tile in while rows 124 to 127 were still in
+       the pipeline.
+     - high
+     - Every array command reaches the port exactly ``SHIFT_LATENCY``
+       cycles after issue, the same latency as the rows, so the swap comes
+       after the last row.
+     - ``preload`` (16-row fresh multiplies held by their tile's age: the
+       swap must come in the cycle after the last row, with the next
+       tile's row 0 arriving), ``review``, pipeline model
+   * - R12
+     - MM0 (fresh), ACT, MM1 (fresh): MM1 issued while the array was busy
+       with the activate, so its swap came late, and the shift of tile 2,
+       issued with MM1, overwrote tile 1 in the shadow weights.
+     - high
+     - The issue unit predicts the array's idle cycle exactly from the
+       deterministic neighbor rule and issues an array command only when
+       the array will be idle as it reaches the port. If the array breaks
+       the rule, ``err_array`` is set and a core reset is required.
+     - ``review`` (an activate and a long multiply between fresh
+       multiplies, and MM1, an activate and MM2 with the tile after MM2's
+       complete in the FIFO), ``errors`` (array not ready as promised),
+       pipeline model
+   * - R13
+     - A fresh multiply with no tile requested waited for a shift that no
+       instruction behind it could bring, and the block hung.
+     - high
+     - ``tiles_owed`` counts tiles requested by issued read-weights less
+       those claimed by fresh multiplies. At 0 the multiply is dropped
+       with ``err_no_tile``.
+     - ``errors`` (the case, and a fresh multiply with no tile owed behind
+       host traffic, with its interrupt), both models (deadlock freedom)
+   * - R14
+     - ``csr_clk`` samples the core at every second ``clk`` edge, so a
+       one-cycle error pulse or counter increment in the other cycle was
+       missed.
+     - medium
+     - Error events are held until a ``csr_clk`` edge has sampled them,
+       and counter increments are summed over both ``clk`` cycles of each
+       ``csr_clk`` period.
+     - ``csr`` (one error, two errors in adjacent cycles and two issues in
+       adjacent cycles, each started in both divider phases),
+       ``reset_csr``
+
+Points taken without a failing case:
+
+* ``csr_clk`` is declared with ``-edges {1 2 5}``.
+* Rows run east on M6, and each strip gets a clock tap in every tier band.
+* Clock cells are LVT. Hold into the macros is planned for, with the macro
+  clock allowed to lead.
+* Write-host reads check the scoreboard.
+* The synchronized release is timed as a single-cycle path, and
+  ``scan_mode`` holds synchronizer outputs inactive.
+* The block's own IR drop is designed for 2% of the 3% limit.
+
+Not taken: an SLVERR response for core-side registers during a core reset.
+All registers sit on ``csr_clk``, so the AXI4-Lite slave keeps working
+through a core reset.
