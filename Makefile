@@ -58,13 +58,16 @@ model-test:
 
 # SIGN-OFF
 signoff-ci:
-	signoff run signoff/mxu_seq.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/mxu_seq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
 
-signoff:
-	signoff run signoff/mxu_seq.toml --out build/signoff/full
+# The whole build to GDS, then the sign-off and the project's own checks. A
+# failing sign-off does not keep the checks from running.
+signoff: $(FLOW_RESULTS)/6_final.gds
+	status=0; signoff run signoff/mxu_seq.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 ci: model-test cases signoff-ci synth flow-place flow-check place-checks eqcheck-place early
 

@@ -14,12 +14,20 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Setup at the slow corner and hold at both. The SRAM macros have a typical
+# view only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
+
 # DFFHQx4 and DFFLQx4 have no scan twin, and the platform's own list would
 # overwrite a plain assignment here.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # CONSTRAINTS
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/mxu_seq_func.sdc
+export FLOW_SDC_FILE := $(SDC_FILE)
 
 # FLOORPLAN
 # A 3:2 outline, long edges east and west, on whole sites and rows.
@@ -42,6 +50,30 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/first_place.tcl
 export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_DIR)/release_slices.tcl
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY     = 0.60
+
+# CLOCK TREE
+# One tree from the clk pin for registers, clock gates and, once it is built,
+# the SRAM macros. Buffers are LVT, and the skew bound keeps the builder from
+# spending skew on timing.
+export PRE_CTS_TCL  = $(LAYOUT_DIR)/cts_macros_off.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_sink_slew 55 -apply_ndr half
+export SKIP_CTS_REPAIR_TIMING = 1
+# The SRAM macros' Liberty asks 50 ps of hold at every corner. The margin
+# comes on top, for the gap between the flow's parasitics and the sign-off's.
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl
+# The stock repair after global routing is replaced by the hook, which evens
+# out the clock tree before it repairs timing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_DIR)/grt_post.tcl
+export SHIFT_SDC_FILE := $(PROJECT_DIR)/constraints/mxu_seq_shift.sdc
+# Slew and load keep a fifth of their limits for detailed routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl

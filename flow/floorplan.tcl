@@ -15,10 +15,12 @@ set ram_height [expr { [$ram getHeight] / double($dbu) }]
 set channel_width 14.0
 set site_width 0.054
 set row_height 0.27
-# Pair columns and B_k offsets in whole sites, so that neighbouring pairs
-# stand back to back without overlap.
+# Pair columns and B_k offsets in whole sites. Neighbouring pairs stand back
+# to back, at least the M4 spacing apart, because each macro blocks M4 up to
+# its edges.
+set m4_spacing [expr { [[[ord::get_db_tech] findLayer M4] getSpacing] / double($dbu) }]
 set b_offset [expr { ceil(($ram_width + $channel_width) / $site_width) * $site_width }]
-set pair_width [expr { ceil(($b_offset + $ram_width) / $site_width) * $site_width }]
+set pair_width [expr { ceil(($b_offset + $ram_width + $m4_spacing) / $site_width) * $site_width }]
 # The width left over by the plan's strips of 13 and 20 um is shared equally
 # between the west and east strips.
 set west_strip 19.0
@@ -73,9 +75,22 @@ set centre_x0 [expr { $core_x0 + [snap [expr { $centre_x0 - $core_x0 }] $site_wi
 set centre_x1 [expr { $centre_x0 + $b_offset + $ram_width }]
 lassign [dict get $tier_band 1] middle_y0 middle_y1
 set queue_y [expr { $middle_y1 - $regfile_height }]
-place_macro -macro_name [lindex $queue 0] -location [list $centre_x0 $queue_y] -orientation MY
-place_macro -macro_name [lindex $queue 1] \
-  -location [list [expr { $centre_x1 - $regfile_width }] $queue_y] -orientation R0
+
+# The queue macros' pins stand at a pitch of three M4 tracks between the
+# macros' own supply stripes. The router reaches each one by a via up to M5,
+# and clears the stripes only where the M5 track lies just outside the macro.
+# The mirrored macro is therefore moved so that its edge meets the M5 tracks
+# as the other one's does; left on the site grid it took about 400 spacing
+# faults at its pins.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set queue_x1 [expr { $centre_x1 - $regfile_width }]
+set track_gap [expr { (round($queue_x1 * $dbu) - $m5_origin) % $m5_step }]
+set east_edge [expr { round(($centre_x0 + $regfile_width) * $dbu) }]
+set track_shift [expr { ($m5_origin - $east_edge - $track_gap) % $m5_step }]
+set queue_x0 [expr { $centre_x0 + $track_shift / double($dbu) }]
+place_macro -macro_name [lindex $queue 0] -location [list $queue_x0 $queue_y] -orientation MY
+place_macro -macro_name [lindex $queue 1] -location [list $queue_x1 $queue_y] -orientation R0
 
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -130,9 +145,12 @@ dict for {k slot} $slice_slots {
   }
 }
 dict lappend band_pins 1 {*}$east
+# The pin placer may put a pin one track past the end of its region, so each
+# region stops a few tracks short of the band's edges.
+set band_margin 0.2
 dict for {tier pins} $band_pins {
   lassign [dict get $tier_band $tier] y0 y1
-  set_io_pin_constraint -pin_names $pins -region right:$y0-$y1
+  set_io_pin_constraint -pin_names $pins -region right:[expr { $y0 + $band_margin }]-[expr { $y1 - $band_margin }]
 }
 
 place_pins -hor_layers M4 -ver_layers M5 \

@@ -3,9 +3,11 @@ Runs
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS) in the ``func`` mode, hold at the fast corner (FF).
-Placement runs use ideal clocks, so their hold column is empty. Area is the
-placed or routed standard-cell area plus the macros, over the core of
-52,667 um2.
+Placement runs use ideal clocks, so their hold column is empty. Figures
+marked "global route" are the flow's estimates, the others come from the
+sign-off's extraction. Overflow counts tracks over the router's adjusted
+capacity, and DRC the detailed router's violations. Area is the placed or
+routed standard-cell area plus the macros, over the core of 52,667 um2.
 
 .. list-table::
    :header-rows: 1
@@ -37,3 +39,48 @@ placed or routed standard-cell area plus the macros, over the core of
      - n/a
      - n/a
      - 27,460 (52.1%)
+   * - `03 <03-clock-tree-trials.rst>`_
+     - work tree after a099a2b
+     - clock tree and global route, six tree settings
+     - 0 (worst +41.5, global route)
+     - 0
+     - +11.2 (global route)
+     - 17 to 113
+     - n/a
+     - 28,028 to 28,204 (53.3%)
+   * - `04 <04-route-queue-macro-pins.rst>`_
+     - work tree after a099a2b
+     - detailed route
+     - 0 (worst +21.4, global route)
+     - 0
+     - +14.8 (global route)
+     - 48
+     - 390
+     - 28,054 (53.3%)
+   * - `05 <05-routed-slack-shift-removal.rst>`_
+     - work tree after a099a2b
+     - GDS, sign-off slack
+     - 0 (worst +59.8)
+     - 0
+     - +6.1 (-75.5 before the shift-mode repair)
+     - 26
+     - 4
+     - 28,116 (53.4%)
+   * - `06 <06-route-macro-spacing.rst>`_
+     - work tree after a099a2b
+     - GDS, sign-off slack
+     - 0 (worst +0.8 to +82.9)
+     - 0
+     - +4.4 (-6.8 before)
+     - 33
+     - 0
+     - 28,104 to 28,150 (53.4%)
+   * - `07 <07-full-signoff.rst>`_
+     - work tree after a099a2b, committed as the next layout commit
+     - GDS and the whole sign-off
+     - 0 (worst +82.9)
+     - 0
+     - +4.4 (FF)
+     - 179 over the adjusted capacity, 0 over the real one
+     - 0
+     - 28,150 (53.45%)

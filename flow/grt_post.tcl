@@ -1,0 +1,42 @@
+# CLOCK TREE ON GLOBAL ROUTES
+# The tree is balanced on placement estimates, and its trunks come out longer
+# once they are routed around the macros. It is evened out here on the global
+# routes, before any hold buffer is placed against it.
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+repair_clock_tree -max_skew 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Port delays count from the mean register arrival, which the evened tree has
+# moved, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+
+# TIMING REPAIR ON GLOBAL ROUTES
+# Setup and hold at both corners, hold into the SRAM macros included.
+repair_design_helper
+repair_timing_helper
+
+# The scan enable and test mode trees are constant under the functional
+# constraints, so their slews go unseen there. Slew and load are repaired once
+# more with the case analysis lifted, which also covers drivers that hold
+# repair sized down.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# CLOCK ARRIVALS
+source [file join [file dirname [info script]] report_clock_tree.tcl]
