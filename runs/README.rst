@@ -76,7 +76,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 0
      - 28,104 to 28,150 (53.4%)
    * - `07 <07-full-signoff.rst>`_
-     - work tree after a099a2b, committed as the next layout commit
+     - 2d576f3
      - GDS and the whole sign-off
      - 0 (worst +82.9)
      - 0
