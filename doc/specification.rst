@@ -1,0 +1,1027 @@
+Josselin-SEQ specification
+==========================
+
+``mxu_seq`` is the matrix-unit sequencer of one 128x128 INT8
+weight-stationary systolic array, together with the array's weight FIFO.
+It takes 128-bit CISC instructions from the host interface, turns them into
+unified-buffer (UB) address commands, weight requests and array commands,
+and streams weight tiles into the array at one 1,024-bit row per cycle. The
+chip has four arrays and one copy of the block for each.
+
+We build it as one flat level in ASAP7, closed at 1.15 ns (870 MHz) for the
+base revision and taken to 1.11 ns (900 MHz) by a timing ECO on the routed
+database. It holds about 7,200 flops and 18 SRAM macros. The row path from
+the weight macros to the east edge crosses the whole outline, so a
+partition would add boundary budgets without removing the hard path.
+
+Every port, the instruction format, the opcodes, the registers and the
+outcome of requests that meet are fixed in *Josselin-SEQ ports and
+registers*. This note gives the behaviour behind them, and the floorplan
+and clocking that carry it. Where the two differ, the ports note wins.
+
+Normal operation
+----------------
+
+A program is a stream of instructions of five kinds (read-host, read-weights,
+matrix-multiply, activate, write-host), whose fields and UB traffic are
+given in the sections *Instruction format* and *Decoder errors* of the
+ports note. A typical inference loop runs as follows.
+
+* A read-weights of ``n`` tiles enters the weight request queue at issue.
+  The request engine sends one ``wt_req`` per tile, 16 KiB apart, each
+  only when a tile slot is free to receive it. The weight-memory
+  controller answers with 256 beats of 512 bits per tile.
+* When a tile is complete in the FIFO and the array's shadow weights hold
+  no tile still waiting for its swap, the issue unit starts the tile's
+  shift. ``arr_wt_start`` is high in the shift's issue cycle, and rows 0 to
+  127 follow on consecutive cycles, ``SHIFT_LATENCY`` (4) cycles later.
+* A matrix-multiply with ``reuse`` = 0 (a fresh multiply) swaps the shadow
+  weights into use as the array starts it. It issues 128 cycles or more
+  after its tile's shift, once the array will be idle as its command
+  reaches the port. Its activation rows are read from the UB, one
+  ``ub_rd`` command a row.
+* An activate writes the array's results back to the UB and holds a
+  scoreboard entry until the UB returns ``ub_done``. A matrix-multiply or
+  write-host that reads rows of an outstanding write waits for it.
+
+The array computes one row per cycle. A tile shifts in 128 cycles, so a
+shift is hidden behind any matrix-multiply of 128 rows or more, and the
+next shift starts in the same cycle as the fresh multiply that empties the
+shadow weights. The weight stream refills a tile in 256 cycles, so tiles
+from the stream keep pace with matrix-multiplies of 256 rows or more. The
+testbench measures these as the figures below, against the specification's
+goals.
+
+========================  ======================================  ==========
+figure                    run                                     goal
+========================  ======================================  ==========
+``stream_busy_pct``       16 or more 256-row fresh multiplies on  99 or more
+                          tiles from the stream
+``preload_busy_pct``      back-to-back 128-row fresh multiplies   99 or more
+                          on tiles already in the FIFO
+``tile_load_cycles``      first to last row of a tile at the      128 or
+                          east port, inclusive                    fewer
+``shift_latency_cycles``  ``arr_wt_start`` to the tile's first    8 or fewer
+                          row                                     (4 by
+                                                                  design)
+========================  ======================================  ==========
+
+The preloaded case runs as below, with tile ``t`` shifted at cycle ``S``.
+Every 128-row multiply follows the previous one with no idle cycle.
+
+=============  ==========================================================
+cycle          event
+=============  ==========================================================
+S              ``arr_wt_start`` for tile t, shadow age counter 0
+S+4 to S+131   rows 0 to 127 of tile t at the east port
+S+128          fresh multiply for tile t issues (age counter 128), and the
+               shift of tile t+1 issues with it
+S+132          the multiply reaches the port, the array swaps tile t into
+               use, and row 0 of tile t+1 arrives in the same cycle
+S+260          the next fresh multiply reaches the port
+=============  ==========================================================
+
+Units and pipeline
+------------------
+
+Each unit is one module, and SRAMs, clock gates and synchronizers sit
+behind wrappers (``sram_sp_256x128``, ``sram_2p_128x64``, ``clock_gate``,
+``reset_sync``).
+
+==================  ==========================================================
+module              function
+==================  ==========================================================
+``inst_queue``      north input register, 128-entry queue in two
+                    ``fakeregfile_128x64`` (one per 64-bit half), registered
+                    ``inst_ready``, registered output to the decoder
+``inst_decoder``    decoded record in two stages (``ub_end`` with a carry),
+                    drops ``err_opcode``, ``err_count`` and ``err_range``
+``issue_unit``      in-order issue of one instruction a cycle, tile state,
+                    array prediction, shift issue, stall cause
+``ub_ctrl``         scoreboard, activation read streams, parked reads, write
+                    stream engine, ``ub_rd`` and ``ub_wr`` port registers
+``weight_fifo``     west input register, request queue and engine, fill and
+                    shift control, slot states, ``err_wt_last``
+``weight_slice``    eight copies, each with macros A_k and B_k, the slice write
+                    register, a local copy of the shift address, the group
+                    select and the capture register
+``array_out``       east row register, the command delay line and the port
+                    queue, ``err_array``
+``csr_axil``        AXI4-Lite slave on ``csr_clk``
+``csr_regs``        the registers, and on ``clk`` the event holding and the
+                    counter sums
+``clock_divider``   toggle register and the clock gate that make ``csr_clk``,
+                    and ``csr_clk_phase``
+==================  ==========================================================
+
+Instruction path
+~~~~~~~~~~~~~~~~
+
+``inst_data`` lands in the north input register and is written into both
+queue macros in the next cycle. The queue counts entries from the input
+register on, so ``inst_ready`` is registered and falls when the last free
+entry is taken. A pop does not make room in the same cycle. The read port
+feeds a registered output that the decoder takes with valid/ready.
+
+The decoder works in two stages. The first computes ``(count-1) *
+stride``, the second adds ``ub_base`` with a carry out of bit 19, so that
+``ub_end`` and the range check are registered before the issue unit sees
+the instruction. Unknown opcodes, counts of zero and ranges past 0xFFFFF
+are dropped here and set their error bit. The last three decoder errors of
+the ports note need the tile state and are detected at issue.
+
+Issue unit
+~~~~~~~~~~
+
+The issue unit looks at the decoded head instruction and decides from
+registered state only, in one cycle, because each issue updates the
+scoreboard and tile state that the next decision reads. Its outputs are
+registers. It owns:
+
+* ``array_wait``, the array prediction counter (12 bits),
+* the shadow state: a loaded flag and an age counter that saturates at 128,
+* the active flag, set by the first fresh multiply after a core reset,
+* ``tiles_owed`` (16 bits), the tiles requested by issued read-weights less
+  the tiles claimed by issued fresh multiplies,
+* the registers that drive ``shift_start`` (and ``arr_wt_start``), the
+  array command, the read-weights push and the UB stream issue,
+* the errors ``err_reuse``, ``err_no_tile`` and ``err_prefetch``, and the
+  stall cause.
+
+Weight path
+~~~~~~~~~~~
+
+``weight_fifo`` holds four tile slots in 16 ``fakeram_256x128``. Group A
+(A0 to A7) holds slots 0 and 2, group B holds slots 1 and 3, and row r of
+slot s sits at address ``(s/2)*128 + r`` of group ``s%2``. Macro k of a
+group holds row bits ``[128k+127:128k]``. The low beat of a row writes
+macros 0 to 3 of the filling group and the high beat macros 4 to 7, so a
+row takes two cycles to fill and a tile 256.
+
+The shift of a tile runs through fixed stages, and nothing in it waits.
+
+=====  ================================================================
+cycle  stage
+=====  ================================================================
+S      ``shift_start`` register (``arr_wt_start`` at the port)
+S+1    slice-local address and enables for row 0
+S+2    macro access, all eight macros of one group at one address
+S+3    capture register, next to the macros
+S+4    east register, row 0 at ``arr_wt_row``
+=====  ================================================================
+
+Row r follows r cycles later, so the shift control reads for 128
+consecutive cycles. A following shift can issue at S+128 at the earliest.
+
+Array interface
+~~~~~~~~~~~~~~~
+
+An array command issued in cycle I passes a delay line and is offered at
+the port in cycle I+4, the same latency as the rows, so commands and rows
+reach the array in issue order. The delay line ends in a port queue of five
+entries (``SHIFT_LATENCY`` + 1). In normal operation it holds only the
+command at the port for its one cycle. The other entries take the commands
+that can be in flight when the array first fails to take one: three not
+yet due, and the ones issued before ``command_waiting`` reaches the issue
+unit.
+
+Issue rules
+-----------
+
+At most one instruction issues per cycle, in program order. An instruction
+that cannot issue holds the head, and the stall cause names the first
+condition in the order listed that stopped it. Nothing issues while
+``CONTROL.pause`` is set (stall cause 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 66 16
+
+   * - instruction
+     - issues when
+     - stall cause
+   * - read-weights
+     - the request queue (4 entries) has room
+     - 6
+   * - fresh multiply
+     - the shadow is loaded and its age counter reads 127 or more
+     - 2
+   * -
+     - ``array_wait`` is 0 and no command waits at the port
+     - 3
+   * -
+     - its UB range overlaps no valid scoreboard entry, and the activation
+       read queue (2 entries) has room
+     - 1
+   * - reuse multiply
+     - ``array_wait`` is 0 and no command waits at the port
+     - 3
+   * -
+     - UB range and read queue as for a fresh multiply
+     - 1
+   * - activate
+     - ``array_wait`` is 0 and no command waits at the port
+     - 3
+   * -
+     - a scoreboard entry is free and the write stream queue (2 entries)
+       has room
+     - 4
+   * -
+     - its range overlaps no earlier read stream still being sent and no
+       parked read
+     - 5
+   * - read-host
+     - scoreboard entry and write queue as for an activate
+     - 4
+   * -
+     - read streams and parked reads as for an activate
+     - 5
+   * - write-host
+     - the parked-read buffer (2 entries) has room
+     - 7
+
+The head is dropped instead, with its error bit, in three cases: a
+read-weights that finds the request queue full when nothing in the weight
+path can move (``err_prefetch``), a fresh multiply with ``tiles_owed`` at 0
+(``err_no_tile``), and a reuse multiply with the active flag clear
+(``err_reuse``).
+
+The shift issues independently of the head instruction, when all of these
+hold:
+
+* the oldest slot in ring order is full and not shifting (``tile_available``),
+* no shift is reading (``shift_busy`` low, so at S+128 at the earliest),
+* the shadow is not loaded, or a fresh multiply issues in the same cycle.
+
+A fresh multiply decrements ``tiles_owed``, clears the shadow flag (unless
+the shift issues with it, which loads it again with age 0), and sets the
+active flag. A read-weights adds its tile count to ``tiles_owed``.
+
+Array prediction and the 128-cycle rule
+---------------------------------------
+
+The array executes its commands in order and a command of N rows keeps it
+busy for exactly N cycles from the one in which it starts (see *Neighbor
+rules*), and the issue unit predicts this. In the issue cycle I of an
+array command of N rows ``array_wait`` holds N-1, and it falls by one a
+cycle. An array command is decided in a cycle in which it reads 0, so the
+next one issues at I+N at the earliest and reaches the port at I+N+4, the
+first cycle in which the array is idle again. Hence each command is taken
+in the cycle it reaches the port, and a swap happens ``SHIFT_LATENCY``
+cycles after its fresh multiply issues.
+
+The age counter reads 0 in the shift's issue cycle S and counts up to 128.
+A fresh multiply is decided when it reads 127 or more, so it issues at
+S+128 or later and reaches the port at S+132 or later, after the tile's
+last row (S+131). This is why the command delay equals ``SHIFT_LATENCY``:
+a command that reached the port in its issue cycle would swap the tile in
+while rows 124 to 127 were still on their way.
+
+Because the swap time is exact, the next tile's shift can issue in the same
+cycle as the fresh multiply. Its row 0 reaches the array in the cycle of
+the swap, and the array's rule that a row arriving in the cycle of a swap
+belongs to the next tile keeps the two apart. Without the prediction, a
+fresh multiply queued behind a busy array (for example behind an activate
+or a long matrix-multiply) would swap late, and the next tile's rows would
+overwrite the shadow weights before the swap.
+
+If the array is not ready when a command reaches the port, the command
+waits at the port, ``err_array`` is set, and ``command_waiting`` stops the
+issue of array commands until the port queue is empty. No command is lost
+and the order holds, but the swap times are no longer exact, so a tile in
+the shadow weights can be overwritten before its swap. Software must reset
+the core after ``err_array``.
+
+Tile slots
+----------
+
+Each slot is in one of four states, shown two bits a slot in ``STATUS``.
+
+=============  ==========================================================
+state          meaning
+=============  ==========================================================
+0, free        holds nothing
+1, filling     reserved by a sent ``wt_req``, or receiving beats
+2, full        all 256 beats written, waiting for its shift
+3, shifting    being read by the shift, and free again after its last read
+=============  ==========================================================
+
+Slots are used in ring order 0, 1, 2, 3. The request engine sends the
+request of the head of the request queue only when the next slot in ring
+order is free, and reserves it. So a requested tile always has a slot and
+the controller does not stall inside a tile for lack of space. Beats fill the
+oldest reserved slot in ring order. The shift always takes the oldest full
+slot, so tiles are swapped in in delivery order, which is request order.
+
+Fill and shift meet on the single-port macros when the filling slot shares
+the shifting slot's group. The shift wins and keeps its latency. A fill
+beat that finds its group being read waits in its slice write register and
+holds the fill pipeline, so ``wt_ready`` falls, for up to 128 cycles.
+
+``wt_last`` is checked, not used. The beat counter decides where a tile
+ends, and ``wt_last`` on any other beat, or its absence on the 256th, sets
+``err_wt_last``.
+
+``err_prefetch`` is raised for a read-weights at the head when the request
+queue is full and none of these can happen: a request can be sent (the next
+slot is free), a slot is reserved or filling, a shift is reading, or a
+shift can start (a full slot and an empty shadow). In that state nothing
+will ever free a queue entry, because the multiply that would empty the
+shadow is behind the read-weights. The read-weights is dropped and its
+tiles are never requested.
+
+UB scoreboard and parked reads
+------------------------------
+
+The scoreboard has ``SCOREBOARD_ENTRIES`` entries of {valid, sent, tag,
+low, high}. The tag is the entry index. An activate or read-host allocates
+the lowest entry free at the start of the cycle. The entry's ``sent`` bit
+is set when the stream's last ``ub_wr`` command is accepted, and
+``ub_done`` with its tag frees it at the end of that cycle, so a check in
+the same cycle still sees it. A ``ub_done`` whose tag names no valid entry
+with ``sent`` set raises ``err_tag`` and is ignored.
+
+The checks run on range bounds (``ub_base`` to ``ub_end``), whatever the
+stride, because the decoder gives both ends before issue.
+
+* A matrix-multiply waits at issue until its range overlaps no valid
+  entry. Its read stream then enters the activation read queue.
+* A write-host always goes to the parked-read buffer at issue, in order.
+  The oldest parked read starts its stream once its range overlaps no
+  valid entry. Later entries wait behind it, so host reads stay in program
+  order. A write-host thus holds up the instructions behind it only when
+  the buffer is full.
+* An activate or read-host waits until its range overlaps no earlier read
+  stream that is still being sent and no parked read, whether started or
+  not. The wait ends when that stream's last command is accepted.
+
+The write stream engine sends one stream at a time from a queue of two, at
+one row a cycle while ``ub_wr_ready`` is high. Activation reads go ahead of
+host reads on ``ub_rd``.
+
+The rules are enough on their own because a later write cannot overlap
+an earlier parked read, so a parked read only waits for writes that are
+older than it, and each of those returns ``ub_done``.
+
+Errors
+------
+
+Each error is sticky in ``ERROR`` and can raise ``csr_irq``. The block
+goes on after each of them.
+
+================  ===================================  ==================
+bit               the block                            detected in
+================  ===================================  ==================
+``err_opcode``    drops the instruction                decoder
+``err_count``     drops the instruction                decoder
+``err_range``     drops the instruction                decoder
+``err_reuse``     drops the reuse multiply             issue unit
+``err_no_tile``   drops the fresh multiply             issue unit
+``err_wt_last``   goes on counting beats               weight FIFO
+``err_prefetch``  drops the read-weights               issue unit
+``err_tag``       ignores the ``ub_done``              UB controller
+``err_array``     keeps the command at the port, in    array interface
+                  order, and the issue of array
+                  commands waits, and a core reset
+                  is needed
+================  ===================================  ==================
+
+``err_no_tile`` replaces a hang. A fresh multiply with no tile owed would
+wait for a shift that cannot come, since a read-weights behind it cannot
+issue. With ``tiles_owed`` above 0 a tile is always on its way: in the
+request queue, requested, in a slot or in the shadow weights.
+
+CSR events
+~~~~~~~~~~
+
+The registers live on ``csr_clk``, which samples core signals only at every
+second ``clk`` edge. A core event lasts one ``clk`` cycle, so ``csr_regs``
+holds each error pulse on ``clk`` until the next ``csr_clk`` edge has
+sampled it, and adds the counter increments (issued, busy, stalled, tiles)
+of both ``clk`` cycles of each ``csr_clk`` period, using the divider phase.
+A counter can thus rise by 2 at one ``csr_clk`` edge. The holding
+registers belong to the CSR domain, so a core reset does not lose an event
+that came before it.
+
+Resets
+------
+
+Each reset asserts asynchronously and is released through its own
+``reset_sync`` at the second rising edge of its clock after the pin rises.
+Every valid and ready output of a domain is ANDed with its synchronizer
+output, so it falls the moment the pin falls, and no port accepts a
+transfer while the logic behind it is in reset. The first transfer can
+happen at the first rising edge after the release.
+
+``rst_n`` alone
+  The queue, decoder, issue state, scoreboard, UB streams, parked reads,
+  weight FIFO, request queue and array interface return to reset. A
+  command waiting in the port queue is lost. The array's command logic,
+  this array's UB port and its weight-memory channel are reset with
+  ``rst_n`` too, so nothing survives on either side of those links, and
+  no stale ``ub_done`` or beat arrives afterwards. ``csr_clk`` keeps
+  running, the registers keep their values, and a pause that is set stays
+  set.
+
+``csr_aresetn`` alone
+  The AXI4-Lite slave drops any transfer in progress, and the registers
+  return to their reset values (no pause, no error, no enable, counters 0).
+  Core events and counter increments during the reset are lost. The core
+  keeps running.
+
+both (power-up)
+  All of the above. The divider's toggle register is reset only while both
+  resets are asserted, through its own synchronizer, so ``csr_clk`` starts
+  after power-up and keeps running through a reset of either domain alone.
+
+In ``shift`` mode ``scan_mode`` holds every synchronizer output inactive.
+
+Neighbor rules
+--------------
+
+The block relies on these, and the testbench's neighbor models keep them.
+
+* The array executes commands in order and never takes one ahead. An idle
+  array holds ``arr_cmd_ready`` high and starts an offered command in that
+  cycle. A command of N rows keeps it busy for exactly N cycles, with
+  ``arr_cmd_ready`` low in all but the first, and it holds the signal low
+  for no other reason than reset.
+* The array loads arriving rows into its shadow weights in order. An op-1
+  command swaps the shadow weights into use in the cycle it starts, and a
+  row that arrives in that cycle belongs to the next tile.
+* The UB executes writes in acceptance order and serves an accepted read
+  before any write that it accepts later. It returns ``ub_done`` once per
+  write stream, after the stream's last row, late and in any order across
+  streams.
+* The weight-memory controller delivers tiles in request order, 256 beats
+  each, with ``wt_last`` on the last.
+* All three are reset with ``rst_n``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edges east and west, at 52%
+utilization counted on the routed design as standard cells (taps, clock
+tree and hold buffers included, fill and decap excluded) plus macros over
+the core area.
+
+Core area
+~~~~~~~~~
+
+We count flops unit by unit.
+
+=====================  ======  ==========================================
+unit                   flops   main contents
+=====================  ======  ==========================================
+``inst_queue``         290     input and output registers (2 x 129),
+                               pointers and level
+``inst_decoder``       230     two stages of the decoded record (114 bits)
+``issue_unit``         180     counters, tile state, command (31), push
+                               (45) and stream issue registers
+``ub_ctrl``            1,150   16 entries x 42 bits, two read streams, two
+                               parked reads, two write streams, ports
+``weight_fifo``        770     west input register (514), request queue
+                               (4 x 44), fill and shift control
+``weight_slice`` x 8   2,220   write register (138), local address (11)
+                               and capture register (128) per slice
+``array_out``          1,220   east row register (1,025), delay line,
+                               port queue (5 x 30), port register
+CSR and divider        290     AXI4-Lite (90), counters (128), error and
+                               enables (18), holding and sums, status
+total                  6,350
+=====================  ======  ==========================================
+
+With the scan flop (SDFHx1, 1.35 x 0.27 um, 0.36 um2) the flops take about
+2,300 um2. We take the logic, clock gates and port buffers at 60% of that,
+about 1,400 um2, so placement sees about 3,700 um2. The tree, the hold
+buffers (about 80 ps into each macro input at FF) and the taps add about
+35%, which gives 5,000 um2 of cells on the routed design. These are
+estimates until the first synthesis (see *First cell counts*).
+
+The macros take 16 x 16.72 x 84.0 um plus 2 x 8.36 x 33.6 um, that is
+23,034 um2. At 52% the core is then (23,034 + 5,000) / 0.52 = 53,900 um2,
+about 190 um wide and 284 um tall. The outline is fixed at RTL freeze from
+the first full pass's measured area.
+
+Placement
+~~~~~~~~~
+
+::
+
+   north: inst_, csr_, rst_n, scan_ (12 um strip)
+   +----+-------------+-------------+-------------+--------+
+   |    |  A0 | | B0  |  A1 | | B1  |  A2 | | B2  |        |
+   | W  +-------------+-------------+-------------+ east   |
+   | e  |  A3 | | B3  |   control,  |  A4 | | B4  | row    |
+   | s  |             |  IQ macros  |             | regs   |
+   | t  +-------------+-------------+-------------+        |
+   |    |  A5 | | B5  |  A6 | | B6  |  A7 | | B7  |        |
+   +----+-------------+-------------+-------------+--------+
+   south: ub_ (12 um strip)
+
+* The weight macros stand upright in three tiers of 84 um. In each slice
+  A_k is mirrored so that its pin edge faces B_k's across a channel of
+  14 um, the narrowest in which the kit's tap insertion places taps. The
+  channel holds the slice write register, the local address copy, the group
+  select and the capture register. A slice column is then 2 x 16.72 + 14 =
+  47.4 um wide.
+* Neighbouring slices stand back to back with a 2 um gap that is a hard
+  placement blockage, so that no row narrower than 14 um is left beside a
+  macro. Three slice columns take 142.3 + 4 = 146.3 um of the 190.
+* The remaining 43.7 um form a west strip of 16 um (the weight-stream input
+  register and the write fan-out) and an east strip of 27.7 um (the east
+  row register, the command port and their buffers, each slice's bits in
+  its own tier's band).
+* The three tiers take 252 um of the 284. The two gaps between tiers are
+  4 um wide, blocked for placement and left to routing, and the north and
+  south strips are 12 um each for the port registers of those edges.
+* The centre slot (47.4 x 84 um) holds the two queue macros (562 um2), the
+  decoder, the issue unit, the UB controller and the CSRs, about 1,700 um2
+  of cells, so the read-address fan-out to the eight slices is short.
+* Macros are placed by a script that finds them by name, on the
+  manufacturing grid, overlapping nothing. Soft blockages keep unrelated
+  logic out of the slice channels.
+
+Pins
+~~~~
+
+=====  ===================================================  =====  ======
+edge   ports                                                pins   length
+=====  ===================================================  =====  ======
+west   ``wt_`` (512 data, valid, ready, last), ``wt_req_``  550    284 um
+       (valid, ready, 32 address), ``clk`` in the middle
+north  ``inst_`` (130), ``csr_`` (108 AXI4-Lite and         258    190 um
+       ``csr_irq``, ``csr_aresetn``), ``csr_clk_phase``,
+       ``rst_n``, ``scan_`` (18)
+south  ``ub_rd_`` (24), ``ub_wr_`` (29), ``ub_done_`` (7)   60     190 um
+east   ``arr_wt_row`` (1,024), ``arr_wt_valid``,            1,059  284 um
+       ``arr_wt_start``, ``arr_cmd_`` (32)
+=====  ===================================================  =====  ======
+
+The east pins of row bits ``[128k+127:128k]`` lie in the band of the tier
+that holds slice k. An outer tier's band of 84 um takes 384 row pins, on
+M4 and M6 at 0.048 and 0.064 um pitch, which is one track in three on M6.
+
+Row routing
+~~~~~~~~~~~
+
+Rows run east over the macros on M6, the only horizontal signal layer above
+the macros' M1 to M4 blockage, with repeaters only in the channels. A tier
+band of 84 um has 84 / 0.064 = 1,312 M6 tracks. The M6 power straps take
+about 15%, which leaves about 1,100 for signals. The busiest cross-section
+of an outer tier lies between its second and third slice: the rows of the
+first two slices (256) and the write data of the third (128), 384 wires
+with about 30 control wires, some 38% of the free tracks. In the middle
+tier the rows of slice 3 and the write data of slice 4 cross the control
+slot, about 290 wires. M5 and M7 carry the vertical fan-out.
+
+Clocks and timing
+-----------------
+
+Clocks
+~~~~~~
+
+* ``clk`` enters at the middle of the west edge, the edge point nearest the
+  tree's centre that no wide bus crowds. A trunk runs to the centre, then
+  an H-tree on M6 and M7 with double width and double spacing reaches the
+  nine slots, with one tap per tier band for each of the four strips, then
+  leaf clusters. Clock cells are LVT.
+* ``csr_clk`` is ``clk`` through a ``clock_gate`` that passes every second
+  rising edge, declared with ``-edges {1 2 5}`` on the gate's output. It is
+  high for 575 ps of its 2,300 ps period, its edges are ``clk``'s, and the
+  two trees balance together. ``csr_clk_phase`` is registered on ``clk``
+  and timed by ``clk`` at 50% of its period.
+* The macro clock pins join the register tree and may lead their slice
+  registers by up to about 40 ps, which cuts the hold buffering into the
+  macros.
+
+===============================  ======  =====
+item                             target  limit
+===============================  ======  =====
+``clk`` insertion at SS          300 ps  350 ps
+``csr_clk`` insertion at SS      350 ps  420 ps
+skew over all sinks (flops and   60 ps   80 ps
+macro clock pins)
+===============================  ======  =====
+
+The insertion limit exists because the array and UB neighbors share the
+chip's clock tree and their links carry no skew budget. The farthest macro
+clock pins lie about 210 um (Manhattan) from the centre of the outline, and
+the trunk from the west pin adds about 80 um.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At SS with OCV, 1.15 ns, the setup uncertainty is 34.5 ps (3%). The macros
+have one Liberty view, so every corner times them with a 10% derate.
+
+========================================  ================================
+path                                      budget
+========================================  ================================
+weight macro to capture register          240 ps access with derate, about
+                                          100 ps of select, wire and setup,
+                                          35 ps uncertainty, 775 ps left
+capture register to east register (up to  about 350 ps with repeaters in
+170 um)                                   the channels
+east register to port                     690 ps after the 40% budget
+west port to input register               518 ps after the 55% budget
+north ``inst_`` to input register         575 ps after the 50% budget
+south ``ub_`` port registers              633 ps after the 45% budget
+issue decision                            one cycle, about 650 ps: range
+                                          compares against every entry,
+                                          tile and array state, scoreboard
+                                          and tile state update
+========================================  ================================
+
+The issue decision is the deepest logic in the block. At 16 entries it is
+32 comparisons of 20 bits, an OR over the entries, the per-opcode
+conditions and the update enables. ``SCOREBOARD_ENTRIES`` is the knob that
+trades its depth against how many writes can be outstanding.
+
+The base revision keeps SLVT well under the 28% cap, so that the ECO to
+1.11 ns has Vt to swap. The ECO may touch 2% of the routed design's
+instances.
+
+Sizing parameter
+----------------
+
+``SCOREBOARD_ENTRIES`` sets the scoreboard depth, 16 planned and 8 to 32
+allowed. Each entry allows one more outstanding write stream before a
+dependent read stalls, and costs 42 flops and two 20-bit comparisons on the
+issue path. The tag port is 5 bits wide for every value. The choice is made
+after trial synthesis from the issue decision's slack and the area.
+
+First cell counts
+-----------------
+
+The first synthesis, at 16 entries, gave 17,571 cells. The plan had put the
+block at about 50,000 cells, so we synthesized the allowed range and kept
+the value that comes nearest.
+
+=======================  ======  ======  ======  ======
+``SCOREBOARD_ENTRIES``   8       16      24      32
+=======================  ======  ======  ======  ======
+cells after synthesis    16,596  17,571  18,379  19,284
+=======================  ======  ======  ======  ======
+
+Each entry costs about 110 cells. We set 32, the top of the range. The
+block is then 19,284 cells and 7,178 registers after synthesis, and 26,418
+placed instances with scan, taps and repair buffers. It stays about 2.6
+times smaller than planned. The flops match the count above within 15%, so
+the difference lies in the logic: the plan allowed about seven cells a
+flop, and these units need fewer than three. The planned size is corrected to about
+20,000 cells after synthesis. Neither padding nor cut function would serve
+the design, and the sign-off ceiling of 100,000 cells is unaffected.
+
+The flop count came out at 7,178 against 6,350 estimated above, mainly from
+the 32 scoreboard entries (1,344 flops against 672 at 16). The cell area at
+placement is 4,130 um2, close to the estimate of 3,700 um2. At 32 entries the
+issue decision met timing at placement with the rest of the block (worst
+setup slack at SS +63.9 ps, run 02 of the runs table, on a port path).
+
+Protocol models
+---------------
+
+Two Murphi models check the tile-slot protocol and the UB scoreboard. The
+messages model lets the block and its three neighbors exchange messages in
+any interleaving. The pipeline model steps the issue unit, ``ub_ctrl``, the
+weight FIFO and ``array_out`` once per ``clk`` cycle with every table they
+keep. ``make model`` generates each verifier with rumur (Debian package
+``rumur``), compiles it with ``-O2 -mcx16``, runs it on four threads under a
+five-minute limit, and fails on an error, a deadlock, a liveness violation
+or a time-out. It runs outside CI.
+
+Both models choose every instruction from all opcodes and a few shapes, so
+they cover every program of their length. Idle fields (empty slots, invalid
+entries, finished streams) are undefined, so that states that differ only
+in dead data merge. A program has ended when every instruction is issued or
+dropped, every stream sent, every entry freed and the array idle. The model
+then resets and starts the next program, so an end state has a successor,
+and rumur's deadlock check (``stuttering`` mode) reports exactly the states
+that no rule changes, which are the hangs.
+
+The models check:
+
+* ownership: a UB row is never read while an earlier write to it awaits its
+  ``ub_done``, a slot is never filled while it is full or shifting, a fill
+  write and a shift read never meet at one macro group (pipeline), and the
+  shadow weights never take a row of the next tile before the swap of the
+  previous one,
+* data: every swap takes in a complete tile, the next in delivery order, no
+  reuse multiply reaches an array with no active tile, and every UB read
+  returns the value of the last earlier write in program order (messages),
+* order: a UB row is never written before an earlier read of it has been
+  accepted, weight rows reach the array in order, and no command reaches a
+  busy array,
+* errors: ``err_array`` is raised only when the array breaks its rule
+  (pipeline), and a message that its receiver does not expect in its state
+  is an error (messages),
+* deadlock: no reachable state is a hang. The messages model also checks
+  with rumur's ``liveness`` that a program can end from every state.
+
+Messages model
+~~~~~~~~~~~~~~
+
+The messages are the UB write command, ``ub_done``, the UB read, the weight
+request, the fill beat, the weight row and the array command (op 1 is the
+swap). Each handshake port is one register. The UB serves a read as it
+accepts it and executes writes late, the most adversarial order its rule
+allows, and returns ``ub_done`` in any order once a stream's last write is
+executed. The weight-memory controller takes requests and sends beats at
+any pace. The east port is one ordered channel of rows and commands,
+because both reach it exactly ``SHIFT_LATENCY`` cycles after issue and
+commands issue only when the array will be idle. The pipeline model checks
+that this holds.
+
+==============================  =============================================
+size                            value
+==============================  =============================================
+program                         4 instructions of 6 opcodes, read-weights
+                                of 1 or 2 tiles
+tile                            2 rows, 2 beats
+slots, shadow, request queue    2, 1, 1 entry
+scoreboard, parked reads        2, 2 entries, with 1 activation read and 1
+                                write stream queued
+east channel                    5 rows and commands
+UB                              2 rows, ranges {0,1} and {1}
+==============================  =============================================
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The model holds the scoreboard, the slot table, the shadow state with its
+age counter, ``array_wait``, ``tiles_owed``, the parked-read buffer, the row
+pipeline (stages S+1 to S+4), the command delay line, the port register and
+the five-entry port queue. Every decision reads the state at the start of the cycle, as the
+registered issue does. The array keeps its rule cycle by cycle and loads its
+shadow weights row by row. The inputs are:
+
+* an instruction at the decoder in any cycle after the last one left it,
+  which also stands for an empty queue or a pause,
+* the first beat of each tile after any wait, then one beat a cycle unless
+  the fill holds it,
+* ``ub_done`` for any entry whose stream is sent, in any later cycle,
+* at most one cycle in which an idle array holds ``arr_cmd_ready`` low,
+  which must raise ``err_array``.
+
+The model has only the stalls and bypasses stated in *Issue rules* and
+*Tile slots*. Both model slots lie in one macro group, so that every shift
+meets a fill, as slots 0 and 2 do in the block.
+
+==============================  =============================================
+size                            value
+==============================  =============================================
+program                         4 instructions of 5 opcodes (no
+                                read-host), read-weights of 1 or 3 tiles
+tile                            3 rows (128 in the block), one beat a row,
+                                fresh multiply at age 2 or more (127)
+``SHIFT_LATENCY``               4
+array command                   1 or 4 rows
+slots, shadow, request queue    2 (in one macro group), 1, 1 entry
+scoreboard, parked reads        2, 2 entries, with 1 activation read and 1
+                                write stream queued
+UB                              3 rows, ranges {0,1}, {1,2} and {2}
+==============================  =============================================
+
+``make model`` checks the pipeline model for deadlock but not for
+liveness. Every counter in it saturates and every stream ends, so a hang
+settles in a state that no cycle changes, and the deadlock check reports
+it. One run with the liveness property added passed in 237 s on four
+threads, too close to the limit to keep.
+
+Left out
+~~~~~~~~
+
+* Reset: neither model resets in mid-program. The bench runs
+  ``reset_core``, ``reset_csr`` and ``reset_both`` cover the resets.
+* Neighbor stalls in the pipeline model: ``ub_rd_ready``, ``ub_wr_ready``
+  and ``wt_req_ready`` are always high, and the weight source pauses only
+  before a tile. The messages model covers any neighbor timing.
+* Read-host in the pipeline model. It allocates and checks as an activate
+  does, without the array command.
+* The decoder errors, ``err_tag`` and ``err_wt_last`` (the neighbors keep
+  their rules), the stall causes, the CSR side, and strides (the ranges are
+  bounds).
+* Two cycles that only delay the block: a read-weights waits a cycle after
+  the previous push, and ``err_prefetch`` needs its condition in two cycles
+  running.
+* Sizes: four slots, a request queue of four, up to 32 entries, read and
+  write queues of two, and 128-row tiles. The rules use these sizes only as
+  bounds and in the ring order, which two slots exercise, but a fault that
+  needs three outstanding writes or three slots in flight is not seen.
+* The depth of the port queue. The models never hold more than two waiting
+  commands, so the five entries rest on the timing in *Array interface*.
+
+Results
+~~~~~~~
+
+Run of ``make model`` on this machine with rumur 2025.02.02, four threads
+each.
+
+==========  ===========  ============  ======  ========
+model       states       rules fired   time    result
+==========  ===========  ============  ======  ========
+messages    5,951,729    25,309,132    75 s    no error
+pipeline    7,875,767    26,821,159    41 s    no error
+==========  ===========  ============  ======  ========
+
+Generating and compiling the two verifiers adds about 11 s. In the
+messages model most of the time goes into the liveness check.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each check was seen to fail on a variant of a model with one rule taken out
+or changed. The variants are not kept. They ran on one thread, so each
+counterexample is a shortest one, and its program is a case for the bench
+to replay at full size (last column). In the programs, RW n is a
+read-weights of n tiles, MF and MR are fresh and reuse multiplies, ACT is
+activate, RH and WH are read-host and write-host, and ``long`` marks a
+command longer than a tile. In the messages model a and b are UB rows {0,1}
+and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 22 18 28
+
+   * - model
+     - rule taken out or changed
+     - failing check
+     - program
+     - bench replay
+   * - messages
+     - fresh multiply sent before its tile's last row
+     - swap of an incomplete tile
+     - RW 1, MF a
+     - fresh multiply right behind its read-weights; op 1 at the port no
+       earlier than the cycle after row 127
+   * - pipeline
+     - fresh multiply at age 126
+     - swap of an incomplete tile
+     - RW 1, MF a
+     - same case, the command at S+132 exactly
+   * - messages
+     - activate sent while the array is busy
+     - command to a busy array
+     - ACT b, ACT a
+     - two activates in a row, the second at the port exactly ``count``
+       cycles after the first
+   * - pipeline
+     - array command at ``array_wait`` 1
+     - ``err_array`` while the array keeps its rule
+     - ACT long a, ACT a
+     - activate of 256 rows, then an activate, with no ``err_array``
+   * - pipeline
+     - ``err_array`` not raised
+     - row of the next tile before the swap, with no error
+     - RW 3, MF a (late)
+     - ``arr_cmd_ready`` low for one cycle as a fresh multiply reaches the
+       port with the next shift issued beside it, ``err_array`` set
+   * - messages
+     - shift while the shadow is loaded
+     - second tile in the shadow weights
+     - RW 2
+     - read-weights of two tiles and no multiply, one ``arr_wt_start``
+   * - pipeline
+     - shift while the shadow is loaded
+     - row of the next tile before the swap
+     - RW 3
+     - as above with three tiles
+   * - pipeline
+     - fill not held while its group shifts
+     - fill write and shift read on one group
+     - RW 3
+     - shift of slot s while slot s+2 fills, in several beat phases
+   * - messages
+     - request sent with no free slot
+     - request with no slot free
+     - RW 1, RW 2
+     - more tiles than slots with a slow weight source, never more
+       requests than free slots
+   * - pipeline
+     - request sent to a slot that is not free
+     - shift of a slot that is not full
+     - RW 1, RW 3
+     - as above
+   * - pipeline
+     - shift pointer not advanced
+     - deadlock
+     - RW 1, RW 1, MF a, MF a
+     - two tiles swapped in request order
+   * - messages
+     - no ``tiles_owed`` check
+     - deadlock
+     - MF a
+     - fresh multiply first, ``err_no_tile`` and the program goes on
+   * - pipeline
+     - no ``tiles_owed`` check
+     - deadlock
+     - MF a
+     - as above
+   * - messages
+     - no ``err_prefetch``
+     - deadlock
+     - RW 2, RW 2, RW 1
+     - read-weights past the slots, shadow and request queue with no
+       multiply, ``err_prefetch`` and the next instruction issues
+   * - pipeline
+     - no ``err_prefetch``
+     - deadlock
+     - RW 1, RW 3, RW 1
+     - as above
+   * - messages
+     - multiply without the scoreboard check
+     - read while an earlier write awaits its done
+     - RH a, RW 1, MF a
+     - read-host then fresh multiply on the same rows with a late
+       ``ub_done``, no ``ub_rd`` of those rows before it
+   * - messages
+     - as above, with the ownership check off
+     - read returns stale data
+     - RH a, RW 1, MF a
+     - as above, data compared
+   * - pipeline
+     - multiply without the scoreboard check
+     - read while an earlier write awaits its done
+     - RW 1, ACT a, MF a
+     - as above with an activate
+   * - messages
+     - parked read started before its writes are done
+     - read while an earlier write awaits its done
+     - RH a, WH a
+     - write-host right behind a read-host on the same rows
+   * - pipeline
+     - parked read started before its writes are done
+     - read while an earlier write awaits its done
+     - ACT a, WH a
+     - as above behind an activate
+   * - messages
+     - write without the parked-read check
+     - write before an earlier parked read
+     - WH a, RH a
+     - write-host then read-host on the same rows with ``ub_rd_ready`` low,
+       no ``ub_wr`` of those rows before the last ``ub_rd`` is accepted
+   * - pipeline
+     - write without the read-stream check
+     - write before an earlier parked read
+     - WH a, ACT b
+     - as above with an activate
+   * - messages
+     - UB returns ``ub_done`` after the first row
+     - unexpected ``ub_done``
+     - RH a
+     - ``ub_done`` for a stream not fully sent, ``err_tag`` and the entry
+       kept
+
+Three variants passed or sized the models. Without the shift's own
+spacing check the pipeline model reached the same 7,871,089 states. With a
+port queue of two entries it passed, and with one entry it overflowed on
+RW 1, ACT a, MF c and the array's one late cycle. With four places in its
+east channel the messages model overflowed on RW 2, RW 1, MF a.
+
+What the models decided
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The UB may return ``ub_done`` no earlier than the cycle after it accepts
+  the stream's last ``ub_wr``. The scoreboard sets ``sent`` from a
+  registered copy of that acceptance and takes ``ub_done`` through a
+  register, so a ``ub_done`` in the same cycle would find ``sent`` clear,
+  raise ``err_tag`` and hold the entry for good.
+* The age counter and the array prediction are compared in the cycle
+  before the issue, so the thresholds are 127 and 0 with ``array_wait``
+  loaded with N-1. The pipeline model fails with either one cycle early.
+* A shift can issue at age 127 at the earliest, as in the RTL, so its
+  ``shift_start`` falls in the last read cycle of the previous shift, while
+  ``shift_busy`` is still high. The check adds nothing to the shadow rule,
+  because the shadow empties only through a fresh multiply at age 127, and
+  the model without it reached the same states. We keep it because it is
+  cheap and keeps the macros safe if the shadow state is wrong.
+* Fill and shift meet in the cycle in which the slice holds the read
+  enables of a row (S+1+r), and a slot is free after the edge that reads
+  its last row (the end of S+128). The model uses these cycles, so a
+  request can follow a shift as early as in the RTL.
+* After ``err_array`` the swap times are no longer exact, and the pipeline
+  model shows the shadow weights being overwritten. We keep the order,
+  lose no command and require a core reset, rather than add logic that
+  re-synchronizes the prediction.
+* A write checks the whole range of an earlier read stream until the
+  stream's last command is accepted, not only the rows still to be sent,
+  so the issue path needs no compare against a stream's current address.
+* A parked read waits in the RTL for the entries that overlapped it at
+  issue, and in the model for every valid entry that overlaps it. The two
+  agree because no later write can overlap a parked read.
+* An activate or read-host takes the lowest entry free at the start of the
+  cycle, so an entry that ``ub_done`` frees is reused from the next cycle.
+* The models drop a read-weights with ``err_prefetch`` as soon as none of
+  the four conditions in *Tile slots* holds. The block needs this in two
+  cycles running, which delays the drop by a cycle and changes nothing
+  else.
+* ``command_waiting`` is set by a command that the array did not take and
+  by any due command behind the port register, as in ``array_out``. It is
+  low in the cycle after the array takes a waiting command if nothing else
+  is due, so after ``err_array`` the issue unit can send one more command
+  on its stale prediction. That command waits at the port in turn and is
+  not lost.
+* The east channel of the messages model needs five places. A tile's rows,
+  its fresh multiply and the next tile's rows can all be in flight at
+  once, as they are in the block from S+128 to S+131.
