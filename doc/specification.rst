@@ -752,9 +752,9 @@ Pipeline model
 The model holds the scoreboard, the slot table, the shadow state with its
 age counter, ``array_wait``, ``tiles_owed``, the parked-read buffer, the row
 pipeline (stages S+1 to S+4), the command delay line, the port register and
-the five-entry port queue. Every decision reads the state at the start of the cycle, as the
-registered issue does. The array keeps its rule cycle by cycle and loads its
-shadow weights row by row. The inputs are:
+the five-entry port queue. Every decision reads the state at the start of
+the cycle, as the registered issue does. The array keeps its rule cycle by
+cycle and loads its shadow weights row by row. The inputs are:
 
 * an instruction at the decoder in any cycle after the last one left it,
   which also stands for an empty queue or a pause,
@@ -786,7 +786,7 @@ UB                              3 rows, ranges {0,1}, {1,2} and {2}
 ``make model`` checks the pipeline model for deadlock but not for
 liveness. Every counter in it saturates and every stream ends, so a hang
 settles in a state that no cycle changes, and the deadlock check reports
-it. One run with the liveness property added passed in 237 s on four
+it. One run with the liveness property added passed in 264 s on four
 threads, too close to the limit to keep.
 
 Left out
@@ -974,7 +974,7 @@ and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
        kept
 
 Three variants passed or sized the models. Without the shift's own
-spacing check the pipeline model reached the same 7,871,089 states. With a
+spacing check the pipeline model reached the same 7,875,767 states. With a
 port queue of two entries it passed, and with one entry it overflowed on
 RW 1, ACT a, MF c and the array's one late cycle. With four places in its
 east channel the messages model overflowed on RW 2, RW 1, MF a.
