@@ -222,8 +222,10 @@ Each instruction's rows go out in order, one command a row, at addresses
 ``ub_base + i * stride``. Activation reads (matrix-multiply) go ahead of
 host reads (write-host) when both wait. The UB executes writes in
 acceptance order and serves an accepted read before any write that it
-accepts later. It returns ``ub_done`` once for each write stream, after
-that stream's last row, possibly late and in any order across streams.
+accepts later. It returns ``ub_done`` once for each write stream, no
+earlier than the cycle after it accepts that stream's last ``ub_wr``,
+possibly late and in any order across streams. A ``ub_done`` in the cycle
+of that acceptance is an error (``err_tag``), and the entry stays held.
 
 Hazard rules
 ~~~~~~~~~~~~

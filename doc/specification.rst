@@ -250,7 +250,9 @@ The shift issues independently of the head instruction, when all of these
 hold:
 
 * the oldest slot in ring order is full and not shifting (``tile_available``),
-* no shift is reading (``shift_busy`` low, so at S+128 at the earliest),
+* the age counter of the previous shift has reached 127 (``shift_done``),
+  so the next shift issues at S+128 at the earliest and its first read
+  follows the previous shift's last read,
 * the shadow is not loaded, or a fresh multiply issues in the same cycle.
 
 A fresh multiply decrements ``tiles_owed``, clears the shadow flag (unless
