@@ -84,3 +84,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 179 over the adjusted capacity, 0 over the real one
      - 0
      - 28,150 (53.45%)
+   * - `08 <08-signoff-pass.rst>`_
+     - 4690fdc, clean clone
+     - GDS, the whole sign-off (PASS) and the own checks
+     - 0 (worst +82.9)
+     - 0
+     - +4.4 (FF)
+     - as run 07
+     - 0
+     - 28,150 (53.45%)
