@@ -46,7 +46,14 @@ cell area (sign-off)            4,820 um2       4,820 um2
 power on the workload           124.2 mW        124.2 mW
 ==============================  ==============  ==============
 
-Not covered by this run: the DRC deck judged a fifth of the die's windows,
+The DRC deck judges a fifth of the die's windows in each run. Two more
+draws on the same layout (``signoff run signoff/mxu_seq.toml --only drc
+--seed 2`` and ``--seed 3``) passed too, each on another 116 windows::
+
+   PASS  drc          3 of 3 items passed, 1306 s
+           note: the deck ran on 116 of the die's 580 windows; --seed draws others
+
+Not covered by this run: windows that none of the three draws took,
 the macros are black boxes in DRC and LVS, and SRAM timing, power and IR
 drop rest on typical-only views, so they are estimates. The timing ECO to
 1.11 ns is not part of this revision's sign-off.

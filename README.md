@@ -61,7 +61,9 @@ Open:
   the other 11 (bits of the decoder's `stage_offset`) by 20,000 random
   cycles. The equivalence checker proves the placed netlist equal to the
   RTL in full.
-* The DRC deck ran on 116 of the die's 580 windows.
+* The DRC deck judges 116 of the die's 580 windows in a run. Three draws
+  (the sign-off run and seeds 2 and 3) passed, and the windows that none of
+  them took are unchecked.
 
 Targets and results
 -------------------
