@@ -92,8 +92,8 @@ sign-off timing and the two Murphi models (``make model``).
      - Fill and shift are arbitrated at the macros. The fill write waits in
        its slice write register and holds the fill pipeline, and the shift
        keeps its latency.
-     - ``preload``, ``workload``, ``random1``, ``random2`` (shifts that
-       start on the filling group in several beat phases), pipeline model
+     - ``review`` (a shift that reads the group being filled, in four beat
+       phases), ``errors``, ``random1``, pipeline model
    * - R8
      - MM0, ACT0, WH0, MM1: WH0 waited on ACT0's write and, with in-order
        issue, held MM1 about 500 cycles, leaving the array about a third

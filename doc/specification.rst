@@ -855,51 +855,66 @@ and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
      - fresh multiply sent before its tile's last row
      - swap of an incomplete tile
      - RW 1, MF a
-     - fresh multiply right behind its read-weights; op 1 at the port no
-       earlier than the cycle after row 127
+     - ``review``: read-weights of one tile from a fast source, then a
+       128-row fresh multiply, op 1 at the port at S+132 exactly. In
+       every run the array model fails a swap before S+132 or with a
+       shadow row missing
    * - pipeline
      - fresh multiply at age 126
      - swap of an incomplete tile
      - RW 1, MF a
-     - same case, the command at S+132 exactly
+     - as above
    * - messages
      - activate sent while the array is busy
      - command to a busy array
      - ACT b, ACT a
-     - two activates in a row, the second at the port exactly ``count``
-       cycles after the first
+     - ``review``: activates of 256 rows and of 1 row on the same rows,
+       the second taken exactly 256 cycles after the first, with
+       ``ERROR`` unchanged
    * - pipeline
      - array command at ``array_wait`` 1
      - ``err_array`` while the array keeps its rule
      - ACT long a, ACT a
-     - activate of 256 rows, then an activate, with no ``err_array``
+     - as above
    * - pipeline
      - ``err_array`` not raised
      - row of the next tile before the swap, with no error
      - RW 3, MF a (late)
-     - ``arr_cmd_ready`` low for one cycle as a fresh multiply reaches the
-       port with the next shift issued beside it, ``err_array`` set
+     - ``errors``: three tiles loaded, ``arr_cmd_ready`` low in the cycle
+       in which a fresh multiply reaches the port beside the next shift,
+       ``err_array`` read before the next command arrives, the command
+       taken at S+5 and every command in order, then a core reset and two
+       fresh multiplies checked again
    * - messages
      - shift while the shadow is loaded
      - second tile in the shadow weights
      - RW 2
-     - read-weights of two tiles and no multiply, one ``arr_wt_start``
+     - ``review``: read-weights of three tiles and no multiply, exactly one
+       ``arr_wt_start`` and two full slots in ``STATUS``. In every run the
+       array model fails row 0 of a tile that arrives while another one
+       waits in the shadow weights with no swap
    * - pipeline
      - shift while the shadow is loaded
      - row of the next tile before the swap
      - RW 3
-     - as above with three tiles
+     - as above
    * - pipeline
      - fill not held while its group shifts
      - fill write and shift read on one group
      - RW 3
-     - shift of slot s while slot s+2 fills, in several beat phases
+     - ``review``: read-weights of four tiles, an activate of 800 to 803
+       rows and four fresh multiplies, so that the shift of slot s+1 reads
+       the group that slot s+3 fills, in four beat phases, with
+       ``wt_ready`` low for 100 to 128 cycles and every row's data
+       checked. Every run fails ``wt_ready`` low for more than 128 cycles
    * - messages
      - request sent with no free slot
      - request with no slot free
      - RW 1, RW 2
-     - more tiles than slots with a slow weight source, never more
-       requests than free slots
+     - every run: a ``wt_req`` beyond the first four needs a slot freed by
+       a shift with S+129 no later than its cycle. ``prefetch`` requests
+       282 tiles from a weight source with gaps and a slow
+       ``wt_req_ready``
    * - pipeline
      - request sent to a slot that is not free
      - shift of a slot that is not full
@@ -909,12 +924,16 @@ and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
      - shift pointer not advanced
      - deadlock
      - RW 1, RW 1, MF a, MF a
-     - two tiles swapped in request order
+     - every case run checks each swapped tile against request order
+       (``workload`` swaps 20). Every run fails when no port moves for
+       3,000 cycles while work is still expected
    * - messages
      - no ``tiles_owed`` check
      - deadlock
      - MF a
-     - fresh multiply first, ``err_no_tile`` and the program goes on
+     - ``csr``: a fresh multiply with no tile requested since the
+       reset, ``err_no_tile`` read 40 cycles later. ``errors``: the same
+       behind host traffic, and the read-host after it issues
    * - pipeline
      - no ``tiles_owed`` check
      - deadlock
@@ -924,8 +943,9 @@ and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
      - no ``err_prefetch``
      - deadlock
      - RW 2, RW 2, RW 1
-     - read-weights past the slots, shadow and request queue with no
-       multiply, ``err_prefetch`` and the next instruction issues
+     - ``errors``: read-weights of five tiles and six of one tile with no
+       multiply, ``err_prefetch`` and the write-host behind them issues.
+       The hang check of every run fails otherwise
    * - pipeline
      - no ``err_prefetch``
      - deadlock
@@ -935,45 +955,59 @@ and {1}. In the pipeline model a, b and c are rows {0,1}, {1,2} and {2}.
      - multiply without the scoreboard check
      - read while an earlier write awaits its done
      - RH a, RW 1, MF a
-     - read-host then fresh multiply on the same rows with a late
-       ``ub_done``, no ``ub_rd`` of those rows before it
+     - ``hazards``: one tile in the shadow weights, a read-host and then a
+       fresh multiply on the same 16 rows with ``ub_done`` 300 cycles
+       late, stall cause 1 while it waits. The UB model fails a read of a
+       row awaiting ``ub_done``
    * - messages
      - as above, with the ownership check off
      - read returns stale data
      - RH a, RW 1, MF a
-     - as above, data compared
+     - as above. The UB has completed a row's last write when it returns
+       its ``ub_done``, so the UB model's check stands for the data
+       compare
    * - pipeline
      - multiply without the scoreboard check
      - read while an earlier write awaits its done
      - RW 1, ACT a, MF a
-     - as above with an activate
+     - ``hazards``: as above behind an activate
    * - messages
      - parked read started before its writes are done
      - read while an earlier write awaits its done
      - RH a, WH a
-     - write-host right behind a read-host on the same rows
+     - ``errors``: a write-host right behind a 64-row read-host whose
+       ``ub_done`` comes 300 cycles late, and one right behind two
+       read-hosts. The UB model fails the read
    * - pipeline
      - parked read started before its writes are done
      - read while an earlier write awaits its done
      - ACT a, WH a
-     - as above behind an activate
+     - ``hazards``: write-hosts that share the first or last row of an
+       activate, with ``ub_done`` 60 to 80 cycles late, each read taken
+       after it. Also ``errors``, ``csr`` and ``workload``
    * - messages
      - write without the parked-read check
      - write before an earlier parked read
      - WH a, RH a
-     - write-host then read-host on the same rows with ``ub_rd_ready`` low,
-       no ``ub_wr`` of those rows before the last ``ub_rd`` is accepted
+     - ``hazards``: a write-host with ``ub_rd_ready`` low for 200 cycles,
+       then a read-host on the same rows, stall cause 5, and its first
+       ``ub_wr`` after the write-host's last ``ub_rd``
    * - pipeline
      - write without the read-stream check
      - write before an earlier parked read
      - WH a, ACT b
-     - as above with an activate
+     - ``hazards``: activates that share one row with a parked write-host
+       or a slow one, and one behind a multiply held at the port, stall
+       cause 5, each ``ub_wr`` after that stream's last ``ub_rd``
    * - messages
      - UB returns ``ub_done`` after the first row
      - unexpected ``ub_done``
      - RH a
-     - ``ub_done`` for a stream not fully sent, ``err_tag`` and the entry
-       kept
+     - ``errors``: a ``ub_done`` in mid-stream for a 64-row read-host,
+       ``err_tag`` set, the entry still held, and the write-host behind
+       it read only after the real ``ub_done``. ``hazards``, ``random1``
+       and ``random2`` return some ``ub_done`` in the cycle after the
+       stream's last ``ub_wr``, with no ``err_tag``
 
 Three variants passed or sized the models. Without the shift's own
 spacing check the pipeline model reached the same 7,875,767 states. With a

@@ -5,6 +5,7 @@ module array_model
   input  logic           rst_n,
   input  logic [31:0]    data_seed,
   input  logic           hold_ready,        // keeps an idle array not ready, to provoke err_array
+  input  logic           drop_ready,        // not ready for one cycle, SHIFT_LATENCY after the next arr_wt_start
 
   input  logic [1023:0]  arr_wt_row,
   input  logic           arr_wt_valid,
@@ -22,6 +23,7 @@ module array_model
   output int unsigned    swaps,
   output int unsigned    swaps_on_time,     // array idle and last row in the cycle before, next row 0 now
   output int unsigned    swaps_after_activate,  // the next row 0 in the swap cycle, previous command an activate
+  output logic           rule_broken,       // an idle array refused a command since the reset
   output int             tile_load_max,
   output int             shift_latency_max,
   output int unsigned    failures
@@ -43,6 +45,10 @@ module array_model
   longint      last_row_end;
   logic [1:0]  last_op;
   logic        computed;                  // the array computed in the previous cycle
+  longint      loaded_start[$];           // arr_wt_start of each shifted tile not yet swapped
+  logic        drop_armed;
+  logic        drop_used;
+  longint      drop_cycle;
   int unsigned failure_count = 0;
   int          load_max = 0;
   int          latency_max = 0;
@@ -67,6 +73,11 @@ module array_model
       last_row_end <= -2;
       last_op <= 2'd0;
       computed <= 1'b0;
+      loaded_start.delete();
+      drop_armed <= 1'b0;
+      drop_used <= 1'b0;
+      drop_cycle <= -1;
+      rule_broken <= 1'b0;
       swaps <= 0;
       swaps_on_time <= 0;
       swaps_after_activate <= 0;
@@ -79,11 +90,17 @@ module array_model
     end else begin
       int unsigned busy;
       logic        swapped;
+      logic        broken;
       int          tile;
 
       busy = busy_left;
       swapped = 1'b0;
       swap_seen <= 1'b0;
+
+      // Only a forced ready can leave an idle array refusing a command. The
+      // shadow weights are no longer checked after that, up to the next reset.
+      broken = rule_broken || (arr_cmd_valid === 1'b1 && arr_cmd_ready !== 1'b1 && busy_left == 0);
+      rule_broken <= broken;
 
       // COMMANDS
       if (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) begin
@@ -93,9 +110,17 @@ module array_model
         if (arr_cmd_op == 2'd3)
           fail("command op 3");
         if (arr_cmd_op == 2'd1) begin
-          // The swap takes the rows that arrived before this cycle.
+          // The swap takes the rows that arrived before this cycle, so it
+          // comes no earlier than the cycle after the tile's row 127.
           tile = shadow_tile[0];
-          for (int r = 0; r < TILE_ROWS; r++) begin
+          if (loaded_start.size() != 0) begin
+            longint offset;
+            offset = cycle - loaded_start.pop_front();
+            if (offset < SHIFT_LATENCY + TILE_ROWS && !broken)
+              fail($sformatf("swap %0d cycles after its tile's arr_wt_start, before the cycle after row 127",
+                             offset));
+          end
+          for (int r = 0; r < TILE_ROWS && !broken; r++) begin
             if (shadow_tile[r] != tile || tile < 0) begin
               fail($sformatf("swap with shadow row %0d holding tile %0d, row 0 tile %0d",
                              r, shadow_tile[r], tile));
@@ -132,6 +157,9 @@ module array_model
           word = arr_wt_row[31:0] ^ data_seed;
           tile = int'(word[31:20]);
           if (shift_rows == 0) begin
+            if (shadow_tile[0] >= 0 && !swapped && !broken)
+              fail($sformatf("row 0 of tile %0d arrived with tile %0d in the shadow weights and no swap",
+                             tile, shadow_tile[0]));
             shift_tile <= tile;
             first_row_cycle <= cycle;
             if (cycle - shift_start[0] > latency_max)
@@ -167,12 +195,26 @@ module array_model
         if (shifts_started != 0 && cycle - last_start < TILE_ROWS)
           fail($sformatf("arr_wt_start %0d cycles after the previous one", cycle - last_start));
         shift_start.push_back(cycle);
+        loaded_start.push_back(cycle);
         shifts_started <= shifts_started + 1;
+        if (drop_armed) begin
+          drop_armed <= 1'b0;
+          drop_cycle <= cycle + SHIFT_LATENCY - 1;
+        end
         last_start <= cycle;
       end
 
+      // One drop for each rise of drop_ready. ready_next set at this edge
+      // drives the cycle in which the command issued beside the shift arrives.
+      if (drop_ready && !drop_used) begin
+        drop_armed <= 1'b1;
+        drop_used <= 1'b1;
+      end else if (!drop_ready) begin
+        drop_used <= 1'b0;
+      end
+
       computed <= (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) || busy_left > 0;
-      ready_next <= (busy == 0) && !hold_ready;
+      ready_next <= (busy == 0) && !hold_ready && cycle != drop_cycle;
       busy_left <= busy;
       idle <= (busy == 0) && (shift_start.size() == 0);
       cycle <= cycle + 1;

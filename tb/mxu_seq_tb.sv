@@ -174,8 +174,10 @@ module mxu_seq_tb;
   int unsigned write_ready_pct = 100;
   int unsigned done_min = 5;
   int unsigned done_max = 80;
+  int unsigned done_earliest_pct = 0;
   logic        send_stray_done = 1'b0;
   logic        hold_array_ready = 1'b0;
+  logic        drop_array_ready = 1'b0;
 
   logic        weights_idle;
   int unsigned tiles_delivered;
@@ -189,11 +191,13 @@ module mxu_seq_tb;
   int unsigned swaps;
   int unsigned swaps_on_time;
   int unsigned swaps_after_activate;
+  logic        array_rule_broken;
   int          tile_load_max;
   int          shift_latency_max;
   int unsigned array_failures;
   logic        ub_idle;
   int unsigned stray_dones_sent;
+  int unsigned earliest_dones;
   int unsigned ub_failures;
 
   weight_source u_weights (
@@ -225,6 +229,7 @@ module mxu_seq_tb;
     .rst_n             (rst_n),
     .data_seed         (data_seed),
     .hold_ready        (hold_array_ready),
+    .drop_ready        (drop_array_ready),
     .arr_wt_row        (arr_wt_row),
     .arr_wt_valid      (arr_wt_valid),
     .arr_wt_start      (arr_wt_start),
@@ -240,6 +245,7 @@ module mxu_seq_tb;
     .swaps             (swaps),
     .swaps_on_time     (swaps_on_time),
     .swaps_after_activate (swaps_after_activate),
+    .rule_broken       (array_rule_broken),
     .tile_load_max     (tile_load_max),
     .shift_latency_max (shift_latency_max),
     .failures          (array_failures)
@@ -253,6 +259,7 @@ module mxu_seq_tb;
     .write_ready_pct   (write_ready_pct),
     .done_min          (done_min),
     .done_max          (done_max),
+    .done_earliest_pct (done_earliest_pct),
     .send_stray_done   (send_stray_done),
     .ub_rd_valid       (ub_rd_valid),
     .ub_rd_ready       (ub_rd_ready),
@@ -267,6 +274,7 @@ module mxu_seq_tb;
     .ub_done_tag       (ub_done_tag),
     .idle              (ub_idle),
     .stray_dones_sent  (stray_dones_sent),
+    .earliest_dones    (earliest_dones),
     .failures          (ub_failures)
   );
 
@@ -388,6 +396,12 @@ module mxu_seq_tb;
   longint      swaps_checked = 0;
   logic        any_shift = 1'b0;
   logic        write_first = 1'b1;
+  longint      shift_cycles[$];        // arr_wt_start of each shift since the core reset
+  int          slots_freed = 0;
+  int unsigned requests_raised = 0;
+  logic        request_open = 1'b0;
+  int          wt_ready_low_run = 0;
+  int          wt_ready_low_max = 0;
 
   always @(posedge clk) begin
     if (ub_rd_valid === 1'b1 && ub_rd_ready === 1'b1) begin
@@ -457,13 +471,11 @@ module mxu_seq_tb;
       else if (wt_req_addr !== expected_requests[0])
         fail($sformatf("weight request 0x%08h, expected 0x%08h", wt_req_addr, expected_requests[0]));
       if (expected_requests.size() != 0) void'(expected_requests.pop_front());
-      if (requests_taken + 1 > shifts_started + 4)
-        fail($sformatf("weight request %0d sent with only %0d tiles shifted: no slot can be free",
-                       requests_taken + 1, shifts_started));
     end
 
-    // swap_seen is registered by the array model, so this is the swap of the previous cycle.
-    if (swap_seen === 1'b1 && rst_n === 1'b1) begin
+    // swap_seen is registered by the array model, so this is the swap of the previous cycle. Once
+    // the array has refused a command, the shadow weights may hold any rows until the core reset.
+    if (swap_seen === 1'b1 && rst_n === 1'b1 && !array_rule_broken) begin
       if (expected_tiles.size() == 0)
         fail($sformatf("unexpected swap of tile %0d", swap_tile));
       else if (swap_tile !== expected_tiles[0])
@@ -541,6 +553,67 @@ module mxu_seq_tb;
       quiet_cycles <= quiet_cycles + 1;
     else
       quiet_cycles <= 0;
+  end
+
+  // SLOTS, FILL STALLS AND HANGS
+  // A shift frees its slot after the edge that reads its last row, the end of S+128, so a request
+  // raised in cycle C may count every shift with S+129 <= C.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      shift_cycles.delete();
+      slots_freed = 0;
+      requests_raised = 0;
+      request_open = 1'b0;
+    end else begin
+      if (arr_wt_start === 1'b1) shift_cycles.push_back(cycle);
+      while (slots_freed < shift_cycles.size() && shift_cycles[slots_freed] + 129 <= cycle)
+        slots_freed = slots_freed + 1;
+      if (wt_req_valid === 1'b1 && !request_open) begin
+        requests_raised = requests_raised + 1;
+        if (requests_raised > 4 + slots_freed)
+          fail($sformatf("weight request %0d raised with %0d slots freed by shifts: no slot is free",
+                         requests_raised, slots_freed));
+      end
+      request_open = wt_req_valid === 1'b1 && wt_req_ready !== 1'b1;
+    end
+
+    if (core_window || wt_ready !== 1'b0) begin
+      wt_ready_low_run = 0;
+    end else begin
+      wt_ready_low_run = wt_ready_low_run + 1;
+      if (wt_ready_low_run > wt_ready_low_max) wt_ready_low_max = wt_ready_low_run;
+      if (wt_ready_low_run == 129) fail("wt_ready low for more than 128 cycles");
+    end
+  end
+
+  // Every stall of the block ends by itself, since the neighbor models keep their rules. A run in
+  // which nothing moves while work is still expected has hung, and fails long before the watchdog.
+  localparam int HANG_CYCLES = 3000;
+  int still_cycles = 0;
+
+  always @(posedge clk) begin
+    logic moved;
+    logic waiting;
+    moved = (inst_valid === 1'b1 && inst_ready === 1'b1) || (wt_req_valid === 1'b1 && wt_req_ready === 1'b1) ||
+            (wt_valid === 1'b1 && wt_ready === 1'b1) || (ub_rd_valid === 1'b1 && ub_rd_ready === 1'b1) ||
+            (ub_wr_valid === 1'b1 && ub_wr_ready === 1'b1) || (ub_done_valid === 1'b1 && ub_done_ready === 1'b1) ||
+            (arr_cmd_valid === 1'b1 && arr_cmd_ready === 1'b1) || arr_wt_valid === 1'b1 || arr_wt_start === 1'b1 ||
+            !array_idle;
+    waiting = inst_valid === 1'b1 || expected_activation_reads.size() != 0 || expected_host_reads.size() != 0 ||
+              expected_writes.size() != 0 || expected_commands.size() != 0 || expected_requests.size() != 0 ||
+              expected_tiles.size() != 0;
+    if (!rst_n || moved || !waiting) begin
+      still_cycles <= 0;
+    end else begin
+      still_cycles <= still_cycles + 1;
+      if (still_cycles == HANG_CYCLES) begin
+        fail($sformatf("hang: no transfer for %0d cycles with %0d requests, %0d commands, %0d reads, %0d writes and %0d swaps still expected",
+                       HANG_CYCLES, expected_requests.size(), expected_commands.size(),
+                       expected_activation_reads.size() + expected_host_reads.size(), expected_writes.size(),
+                       expected_tiles.size()));
+        $finish;
+      end
+    end
   end
 
   // AXI4-LITE MASTER
@@ -1197,6 +1270,30 @@ module mxu_seq_tb;
     push_instruction(make_instruction(opcode, 4'h0, 1'b1, 12'(count), base, 8'd1, acc_addr, 32'h0));
   endtask
 
+  // A tile of -1 leaves the swap unchecked.
+  task automatic push_fresh(input logic [19:0] base, input int count, input logic [11:0] acc_addr,
+                            input int tile);
+    for (int r = 0; r < count; r++) expected_activation_reads.push_back({r == count - 1, base + 20'(r)});
+    expected_commands.push_back({4'h0, acc_addr, 12'(count), 2'b00, 2'd1});
+    if (tile >= 0) expected_tiles.push_back(12'(tile));
+    push_instruction(make_instruction(4'd3, 4'h0, 1'b0, 12'(count), base, 8'd1, acc_addr, 32'h0));
+  endtask
+
+  task automatic push_read_weights(input logic [31:0] address, input int tiles);
+    for (int k = 0; k < tiles; k++) expected_requests.push_back(address + 32'(k) * 32'h0000_4000);
+    push_instruction(make_instruction(4'd2, 4'h0, 1'b0, 12'(tiles), 20'h0, 8'd0, 12'h0, address));
+  endtask
+
+  task automatic core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+  endtask
+
   // A write waits for the last command of an earlier read stream that it overlaps.
   task automatic check_write_after_read(input int write_row, input int read_last_row);
     if (!write_cycle.exists(write_row) || !read_cycle.exists(read_last_row))
@@ -1227,6 +1324,7 @@ module mxu_seq_tb;
     csr_read(REG_ERROR, value);
     error_before = value[8:0];
     clear_expected();
+    done_earliest_pct = 0;
     done_min = 60;
     done_max = 80;
     @(posedge clk);
@@ -1390,6 +1488,32 @@ module mxu_seq_tb;
     csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_TAG}, "ERROR after a stray ub_done");
     csr_write(REG_ERROR, 32'h1FF);
 
+    // A ub_done for the stream still being sent: err_tag, and the entry waits for the real one.
+    clear_expected();
+    done_min = 300;
+    done_max = 300;
+    write_ready_pct = 30;
+    stray_before = stray_dones_sent;
+    @(posedge clk);
+    push_stream(4'd1, 20'h0F800, 64, 12'h0);
+    while (!(ub_wr_valid === 1'b1 && ub_wr_ready === 1'b1 && ub_wr_addr == 20'h0F808)) @(posedge clk);
+    send_stray_done <= 1'b1;
+    @(posedge clk);
+    send_stray_done <= 1'b0;
+    while (stray_dones_sent == stray_before) @(posedge clk);
+    push_stream(4'd5, 20'h0F800, 64, 12'h0);
+    while (expected_writes.size() != 0) @(posedge clk);
+    wait_csr_edges(8);
+    csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_TAG}, "ERROR after a ub_done for a stream being sent");
+    csr_expect(REG_STATUS, 32'h0000_3F00, 32'h0000_0100, "scoreboard entry after a ub_done for a stream being sent");
+    finish_pass("write-host behind a stream with an early ub_done", 1'b0, 1'b0, 9'h0);
+    check_read_after_write(32'h0F800);
+    check_read_after_write(32'h0F83F);
+    csr_write(REG_ERROR, 32'h1FF);
+    done_min = 5;
+    done_max = 80;
+    write_ready_pct = 80;
+
     csr_read(REG_ISSUED, issued);
     activate = make_instruction(4'd4, 4'h5, 1'b0, 12'd8, 20'h0F000, 8'd1, 12'h010, 32'h0);
     for (int r = 0; r < 8; r++) expected_writes.push_back({r == 7, 1'b0, 20'h0F000 + 20'(r)});
@@ -1409,6 +1533,219 @@ module mxu_seq_tb;
     finish_pass("activate against a busy array", 1'b0, 1'b0, 9'h0);
     csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_ARRAY}, "ERROR after the array was not ready");
     csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 1, "ISSUED after the activate");
+  endtask
+
+
+  // READS BEHIND WRITES ON A RESIDENT TILE, AND WRITES BEHIND HELD READS
+  // The tile is in the shadow weights before the fresh multiply arrives, so only the scoreboard can
+  // hold it. It runs after the hazards case, which leaves every delivered tile swapped in.
+  task automatic run_held_hazards();
+    logic [31:0] issued;
+    logic [31:0] error_before;
+    int next_tile;
+
+    csr_read(REG_ISSUED, issued);
+    csr_read(REG_ERROR, error_before);
+    next_tile = int'(swaps);
+    done_earliest_pct = 0;
+    done_min = 300;
+    done_max = 300;
+    write_ready_pct = 100;
+
+    // read-host, then a fresh multiply on the same rows
+    clear_expected();
+    @(posedge clk);
+    push_read_weights(32'h1100_0000, 1);
+    finish_pass("tile loaded before the read-host", 1'b0, 1'b0, 9'h0);
+    push_stream(4'd1, 20'h0D800, 16, 12'h0);
+    push_fresh(20'h0D800, 16, 12'h000, next_tile);
+    next_tile = next_tile + 1;
+    repeat (150) @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0F00_0000, 32'h0100_0000, "stall cause of a fresh multiply behind a read-host");
+    finish_pass("fresh multiply behind a read-host", 1'b0, 1'b0, 9'h0);
+    check_read_after_write(32'h0D800);
+    check_read_after_write(32'h0D80F);
+
+    // activate, then a fresh multiply on the same rows
+    clear_expected();
+    @(posedge clk);
+    push_read_weights(32'h1100_4000, 1);
+    finish_pass("tile loaded before the activate", 1'b0, 1'b0, 9'h0);
+    push_stream(4'd4, 20'h0D900, 16, 12'h010);
+    push_fresh(20'h0D900, 16, 12'h020, next_tile);
+    repeat (150) @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0F00_0000, 32'h0100_0000, "stall cause of a fresh multiply behind an activate");
+    finish_pass("fresh multiply behind an activate", 1'b0, 1'b0, 9'h0);
+    check_read_after_write(32'h0D900);
+    check_read_after_write(32'h0D90F);
+
+    // write-host held at the port, then a read-host on the same rows
+    clear_expected();
+    done_min = 5;
+    done_max = 80;
+    read_ready_pct = 0;
+    @(posedge clk);
+    push_stream(4'd5, 20'h0DA00, 16, 12'h0);
+    push_stream(4'd1, 20'h0DA00, 16, 12'h0);
+    repeat (200) @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0F00_0000, 32'h0500_0000, "stall cause of a read-host behind a held write-host");
+    read_ready_pct = 100;
+    finish_pass("read-host behind a held write-host", 1'b0, 1'b0, 9'h0);
+    check_write_after_read(32'h0DA00, 32'h0DA0F);
+
+    // multiply held at the port, then an activate on its rows
+    clear_expected();
+    read_ready_pct = 0;
+    @(posedge clk);
+    push_stream(4'd3, 20'h0DB00, 16, 12'h030);
+    push_stream(4'd4, 20'h0DB00, 16, 12'h040);
+    repeat (200) @(posedge clk);
+    csr_expect(REG_STATUS, 32'h0F00_0000, 32'h0500_0000, "stall cause of an activate behind a held multiply");
+    read_ready_pct = 100;
+    finish_pass("activate behind a held multiply", 1'b0, 1'b0, 9'h0);
+    check_write_after_read(32'h0DB00, 32'h0DB0F);
+
+    csr_expect(REG_ISSUED, 32'hFFFF_FFFF, issued + 10, "ISSUED after the held hazards");
+    csr_expect(REG_ERROR, 32'h1FF, error_before, "ERROR after the held hazards");
+    read_ready_pct = 70;
+    write_ready_pct = 70;
+  endtask
+
+  // TILE AND ARRAY TIMING AT FULL SIZE
+  // It runs after the review case, which leaves the shadow weights empty.
+  task automatic run_tile_timing();
+    logic [31:0] error_before;
+    logic [31:0] expected;
+    int next_tile;
+    int unsigned shifts_before;
+    int unsigned requests_before;
+
+    csr_read(REG_ERROR, error_before);
+    next_tile = int'(swaps);
+
+    // The earliest fresh multiply. Its tile comes from a fast source, and the multiply waits only
+    // for the tile's age, so op 1 reaches the port at S+132, the cycle after row 127.
+    clear_expected();
+    latency_min = 1;
+    latency_max = 1;
+    @(posedge clk);
+    push_read_weights(32'h3030_0000, 1);
+    push_fresh(20'h0C000, 128, 12'h000, next_tile);
+    next_tile = next_tile + 1;
+    finish_pass("earliest fresh multiply", 1'b0, 1'b0, 9'h0);
+    if (command_log_start.size() != 1 || shift_cycles.size() == 0)
+      fail("earliest fresh multiply: no command or no shift seen");
+    else if (command_log_start[0] - shift_cycles[$] != 132)
+      fail($sformatf("earliest fresh multiply at the port %0d cycles after arr_wt_start, expected 132",
+                     command_log_start[0] - shift_cycles[$]));
+
+    // Two activates on the same rows. The second reaches the port exactly 256 cycles after the first
+    // starts, and the array takes it at once.
+    clear_expected();
+    @(posedge clk);
+    push_stream(4'd4, 20'h0C100, 256, 12'h100);
+    push_stream(4'd4, 20'h0C100, 1, 12'h200);
+    finish_pass("two activates", 1'b0, 1'b0, 9'h0);
+    if (command_log_start.size() != 2)
+      fail("two activates: commands missing");
+    else if (command_log_start[1] - command_log_start[0] != 256)
+      fail($sformatf("second activate %0d cycles after the first of 256 rows, expected 256",
+                     command_log_start[1] - command_log_start[0]));
+    csr_expect(REG_ERROR, 32'h1FF, error_before, "ERROR after two activates");
+
+    // Three tiles and no multiply: one shift fills the shadow weights, and the other two tiles stay
+    // full in their slots.
+    clear_expected();
+    shifts_before = shifts_started;
+    requests_before = requests_taken;
+    @(posedge clk);
+    push_read_weights(32'h3040_0000, 3);
+    finish_pass("read-weights with no multiply", 1'b0, 1'b0, 9'h0);
+    if (shifts_started - shifts_before != 1)
+      fail($sformatf("%0d arr_wt_start for three tiles and no multiply, expected 1", shifts_started - shifts_before));
+    expected = '0;
+    for (int unsigned k = requests_before + 1; k < requests_before + 3; k++) expected[14 + 2 * (k % 4) +: 2] = 2'd2;
+    expected[22] = 1'b1;
+    expected[23] = 1'b1;
+    csr_expect(REG_STATUS, 32'hFFFF_FFFF, expected, "STATUS after three tiles and no multiply");
+    clear_expected();
+    for (int k = 0; k < 3; k++) begin
+      push_fresh(20'h0C200 + 20'(16 * k), 16, 12'(16 * k), next_tile);
+      next_tile = next_tile + 1;
+    end
+    finish_pass("multiplies on the three tiles", 1'b0, 1'b0, 9'h0);
+
+    // Fill meets shift. The activate holds the first fresh multiply until the fourth tile fills, so
+    // the shift of slot s+1 issued with it reads the group into which slot s+3 is being written. Each
+    // pass moves the shift by one cycle against the beats.
+    latency_min = 16;
+    latency_max = 16;
+    for (int phase = 0; phase < 4; phase++) begin
+      clear_expected();
+      wt_ready_low_max = 0;
+      @(posedge clk);
+      push_read_weights(32'h3100_0000 + 32'(phase) * 32'h0001_0000, 4);
+      push_stream(4'd4, 20'h0C400, 800 + phase, 12'h000);
+      for (int k = 0; k < 4; k++) begin
+        push_fresh(20'h0C800 + 20'(128 * k), 128, 12'(128 * k), next_tile);
+        next_tile = next_tile + 1;
+      end
+      finish_pass($sformatf("fill against shift, phase %0d", phase), 1'b0, 1'b0, 9'h0);
+      $display("fill against shift, phase %0d: wt_ready low for up to %0d cycles", phase, wt_ready_low_max);
+      if (wt_ready_low_max < 100)
+        fail($sformatf("fill against shift, phase %0d: wt_ready low for only %0d cycles, so no shift met the fill",
+                       phase, wt_ready_low_max));
+    end
+    latency_min = 10;
+    latency_max = 40;
+    csr_expect(REG_ERROR, 32'h1FF, error_before, "ERROR after the tile timing cases");
+  endtask
+
+  // A LATE SWAP AFTER ERR_ARRAY
+  // The array refuses a fresh multiply for one cycle as it reaches the port, with the next tile's
+  // shift issued beside it. The block keeps every command in order and raises err_array, and the
+  // next tile's row 0 lands in the shadow weights before the swap. A core reset must follow.
+  task automatic run_late_swap();
+    early_last_tile = -1;
+    missing_last_tile = -1;
+    core_reset();
+    csr_write(REG_ERROR, 32'h1FF);
+
+    clear_expected();
+    @(posedge clk);
+    push_read_weights(32'h0040_0000, 3);
+    finish_pass("three tiles before the late swap", 1'b0, 1'b0, 9'h0);
+    drop_array_ready = 1'b1;
+    push_fresh(20'h0F000, 128, 12'h000, -1);
+    push_fresh(20'h0F100, 128, 12'h100, -1);
+    push_stream(4'd4, 20'h0F200, 16, 12'h200);
+
+    // Read before the second multiply reaches the port at S+132, because every command after the
+    // refused one is refused once in turn and sets err_array again.
+    while (command_log_start.size() == 0) @(posedge clk);
+    wait_csr_edges(4);
+    csr_expect(REG_ERROR, 32'h1FF, {23'h0, ERR_ARRAY}, "ERROR after the refused fresh multiply");
+    if (command_log_start.size() != 1) fail("late swap: ERROR was read after the second command was taken");
+    finish_pass("fresh multiply refused for one cycle", 1'b0, 1'b0, 9'h0);
+    drop_array_ready = 1'b0;
+    if (!array_rule_broken) fail("late swap: the array never refused the fresh multiply");
+    if (command_log_start.size() != 3 || shift_cycles.size() < 2)
+      fail($sformatf("late swap: %0d commands and %0d shifts seen", command_log_start.size(), shift_cycles.size()));
+    else if (command_log_start[0] - shift_cycles[1] != 5)
+      fail($sformatf("refused fresh multiply taken %0d cycles after the shift beside it, expected 5",
+                     command_log_start[0] - shift_cycles[1]));
+
+    // The weights are checked again only after a core reset.
+    core_reset();
+    csr_write(REG_ERROR, 32'h1FF);
+    clear_expected();
+    @(posedge clk);
+    push_read_weights(32'h0050_0000, 2);
+    push_fresh(20'h0F300, 128, 12'h000, 0);
+    push_fresh(20'h0F400, 16, 12'h080, 1);
+    finish_pass("multiplies after the core reset", 1'b0, 1'b0, 9'h0);
+    if (array_rule_broken) fail("late swap: the array model still counts a refused command after the reset");
+    csr_expect(REG_ERROR, 32'h1FF, 32'h0, "ERROR after the core reset");
   endtask
 
   // CORE EVENTS IN BOTH DIVIDER PHASES
@@ -1621,6 +1958,13 @@ module mxu_seq_tb;
     if (value < stalled) fail("STALLED decreased");
   endtask
 
+  // A ub_done in the cycle after its stream's last row must free the entry without err_tag, which
+  // the case's ERROR check confirms.
+  task automatic check_earliest_dones();
+    $display("%0d ub_done at the earliest cycle", earliest_dones);
+    if (earliest_dones == 0) fail("no ub_done came in the cycle after its stream's last row");
+  endtask
+
   // FIGURES
   function automatic real busy_percent(input longint from_cycle, output logic valid);
     longint first_start;
@@ -1669,6 +2013,7 @@ module mxu_seq_tb;
       "hazards": begin
         read_ready_pct = 70;
         write_ready_pct = 70;
+        done_earliest_pct = 25;
       end
       "errors": begin
         read_ready_pct = 80;
@@ -1696,6 +2041,7 @@ module mxu_seq_tb;
       "random1", "random2": begin
         read_ready_pct = 60;
         write_ready_pct = 60;
+        done_earliest_pct = 20;
         bubble_pct = 10;
         request_ready_pct = 60;
         gap_pct = 10;
@@ -1731,11 +2077,22 @@ module mxu_seq_tb;
           finish_pass("errors case", 1'b1, 1'b1, 9'h0);
           run_no_tile_drop();
           run_injected_errors();
+          run_late_swap();
         end
         "hazards": begin
           run_case("hazards case", 9'h0);
+          check_earliest_dones();
           run_boundary_hazards();
           run_scoreboard_full();
+          run_held_hazards();
+        end
+        "review": begin
+          run_case("review", 9'h0);
+          run_tile_timing();
+        end
+        "random1", "random2": begin
+          run_case(test_name, 9'h0);
+          check_earliest_dones();
         end
         default: run_case(test_name, 9'h0);
       endcase
@@ -1761,6 +2118,7 @@ module mxu_seq_tb;
       fail("no swap in the cycle after its tile's last row with the next tile's row 0 arriving");
     if (test_name == "review" && swaps_after_activate == 0)
       fail("no swap right after an activate with the next tile's row 0 arriving");
+    $display("wt_ready low for up to %0d cycles", wt_ready_low_max);
     if (any_shift) begin
       $display("FIGURE tile_load_cycles %0d", tile_load_max);
       $display("FIGURE shift_latency_cycles %0d", shift_latency_max);

@@ -8,7 +8,8 @@ module ub_model
   input  int unsigned  write_ready_pct,
   input  int unsigned  done_min,
   input  int unsigned  done_max,
-  input  logic         send_stray_done,     // one ub_done with a tag that has no sent stream
+  input  int unsigned  done_earliest_pct,   // chance of a ub_done in the cycle after the last row is taken
+  input  logic         send_stray_done,     // one ub_done with a tag that has no sent stream, the one being sent if any
 
   input  logic         ub_rd_valid,
   output logic         ub_rd_ready,
@@ -24,6 +25,7 @@ module ub_model
 
   output logic         idle,
   output int unsigned  stray_dones_sent,
+  output int unsigned  earliest_dones,
   output int unsigned  failures
 );
 
@@ -34,6 +36,7 @@ module ub_model
   logic [31:0]  tag_open;                   // stream started and its ub_done not yet taken
   logic [31:0]  tag_sent;                   // stream's last row taken, ub_done owed
   longint       done_due[32];
+  longint       last_row_cycle[32];
   logic         in_stream;
   logic [4:0]   stream_tag;
   logic         done_next;
@@ -44,6 +47,7 @@ module ub_model
   logic         write_ready_next;
   int unsigned  failure_count = 0;
   int unsigned  stray_count = 0;
+  int unsigned  earliest_count = 0;
 
   task automatic fail(input string message);
     $display("BENCH FAIL: ub: %s (cycle %0d)", message, cycle);
@@ -100,7 +104,11 @@ module ub_model
         stream_tag <= ub_wr_tag;
         if (ub_wr_last === 1'b1) begin
           sent_tags[ub_wr_tag] = 1'b1;
-          done_due[ub_wr_tag] = cycle + longint'(draw(state, done_min, done_max));
+          last_row_cycle[ub_wr_tag] = cycle;
+          if (done_earliest_pct != 0 && draw(state, 0, 99) < done_earliest_pct)
+            done_due[ub_wr_tag] = cycle;
+          else
+            done_due[ub_wr_tag] = cycle + longint'(draw(state, done_min, done_max));
         end
       end
 
@@ -117,6 +125,7 @@ module ub_model
         if (done_is_stray) begin
           stray_count <= stray_count + 1;
         end else begin
+          if (cycle == last_row_cycle[ub_done_tag] + 1) earliest_count <= earliest_count + 1;
           for (int i = 0; i < stream_rows[ub_done_tag].size(); i++) begin
             int row;
             row = stream_rows[ub_done_tag][i];
@@ -132,7 +141,13 @@ module ub_model
         int due_tags[$];
         due_tags.delete();
         done_is_stray <= 1'b0;
-        if (stray) begin
+        if (stray && in_stream && !sent_tags[stream_tag]) begin
+          // the tag of the stream being sent
+          offering = 1'b1;
+          done_tag_next <= stream_tag;
+          done_is_stray <= 1'b1;
+          stray = 1'b0;
+        end else if (stray) begin
           // A tag with no fully sent stream; a stream still being sent may hold it.
           for (int t = 0; t < 32; t++) begin
             if (!sent_tags[t]) begin
@@ -185,5 +200,6 @@ module ub_model
 
   assign failures = failure_count;
   assign stray_dones_sent = stray_count;
+  assign earliest_dones = earliest_count;
 
 endmodule
