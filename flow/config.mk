@@ -54,15 +54,30 @@ export PLACE_DENSITY     = 0.60
 # CLOCK TREE
 # One tree from the clk pin for registers, clock gates and, once it is built,
 # the SRAM macros. Buffers are LVT, and the skew bound keeps the builder from
-# spending skew on timing.
+# spending skew on timing. CLOCK_TREE = htree builds the planned trunk and
+# H-tree to the taps by script instead, with the macros on buffers of their
+# own, and leaves only the clusters below the taps and the clock gates to the
+# builder. No stage depends on this choice, so a change needs the clock tree
+# stage run again.
+export CLOCK_TREE ?= stock
+ifeq ($(CLOCK_TREE),htree)
+export PRE_CTS_TCL  = $(LAYOUT_DIR)/cts_htree.tcl
+else
 export PRE_CTS_TCL  = $(LAYOUT_DIR)/cts_macros_off.tcl
+endif
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_sink_slew 55 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM macros' Liberty asks 50 ps of hold at every corner. The margin
 # comes on top, for the gap between the flow's parasitics and the sign-off's.
-export HOLD_SLACK_MARGIN = 15
+# Runs 09 and 10 needed 20 with the H-tree or re-ordered chains, which cost
+# the stock tree's layout 78 ps of setup on the csr_aresetn recovery path.
+export HOLD_SLACK_MARGIN ?= 15
+# SCAN_REORDER = 1 orders the chains again on the finished tree, by leaf
+# cluster, before hold repair (run 10). It cuts the hold buffers on shift hops
+# from 1,546 to 81, but the signed-off layout keeps the placement order.
+export SCAN_REORDER ?= 0
 
 # ROUTING
 export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl

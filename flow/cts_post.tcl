@@ -1,5 +1,15 @@
 set here [file dirname [info script]]
-source [file join $here cts_macros_on.tcl]
+if { $::env(CLOCK_TREE) eq "htree" } {
+  set balance_begin {}
+  set balance_end {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  estimate_parasitics -placement
+  source [file join $here cts_htree_balance.tcl]
+} else {
+  source [file join $here cts_macros_on.tcl]
+}
 
 # TIMING REPAIR ON THE TREE
 # Port delays follow the mean clock arrival at the registers only once the

@@ -4,7 +4,22 @@
 # routes, before any hold buffer is placed against it.
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
-repair_clock_tree -max_skew 40
+# The H-tree's clusters are balanced again by their delay chains. The
+# builder's own evening out aims at the extremes and unbalances the clusters.
+if { $::env(CLOCK_TREE) eq "htree" } {
+  set balance_begin {
+    global_route -start_incremental
+  }
+  set balance_end {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  source [file join [file dirname [info script]] cts_htree_balance.tcl]
+  report_clock_skew -digits 1
+} else {
+  repair_clock_tree -max_skew 40
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -16,6 +31,17 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_clock_skew -digits 1
+
+# SCAN CHAIN ORDER
+# The chains may be ordered again on the finished tree, before any hold buffer
+# is placed on a shift hop.
+if { $::env(SCAN_REORDER) } {
+  global_route -start_incremental
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # Setup and hold at both corners, hold into the SRAM macros included.

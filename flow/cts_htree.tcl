@@ -1,0 +1,370 @@
+set here [file dirname [info script]]
+source [file join $here slices.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# SLOTS, TIERS AND STRIPS
+# Slice columns and tiers are read off the weight macros. Column c spans the
+# pair from A_k's west edge to B_k's east edge, and its tap stands in the
+# channel between them. The centre slot takes the middle column and tier.
+set macros [weight_macros $block]
+set columns {}
+set tiers {}
+for {set k 0} {$k < 8} {incr k} {
+  set box_a [[dict get $macros [list $k a]] getBBox]
+  set box_b [[dict get $macros [list $k b]] getBBox]
+  lappend columns [list [$box_a xMin] [$box_b xMax] [expr { ([$box_a xMax] + [$box_b xMin]) / 2 }]]
+  lappend tiers [list [$box_a yMin] [$box_a yMax]]
+}
+set columns [lsort -integer -index 0 -unique $columns]
+set tiers [lsort -integer -index 0 -decreasing -unique $tiers]
+if { [llength $columns] != 3 || [llength $tiers] != 3 } {
+  utl::error FLW 960 "found [llength $columns] slice columns and [llength $tiers] tiers, expected 3 of each"
+}
+
+proc tier_centre { tier } {
+  lassign [lindex $::htree_tiers $tier] y0 y1
+  return [expr { ($y0 + $y1) / 2 }]
+}
+proc channel_x { column } {
+  return [lindex $::htree_columns $column 2]
+}
+set ::htree_tiers $tiers
+set ::htree_columns $columns
+
+# Tap points: one per slot, one per tier band in the west and east strips,
+# and one per slice column in the north and south strips.
+lassign [lindex $columns 0] west_x0
+lassign [lindex $columns 2] east_x0 east_x1
+lassign [lindex $tiers 0] north_y0 north_y1
+lassign [lindex $tiers 2] south_y0
+set taps [dict create]
+for {set tier 0} {$tier < 3} {incr tier} {
+  set y [tier_centre $tier]
+  for {set column 0} {$column < 3} {incr column} {
+    dict set taps slot_${tier}_$column [list [channel_x $column] $y $tier]
+  }
+  dict set taps west_$tier [list [expr { ([$core xMin] + $west_x0) / 2 }] $y $tier]
+  dict set taps east_$tier [list [expr { ($east_x1 + [$core xMax]) / 2 }] $y $tier]
+}
+for {set column 0} {$column < 3} {incr column} {
+  dict set taps north_$column [list [channel_x $column] [expr { ($north_y1 + [$core yMax]) / 2 }] 0]
+  dict set taps south_$column [list [channel_x $column] [expr { ([$core yMin] + $south_y0) / 2 }] 2]
+}
+
+# Region of a sink: strips first, then the slot by tier and column. The
+# boundaries between tiers and between columns lie halfway across the gaps.
+proc sink_tap { x y } {
+  lassign [lindex $::htree_columns 0] c0_x0 c0_x1
+  lassign [lindex $::htree_columns 1] c1_x0 c1_x1
+  lassign [lindex $::htree_columns 2] c2_x0 c2_x1
+  lassign [lindex $::htree_tiers 0] t0_y0 t0_y1
+  lassign [lindex $::htree_tiers 1] t1_y0 t1_y1
+  lassign [lindex $::htree_tiers 2] t2_y0 t2_y1
+  set column [expr { $x < ($c0_x1 + $c1_x0) / 2 ? 0 : ($x < ($c1_x1 + $c2_x0) / 2 ? 1 : 2) }]
+  if { $y >= $t0_y1 } {
+    return north_$column
+  }
+  if { $y < $t2_y0 } {
+    return south_$column
+  }
+  set tier [expr { $y >= ($t0_y0 + $t1_y1) / 2 ? 0 : ($y >= ($t1_y0 + $t2_y1) / 2 ? 1 : 2) }]
+  if { $x < $c0_x0 } {
+    return west_$tier
+  }
+  if { $x >= $c2_x1 } {
+    return east_$tier
+  }
+  return slot_${tier}_$column
+}
+
+# H-TREE BUFFERS
+# Every tap is four buffers from the pin: the trunk driver at the pin, one
+# spine driver per tier at the centre, a driver for each half of the tier's bar
+# where the spine meets it, and the tap. Buffer clk_NAME drives net clknet_NAME.
+proc add_buffer { master_name name x y input_net } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 961 "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr { round($x - [$master getWidth] / 2) }] [expr { round($y - [$master getHeight] / 2) }]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block [regsub {^clk_} $name clknet_]]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if { [$iterm getIoType] eq "INPUT" } {
+    lappend sinks $iterm
+  }
+}
+set pin_box [$clock_port getBBox]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set centre_x [channel_x 1]
+set centre_y [tier_centre 1]
+
+set trunk [add_buffer BUFx24_ASAP7_75t_L clk_trunk [expr { [$core xMin] + 2 * $dbu }] $pin_y $port_net]
+set spine_nets {}
+set bar_nets {}
+for {set tier 0} {$tier < 3} {incr tier} {
+  set spine [add_buffer BUFx24_ASAP7_75t_L clk_spine_$tier $centre_x $centre_y $trunk]
+  lappend spine_nets $spine
+  foreach side {west east} {
+    set bar($tier,$side) [add_buffer BUFx24_ASAP7_75t_L clk_bar_${tier}_$side $centre_x [tier_centre $tier] $spine]
+    lappend bar_nets $bar($tier,$side)
+  }
+}
+set tap_nets [dict create]
+dict for {tap point} $taps {
+  lassign $point x y tier
+  set side [expr { $x <= $centre_x ? "west" : "east" }]
+  dict set tap_nets $tap [add_buffer BUFx16f_ASAP7_75t_L clk_tap_$tap $x $y $bar($tier,$side)]
+}
+
+# Double width and spacing on M6 and M7 for the trunk, spine and bar nets.
+create_ndr -name clock_htree -width {M6:M7 *2} -spacing {M6:M7 *2}
+set htree_nets [lmap net [concat [list $trunk] $spine_nets $bar_nets] { $net getName }]
+foreach net $htree_nets {
+  assign_ndr -ndr clock_htree -net $net
+}
+
+# The router keeps these nets on M6 and M7 only through a command of its own,
+# which the make include names.
+if { [info exists ::env(NET_LAYERS_TCL)] } {
+  source $::env(NET_LAYERS_TCL)
+  route_nets_on_layers $htree_nets M6-M7
+} else {
+  utl::warn FLW 964 "no NET_LAYERS_TCL: the H-tree nets may route below M6"
+}
+
+# CLOCK GATES
+# A clock gate whose registers lie in the regions of several taps is split
+# into one copy per region, so that no gated cluster leaves its region. The
+# gate that makes csr_clk stays whole, because the clock is declared on its
+# output pin. Each gate then moves to the middle of its registers and hangs on
+# the tap of that place.
+proc pin_tap { iterm } {
+  set box [$iterm getBBox]
+  return [sink_tap [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc gate_output { gate } {
+  foreach iterm [$gate getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc register_centre { net } {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+}
+
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+set gates {}
+set registers {}
+set macro_pins [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    dict lappend macro_pins [$inst getName] $iterm
+  } elseif { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+    lappend registers $iterm
+  } else {
+    lappend gates $inst
+  }
+}
+
+set copies 0
+foreach gate $gates {
+  set output [gate_output $gate]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+    utl::error FLW 965 "clock gate [$gate getName] drives nothing"
+  }
+  if { [lsearch -exact $clock_sources [$gate getName]/[[$output getMTerm] getName]] >= 0 } {
+    continue
+  }
+  set groups [dict create]
+  foreach iterm [[$output getNet] getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      dict lappend groups [pin_tap $iterm] $iterm
+    }
+  }
+  set largest [lindex [lsort -integer -index 1 -decreasing [lmap {tap iterms} $groups { list $tap [llength $iterms] }]] 0 0]
+  dict for {tap iterms} $groups {
+    if { $tap eq $largest } {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$tap"]
+    foreach iterm [$gate getITerms] {
+      if { [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" } {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "[[$output getNet] getName]_$tap"]
+    $net setSigType CLOCK
+    [gate_output $copy] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setPlacementStatus PLACED
+    lappend gates $copy
+    incr copies
+  }
+}
+utl::info FLW 967 "clock gates split into $copies more copies"
+
+# A gate with more than 24 registers behind it takes the stronger size of the
+# same cell, which drives its cluster's root buffer with a sharper edge.
+set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_clocks {}
+foreach gate $gates {
+  set gated_net [[gate_output $gate] getNet]
+  if { [llength [$gated_net getITerms]] > 25 && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_L" } {
+    $gate swapMaster $strong_gate
+  }
+  set centre [register_centre $gated_net]
+  if { $centre ne {} } {
+    $gate setLocation {*}$centre
+    $gate setPlacementStatus PLACED
+  }
+  lappend gate_clocks [$gate findITerm CLK]
+}
+detailed_placement
+
+# SINKS TO TAPS
+# Clock gates hang on the tap itself. Registers that take clk ungated hang on
+# buffers of their own behind the tap, so that their clusters can be delayed to
+# meet the gated ones. A region with more of them than a large gated cluster
+# holds is cut into horizontal bands of at most cluster_limit, because a deeper
+# tree drifts from the others between the slow and the fast corner.
+set counts [dict create]
+foreach iterm $gate_clocks {
+  set tap [pin_tap $iterm]
+  $iterm disconnect
+  $iterm connect [dict get $tap_nets $tap]
+  dict lappend counts $tap gate
+}
+set by_tap [dict create]
+foreach iterm $registers {
+  dict lappend by_tap [pin_tap $iterm] $iterm
+}
+set cluster_limit 140
+set leaf_nets {}
+dict for {tap iterms} $by_tap {
+  set bands [expr { ([llength $iterms] + $cluster_limit - 1) / $cluster_limit }]
+  set size [expr { ([llength $iterms] + $bands - 1) / $bands }]
+  set iterms [lsort -command {apply {{a b} {
+    expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] }
+  }}} $iterms]
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lrange $iterms [expr { $band * $size }] [expr { ($band + 1) * $size - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $members]
+    set name [expr { $bands > 1 ? "clk_registers_${tap}_$band" : "clk_registers_$tap" }]
+    set net [add_buffer BUFx12f_ASAP7_75t_L $name [expr { $sum_x / $count }] [expr { $sum_y / $count }] \
+      [dict get $tap_nets $tap]]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend leaf_nets [$net getName]
+  }
+  dict lappend counts $tap {*}[lrepeat [llength $iterms] register]
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+# Each macro gets a buffer of its own beside its clock pins, on the tap of its
+# region, and its clock is balanced with the register clusters.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_done [dict create]
+dict for {name iterms} $macro_pins {
+  set macro [$block findInst $name]
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set macro_box [$macro getBBox]
+  if { $pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set x [expr { [$macro_box xMax] + $dbu + [$buffer_master getWidth] / 2 }]
+  } else {
+    set x [expr { [$macro_box xMin] - $dbu - [$buffer_master getWidth] / 2 }]
+  }
+  set tap [pin_tap [lindex $iterms 0]]
+  set net [add_buffer BUFx12f_ASAP7_75t_L clk_macro_[dict size $macro_done] $x $pin_y [dict get $tap_nets $tap]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set macro_done $name $tap
+  dict lappend counts $tap macro
+}
+if { [dict size $macro_done] != 18 } {
+  utl::error FLW 968 "found [dict size $macro_done] macros on clk, expected 18"
+}
+dict for {tap net} $tap_nets {
+  if { ![dict exists $counts $tap] } {
+    set buffer [$block findInst clk_tap_$tap]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    utl::info FLW 966 "tap $tap has no sinks and is left out"
+  }
+}
+dict for {tap kinds} $counts {
+  utl::info FLW 962 [format "tap %s: %d clock gates, %d registers, %d macros" $tap \
+    [llength [lsearch -all -exact $kinds gate]] [llength [lsearch -all -exact $kinds register]] \
+    [llength [lsearch -all -exact $kinds macro]]]
+}
+detailed_placement
+
+# LEAF TREES
+# The tree builder works below the register buffers and below every clock
+# gate, and leaves the taps as they are. A gated net that is left off the list
+# gets no tree.
+foreach gate $gates {
+  lappend leaf_nets [[[gate_output $gate] getNet] getName]
+}
+utl::info FLW 963 "tree builder runs on [llength $leaf_nets] nets"
+
+# Clusters of up to 80 um keep the scattered ungated registers of a slot to
+# two levels below their buffer, where the default made four.
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) -sink_clustering_max_diameter 80 [list -clk_nets $leaf_nets]]
