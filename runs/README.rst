@@ -94,7 +94,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 0
      - 28,150 (53.45%)
    * - `09 <09-htree.rst>`_
-     - 06b483a with the H-tree scripts, ``CLOCK_TREE=htree SCAN_REORDER=1 HOLD_SLACK_MARGIN=20``
+     - 4690fdc with the H-tree scripts, ``CLOCK_TREE=htree SCAN_REORDER=1 HOLD_SLACK_MARGIN=20``
      - GDS and the whole sign-off (slack fails)
      - 0 (worst +74.1)
      - 0
@@ -103,7 +103,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 0
      - 27,986 (53.14%)
    * - `10 <10-scan-order.rst>`_
-     - 06b483a with the H-tree scripts, ``SCAN_REORDER=1 HOLD_SLACK_MARGIN=20``
+     - 4690fdc with the H-tree scripts, ``SCAN_REORDER=1 HOLD_SLACK_MARGIN=20``
      - GDS and the whole sign-off
      - 0 (worst +4.5, recovery)
      - 0

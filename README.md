@@ -47,11 +47,19 @@ review finding or a failing test, named in its commit message.
 Open:
 
 * The timing ECO to 1.11 ns has not been started.
-* The clock tree is the stock builder's, tuned, with the macro clock pins on
-  the register tree. The planned trunk and H-tree on M6 and M7 are not built
-  (see runs/07). The stock tree meets the insertion and skew limits.
+* The signed-off clock tree is the stock builder's, tuned, with the macro
+  clock pins on the register tree. The planned trunk and H-tree on M6 and M7
+  are built by `flow/cts_htree.tcl` (`CLOCK_TREE=htree`). It met insertion
+  (329 ps) and skew (54 ps) with 2,000 fewer hold buffers, but missed hold
+  at FF by 2.1 ps in the whole sign-off (run 09), because its delay chains
+  are balanced at SS only. Neither tree reaches the 300 ps insertion target
+  (the limit is 350 ps).
 * Hold at FF has 4.4 ps left, and 6,187 of the 33,904 cells are hold
-  buffers, most of them on scan shift paths between leaf clusters.
+  buffers: 4,193 on port and logic inputs, 1,546 on scan shift hops and 397
+  on macro inputs (run 10). Re-ordering the chains on the tree
+  (`SCAN_REORDER=1`) removes most shift-hop buffers but needed a 20 ps hold
+  margin that took the recovery slack of `csr_aresetn` to +4.5 ps, so it is
+  not used in the signed-off layout.
 * The planned size of about 50,000 cells was corrected to about 20,000
   (the specification's *First cell counts*): the function needs no more.
 * Figures that rest on the SRAM macros (their timing, power and IR drop)
