@@ -10,7 +10,7 @@ SYNTH_LIB_NAMES := $(foreach vt,LVT RVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120
     asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
 SYNTH_LIBS := $(SYNTH_LIB_NAMES:%=$(SYNTH_LIB_DIR)/%.lib)
 
-.PHONY: synth synth-timing eqcheck
+.PHONY: synth synth-timing equiv
 
 synth: $(SYNTH_DIR)/mxu_seq.v
 
@@ -50,7 +50,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/mxu_seq.v
 EQ_NAME ?= synth
 EQ_DIR = $(shell mkdir -p build && realpath build)/eqcheck/$(EQ_NAME)
 
-eqcheck: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.yaml.in tools/eqcheck/remove_ports.py
+equiv: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.yaml.in tools/eqcheck/remove_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mxu_seq $(SYNTH_LIBS:%=--lib %) $(SYNTH_MACRO_LIBS:%=--lib %) \

@@ -109,6 +109,6 @@ flow-clean:
 	  $(FLOW_WORK)/final.png
 
 # EQUIVALENCE OF THE PLACED NETLIST
-.PHONY: eqcheck-place
-eqcheck-place: $(FLOW_RESULTS)/3_place.v
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=$(FLOW_RESULTS)/3_place.v EQ_NAME=place
+.PHONY: equiv-place
+equiv-place: $(FLOW_RESULTS)/3_place.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equiv EQ_NETLIST=$(FLOW_RESULTS)/3_place.v EQ_NAME=place
