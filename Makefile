@@ -16,7 +16,7 @@ PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 .PHONY: help lint bench cases model-test signoff-ci early ci signoff place-checks
 
 help:
-	@echo "make lint | bench | cases | model-test | model | synth | flow-place | eqcheck | early | flow-check | ci | signoff"
+	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
 
 # SIMULATION MODELS
 # The kit ships RVT models only; the LVT cells that the RTL instantiates are
@@ -69,7 +69,7 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 	status=0; signoff run signoff/mxu_seq.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
-ci: model-test cases signoff-ci synth flow-place flow-check place-checks eqcheck-place early
+ci: model-test cases signoff-ci synth flow-place flow-check place-checks equiv-place early
 
 # PLACED DESIGN CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint
