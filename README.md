@@ -25,7 +25,9 @@ Status
 The base revision at 1.15 ns is built to GDS, and the whole sign-off run
 on it passes every check that applies (SIGNOFF PASS, run 08 of
 [runs/](runs/README.rst)). The layout rebuilds from a clean checkout with
-`make signoff`, byte for byte in its DEF and netlist.
+`make signoff`, byte for byte in its DEF and netlist; on a clean clone of
+6e345fc that gave SIGNOFF PASS again, with the recorded figures compared,
+and every own check passed.
 
 Closed:
 
