@@ -117,8 +117,8 @@ description, the bench and the mutants, synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
-the early sign-off on the placed DEF. It takes about 3 minutes on this
-machine.
+the early sign-off on the placed DEF. It takes about 3 minutes on an idle
+machine of this kind (about 7 with a layout run beside it).
 
 Other targets:
 
