@@ -71,6 +71,14 @@ Open:
   the other 11 (bits of the decoder's `stage_offset`) by 20,000 random
   cycles. The equivalence checker proves the placed netlist equal to the
   RTL in full.
+* Some guard checks inside the bench's newest scenarios were not seen to
+  fail on their own, because an earlier check fires first on every fault
+  tried: the timing guards of the refused-command scenario in `errors`, the
+  STATUS check that a stray `ub_done` leaves its entry held, and the count
+  of `ub_done` at the earliest legal cycle (which `random1` meets once).
+* Neither protocol model shows that the array port needs five queue
+  entries (two passed); the depth rests on the timing argument in the
+  specification and an assertion in `array_out`.
 * The DRC deck judges 116 of the die's 580 windows in a run. Three draws
   (the sign-off run and seeds 2 and 3) passed, and the windows that none of
   them took are unchecked.
