@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000
+cells = 40000                       # ceiling: twice the corrected estimate of about 20,000
 
 [limits]
 ir_drop_pct = 3
@@ -103,3 +103,12 @@ max = 128
 [[goal]]
 figure = "bench_max_shift_latency_cycles"
 max = 8
+
+# OUTLINE, fixed at RTL freeze: the 3:2 outline that 52% utilization gives
+# (about 28,150 um2 of routed cells and macros over a core of about 54,100 um2,
+# plus the core-to-die margin)
+
+[[goal]]
+figure = "die_area_um2"
+min = 54000
+max = 56000
