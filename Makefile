@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
+include handoff/handoff.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell jq -r '.files[]' design.json)
@@ -16,7 +17,7 @@ PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 .PHONY: help lint bench cases model-test signoff-ci early ci signoff place-checks
 
 help:
-	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
+	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff | handoff"
 
 # SIMULATION MODELS
 # The kit ships RVT models only; the LVT cells that the RTL instantiates are
@@ -63,11 +64,27 @@ signoff-ci:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
 
-# The whole build to GDS, then the sign-off and the project's own checks. A
-# failing sign-off does not keep the checks from running.
-signoff: $(FLOW_RESULTS)/6_final.gds
+# The whole build to GDS and the hand-off views, then the sign-off and the
+# project's own checks. A failing sign-off does not keep the checks from
+# running.
+signoff: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 	status=0; signoff run signoff/mxu_seq.toml --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# LAYOUT REPORTS
+# The worst paths of the whole sign-off run, and the global router's overflow
+# placed on the floorplan, for the run records.
+SIGNOFF_TIMING ?= build/signoff/full/timing
+CONGESTION_REPORT ?= $(FLOW_WORK)/reports/congestion_post_repair.rpt
+MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: worst-paths congestion-map
+worst-paths:
+	python3 scripts/path_excerpt.py $(SIGNOFF_TIMING)
+
+congestion-map: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/congestion_map.py --def $< --report $(CONGESTION_REPORT) $(MACRO_LEFS:%=--lef %) \
+	  --png $(FLOW_WORK)/congestion.png
 
 ci: model-test cases signoff-ci synth flow-place flow-check place-checks equiv-place early
 

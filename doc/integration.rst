@@ -1,0 +1,351 @@
+Josselin-SEQ integration notes
+==============================
+
+``mxu_seq`` is a hard block of 190.296 x 285.39 um in ASAP7, one copy for
+each of the chip's four arrays. It is a single flat level with 18 SRAM
+macros, clocked by ``clk`` at its west edge, with its supply pins on M9.
+These notes give what the chip needs to place, clock, power, test and time
+the block. The behaviour at its ports is in *Josselin-SEQ ports and
+registers*, and the floorplan and clocking behind them in the *Floorplan*
+and *Clocks and timing* sections of *Josselin-SEQ specification*.
+
+Figures marked (run 08) come from the signed-off base layout of run 08 in
+the runs table, as rebuilt by ``make signoff``. They are renewed after the
+final runs of each revision.
+
+Revisions
+---------
+
+Two revisions are delivered. They share the RTL, the netlist function, the
+flops, the macro placement, the pins and the clock-tree topology, so one
+floorplan of the chip serves both. Only cell sizes, Vt and buffers differ,
+and with them the timing views.
+
+================  ============  ========  ==============================
+level             ``clk``       stepping  database
+================  ============  ========  ==============================
+``mxu_seq``       1.15 ns       first     the base layout
+                  (870 MHz)
+``mxu_seq_eco``   1.11 ns       second    the base layout after the
+                  (900 MHz)               timing ECO
+================  ============  ========  ==============================
+
+``csr_clk`` runs at half the rate of ``clk`` in both.
+
+Pins
+----
+
+Every signal pin is a 0.084 x 0.024 um shape on the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. Pins stand at
+least 0.096 um apart. Positions below count from the south-west corner.
+
+=====  =============================================  =====  =====  ==================
+edge   ports                                          pins   layer  position (um)
+=====  =============================================  =====  =====  ==================
+west   ``wt_`` (512 data, valid, ready, last),        550    M4     y 7.7 to 280.4
+       ``wt_req_`` (valid, ready, 32 address),
+       ``clk``
+north  ``inst_`` (130), ``csr_`` (AXI4-Lite,          258    M5     x 0.8 to 189.5
+       ``csr_irq``, ``csr_aresetn``,
+       ``csr_clk_phase``), ``rst_n``, ``scan_`` (18)
+south  ``ub_rd_``, ``ub_wr_``, ``ub_done_``           60     M5     x 87.0 to 110.3
+east   ``arr_wt_row`` (1,024), ``arr_wt_valid``,      1,058  M4     y 12.4 to 273.0
+       ``arr_wt_start``, ``arr_cmd_`` (32)
+=====  =============================================  =====  =====  ==================
+
+``clk`` sits alone at y = 142.716 um on the west edge, with 4 um kept free
+on either side of it.
+
+The pin placer chose the order of the pins within each edge region, so the
+bits of a bus are neither contiguous nor in bit order. The abstract LEF is
+the record of every pin's place, and a neighbor takes its pin order from
+it. Only the east row bits are held to bands. The bits of weight slice k
+(``arr_wt_row[128k+127:128k]``) leave in the band of the macro tier that
+holds slice k, and the array controls leave in the middle band.
+
+===============  ====================  ============================
+east band        content               position (um)
+===============  ====================  ============================
+top tier         slices 0, 1 and 2     y 189.5 to 273.0
+middle tier      slices 3 and 4,       y 101.0 to 183.6
+                 ``arr_cmd_``,
+                 ``arr_wt_valid``,
+                 ``arr_wt_start``
+bottom tier      slices 5, 6 and 7     y 12.4 to 51.0
+===============  ====================  ============================
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget is the external delay, as a share of the period of the
+clock that times the port, counted from the mean clock arrival at the
+block's registers (see *Clocks*). Every input lands in a register, and
+every output leaves from one, next to its pin.
+
+======================================  =============  ========  ========
+ports                                   clock          1.15 ns   1.11 ns
+======================================  =============  ========  ========
+``wt_``, ``wt_req_`` (west)             55% of clk     632.5 ps  610.5 ps
+``inst_`` (north)                       50% of clk     575.0 ps  555.0 ps
+``csr_`` AXI4-Lite and ``csr_irq``      50% of         1,150 ps  1,110 ps
+                                        ``csr_clk``
+``csr_clk_phase``                       50% of clk     575.0 ps  555.0 ps
+``rst_n``, ``csr_aresetn``              50% of clk     575.0 ps  555.0 ps
+``ub_`` (south)                         45% of clk     517.5 ps  499.5 ps
+``arr_`` (east)                         40% of clk     460.0 ps  444.0 ps
+every port in scan shift                50% of 10 ns   5,000 ps  5,000 ps
+======================================  =============  ========  ========
+
+The budgets were met with every port driven by a ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 10 fF. The port registers of ``clk`` sit within
+25.1 ps of the mean arrival (run 08), against the sign-off window of 5% of
+the period.
+
+Clocks
+------
+
+``clk`` is the only clock pin. ``csr_clk`` is made inside the block by a
+clock gate that passes every second ``clk`` pulse, so its rising edges are
+``clk`` rising edges and the two trees are balanced together. The chip
+provides no ``csr_clk``.
+
+The neighbors (the weight-memory controller, the host interface, the
+unified buffer and the array) have no skew budget on their links to this
+block. The chip's tree must therefore clock their port registers at the
+block's mean register arrival, measured from the ``clk`` pin, which the
+sign-off drove with a ``BUFx4_ASAP7_75t_L``.
+
+=====================================  ========  ========  ========
+figure (run 08)                        SS        TT        FF
+=====================================  ========  ========  ========
+mean arrival of ``clk`` at registers   269.4 ps  202.7 ps  164.6 ps
+mean arrival of ``csr_clk``            274.8 ps  209.4 ps  172.1 ps
+=====================================  ========  ========  ========
+
+At SS the insertion of ``clk`` is 320.2 ps to the latest sink, macro clock
+pins included, and its skew over all 6,945 sinks is 59.6 ps (run 08,
+``make checks``). ``csr_clk`` reaches its 253 sinks with 293.0 ps of
+insertion and 3.3 ps of skew. The specification's limits are 350 ps, 420 ps
+and 80 ps. The Liberty views carry the tree's delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
+
+The chip's AXI4-Lite master runs from ``clk`` and uses ``csr_clk_phase`` as
+its enable. ``csr_clk_phase`` is a ``clk`` register output, high in the
+``clk`` cycle that ends on a rising edge of ``csr_clk``, and it is timed as
+an ordinary ``clk`` path. The master samples every AXI4-Lite output and
+``csr_irq``, and changes every AXI4-Lite input, only at the end of such a
+cycle, so every AXI4-Lite path at the chip is a two-cycle path of ``clk``.
+
+Note that the Liberty views relate every AXI4-Lite arc to ``clk``, because
+a timing model has no generated clock. Timed against them, the AXI4-Lite
+ports and ``csr_irq`` need ``set_multicycle_path -setup 2`` and ``-hold 1``
+in the chip's constraints. The hand-off SDC keeps ``csr_clk`` as a
+generated clock on the gate's output pin, for flat timing.
+
+Resets
+------
+
+``rst_n`` resets the core and ``csr_aresetn`` the AXI4-Lite registers. Both
+are active low and asynchronous at the pin. Each asserts its domain at once
+and is released through its own two-stage synchronizer, so the domain
+leaves reset at the second rising edge of its clock after the pin rises.
+
+========================  ==================  ==========================
+synchronizer              clock               released from
+========================  ==================  ==========================
+``u_core_reset_sync``     ``clk``             ``rst_n``
+``u_csr_reset_sync``      ``csr_clk``         ``csr_aresetn``
+divider's synchronizer    ``clk``             either pin (power-up needs
+                                              both low)
+========================  ==================  ==========================
+
+The divider that makes ``csr_clk`` is reset only while both pins are low,
+so ``csr_clk`` keeps running through a reset of either domain alone. The
+chip must therefore assert both resets together at power-up. The array's
+command logic, this array's unified-buffer port and its weight-memory
+channel must be reset with ``rst_n`` (see *Neighbor rules* in the
+specification).
+
+Both reset pins are constrained to 50% of ``clk`` for release, and their
+assertion is bounded to one ``clk`` period from the pin by
+``set_max_delay -ignore_clock_latency``. Assertion has no hold or removal
+check. The chip's reset tree must meet the same bound.
+
+Scan
+----
+
+Full scan runs on eight chains of 896 and 897 flops (7,172 scan flops),
+stitched in placement order. The six synchronizer flops stay off the
+chains.
+
+=================  ====================================================
+port               use
+=================  ====================================================
+``scan_in[k]``     input of chain k, on the north edge
+``scan_out[k]``    output of chain k, on the north edge
+``scan_en``        shift enable. It also opens every clock gate through
+                   its test enable, the divider's gate included, so every
+                   flop shifts on ``clk``.
+``scan_mode``      test mode. It holds the synchronizer outputs inactive,
+                   so shifting never resets a domain.
+=================  ====================================================
+
+Both are 0 in functional operation. Every scan flop (``SDFHx1``) shifts
+through its inverting output, so chains 0 to 3 (897 flops) invert the
+shifted data and chains 4 to 7 (896 flops) do not. A pattern shifted
+through all eight chains of the routed netlist came out bit for bit
+(run 08, ``make checks``).
+
+Shift is timed at 10 ns (100 MHz) in the ``shift`` mode, with every port
+budgeted at 50% of the period from the mean arrival. It closed with
++4,243 ps of setup at SS and +4.5 ps of hold at FF (run 08). Capture at
+speed is not timed as a mode of its own.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, at 0.7 V at TT. Each has nine pins
+on M9, upright stripes 1.6 um wide that run over the whole core at a pitch
+of 21.6 um (VDD at x = 8.658 um and every 21.6 um, VSS 3.2 um west of
+each). The chip's grid connects to them from above.
+
+==========  ===============================  ============================
+layer       content                          pitch (um)
+==========  ===============================  ============================
+M1, M2      rails along the rows             row height
+M5, M6      straps over the whole core,      5.4
+            macros included
+M7          straps                           10.8
+M8, M9      straps, supply only              21.6
+M4          the macros' own supply stripes,  in the macros
+            joined to M5
+==========  ===============================  ============================
+
+Signals use M1 to M7, so M8 and M9 carry supply alone.
+
+The static drop on the sign-off workload was 1.68% on VDD (11.8 mV) and
+1.71% on VSS (12.0 mV) at TT (run 08). The sign-off fed each net over its
+nine M9 pin shapes as ideal supplies, since the configuration names no
+other sources, and counted the macros at 4 mW for each weight macro and
+1.5 mW for each queue macro (the specification's estimates). The
+specification's limit is 3% per rail for the block and the chip's grid
+above it together, because their drops add. The block takes about 1.7%,
+which leaves about 1.3% for the chip's grid down to the M9 pins.
+
+The block draws 124.2 mW on the sign-off workload, 116.7 mW of it in the
+macros (run 08).
+
+Timing at the chip
+------------------
+
+The block passes setup at SS with +82.9 ps and hold at SS, TT and FF with
++14.1, +9.6 and +4.4 ps in the ``func`` mode (run 08). The flow repairs
+hold with a margin of 15 ps on its own parasitics, of which 4.4 ps remain
+at FF with the sign-off's extraction.
+
+A block's hold usually reads 4 to 6 ps worse in the chip's flat timing than
+in the block's own sign-off. The 4.4 ps kept at FF covers that only in
+part. The flat timing of the chip must therefore be run at FF before
+tape-out. Its worst hold slack inside the block is ``[to be measured] ps``.
+
+The Liberty views are written from the ``func`` constraints without
+``set_driving_cell``, so that the clock pin's driver is not counted into
+every arc. Each corner's view is written in a session with only that
+corner's libraries, so the fast view holds the fast clock-to-output. The
+views cover the ``func`` mode alone.
+
+The views expect the chip to propagate its clock and to apply the
+block's own OCV derate (0.95 early and 1.05 late on cells and nets) to
+the block as a cell. Their clock-to-output arcs and clock-tree paths are
+written without the derate, while their setup and hold tables already hold
+it. Timed that way against a one-instance top, the views of run 08 agreed
+with flat timing of the routed block within 0.8 ps at SS and 0.6 ps at TT
+and FF, for setup and hold at 17 ``clk`` ports (inputs and outputs of
+every edge), with port delays of zero and 10 fF loads. Without the derate
+at the chip, outputs read 20 to 32 ps better than flat timing at SS.
+
+Estimates
+---------
+
+The SRAM macros have a typical view only, so these figures rest on it and
+are estimates:
+
+* the macros' timing at SS and FF, which every corner reads from the one
+  view with a derate of 10%, and with it every path into or out of a macro,
+  the weight row path to the east edge among them,
+* the macros' power (4 mW and 1.5 mW each) and the IR drop above,
+* the Liberty views of the block, which carry the same macro timing.
+
+Views
+-----
+
+``make handoff`` builds the views of both revisions from their routed
+databases into ``build/handoff/LEVEL/``, for the levels ``mxu_seq`` and
+``mxu_seq_eco``, in about a minute for each. The abstract, the Liberty
+views and the SDCs of each revision are kept in ``views/LEVEL/``, and the
+sign-off compares them with a fresh build (check ``rebuilt``, Liberty
+figures within 1%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - routed database
+     - ``LEVEL.odb``
+     - copy of the layout's final database
+   * - DEF
+     - ``LEVEL.def``
+     - the router, from the database
+   * - GDS
+     - ``LEVEL.gds``
+     - copy of the layout's merged GDS
+   * - abstract
+     - ``LEVEL.lef``, kept in ``views/``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing at SS, TT and FF
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``, kept in ``views/``
+     - ``write_timing_model``, one corner a session, ``func`` mode
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog``, without taps, fill and decap
+   * - netlist with supplies
+     - ``LEVEL.pg.v``
+     - ``write_verilog -include_pwr_gnd``, every cell
+   * - parasitics at SS, TT and FF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - OpenROAD's extraction with the kit's rules, as the sign-off extracts
+   * - constraints of ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, kept in ``views/``
+     - ``write_sdc`` after the mode's SDC is read on the routed layout
+
+The abstract has an obstruction over the whole outline on every layer
+from M1 to M9 besides the pin shapes, so the chip routes no wire across the
+block and reaches it only at its pins. The SDCs are in ps and fF, like the
+kit's Liberty. They hold the modes' clocks, case analysis, exceptions,
+derates and port budgets as plain commands, with each port delay referred
+to the register nearest the mean clock arrival at every corner
+(``-reference_pin``). A chip's timer therefore reads them without the
+script that the project's own SDCs source to find the mean arrival. In
+flat timing the chip keeps the generated clock, the case analysis, the
+exceptions and the macro derates, and drops the port delays, driving cells
+and loads, which stand for the neighbors (the driving cell names the SS
+library). ASAP7 has one set of extraction rules, so the three SPEF files
+hold the same parasitics.
+
+Open items
+----------
+
+* The views of ``mxu_seq_eco`` are built once its ECO database exists, and
+  ``signoff/mxu_seq_eco.toml`` compares its committed views in the same
+  way.
+* The sign-off does not judge the Liberty views against the layout. They
+  were compared with flat timing only at the 17 ports above, and the
+  AXI4-Lite ports were not compared.
+* The abstract was not tried in a chip's floorplan, and the flat timing
+  with the chip's tree is not run.
+* The macros are black boxes in DRC and LVS, and the DRC deck judged 116
+  of the die's 580 windows in each of three draws (run 08).
+* The AXI4-Lite ports need the two-cycle exceptions above at the chip.
+  Nothing in the views enforces them.

@@ -1,0 +1,110 @@
+# HAND-OFF VIEWS
+# Each revision's views are built from its routed database, GDS and clock
+# period (ps) into a folder of its own.
+BASE_HANDOFF_DB     ?= $(FLOW_RESULTS)/6_final.odb
+BASE_HANDOFF_GDS    ?= $(FLOW_RESULTS)/6_final.gds
+BASE_HANDOFF_PERIOD ?= 1150
+BASE_HANDOFF_DIR    ?= build/handoff/mxu_seq
+
+ECO_HANDOFF_DB     ?= build/eco/results/6_final.odb
+ECO_HANDOFF_GDS    ?= build/eco/results/6_final.gds
+ECO_HANDOFF_PERIOD ?= 1110
+ECO_HANDOFF_DIR    ?= build/handoff/mxu_seq_eco
+
+# The SDC takes the clock period from this variable, in Tcl and in the
+# environment.
+HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
+HANDOFF_CELL       := mxu_seq
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_MODES      := func shift
+
+HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
+HANDOFF_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+# ASAP7 has one set of extraction rules, so every corner reads the same file.
+HANDOFF_RC_RULES_SS ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_RC_RULES_TT ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_RC_RULES_FF ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+EXTRACT_EXE ?= openroad
+
+HANDOFF_SCRIPTS := handoff/common.tcl
+HANDOFF_PNR = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# One revision: level, database, GDS, period and folder. Only the final
+# database and GDS are prerequisites, and the layout's own rules decide
+# whether they are stale.
+define handoff_revision
+$(1)_LOGS := $(5)/logs
+$(1)_ENV := FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(5) HANDOFF_DB=$(2) HANDOFF_CELL=$(HANDOFF_CELL) \
+	HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(4)"
+$(1)_SMALL_VIEWS := $(5)/$(1).lef $(HANDOFF_CORNERS:%=$(5)/$(1)_%.lib) $(HANDOFF_MODES:%=$(5)/$(1)_%.sdc)
+
+.PHONY: handoff-$(1) handoff-views-$(1)
+handoff-$(1): $(addprefix $(5)/$(1),.odb .gds .def .v .pg.v) $(HANDOFF_CORNERS:%=$(5)/$(1)_%.spef) $$($(1)_SMALL_VIEWS)
+
+# DATABASE AND GDS
+# The layout writes its final database in the same step as the GDS.
+$(2): $(3)
+
+$(5)/$(1).odb: $(2)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(5)/$(1).gds: $(3)
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# DEF, ABSTRACT AND NETLISTS
+$(5)/$(1).def $(5)/$(1).lef $(5)/$(1).v $(5)/$(1).pg.v &: $(2) handoff/layout_views.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $$($(1)_LOGS)
+	$$($(1)_ENV) $$(HANDOFF_PNR) handoff/layout_views.tcl > $$($(1)_LOGS)/layout_views.log 2>&1 || \
+	  { tail -20 $$($(1)_LOGS)/layout_views.log; exit 1; }
+
+# PARASITICS
+# Extracted from the DEF as the sign-off extracts them. The writer's date is
+# cleared, so that a rebuild gives the same file.
+$(5)/$(1)_%.spef: $(5)/$(1).def handoff/extract.tcl
+	mkdir -p $$($(1)_LOGS)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$$< HANDOFF_CORNER=$$* HANDOFF_RC_RULES=$$(HANDOFF_RC_RULES_$$*) \
+	  HANDOFF_SPEF=$$@.tmp $(EXTRACT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit handoff/extract.tcl \
+	  > $$($(1)_LOGS)/extract_$$*.log 2>&1 || { tail -20 $$($(1)_LOGS)/extract_$$*.log; exit 1; }
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@.tmp
+	mv $$@.tmp $$@
+
+# TIMING MODELS
+# The functional constraints lose their driving cells, so that the clock port
+# carries none into the model's arcs.
+$(5)/model/func.sdc: constraints/mxu_seq_func.sdc
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(5)/$(1)_%.lib: $(2) $(5)/$(1)_%.spef $(5)/model/func.sdc handoff/timing_model.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $$($(1)_LOGS)
+	$$($(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_SPEF=$(5)/$(1)_$$*.spef HANDOFF_SDC=$(5)/model/func.sdc HANDOFF_LIB=$$@ \
+	  $$(HANDOFF_PNR) handoff/timing_model.tcl > $$($(1)_LOGS)/timing_model_$$*.log 2>&1 || \
+	  { tail -20 $$($(1)_LOGS)/timing_model_$$*.log; exit 1; }
+
+# CONSTRAINTS
+# Each mode's SDC as the timer holds it on the routed layout, in plain
+# commands, with the port budgets resolved to their reference registers.
+$(5)/$(1)_%.sdc: constraints/mxu_seq_%.sdc $(2) $(HANDOFF_CORNERS:%=$(5)/$(1)_%.spef) handoff/constraints.tcl \
+		$(HANDOFF_SCRIPTS)
+	mkdir -p $$($(1)_LOGS)
+	$$($(1)_ENV) HANDOFF_MODE=$$* HANDOFF_SDC=$$< HANDOFF_OUT_SDC=$$@ \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(5)/$(1)_$(corner).spef) \
+	  $$(HANDOFF_PNR) handoff/constraints.tcl > $$($(1)_LOGS)/constraints_$$*.log 2>&1 || \
+	  { tail -20 $$($(1)_LOGS)/constraints_$$*.log; exit 1; }
+
+# COMMITTED VIEWS
+# The abstract, the timing models and the SDCs are kept in views/, and the
+# sign-off compares them with a fresh build.
+handoff-views-$(1): $$($(1)_SMALL_VIEWS)
+	mkdir -p views/$(1)
+	cp $$^ views/$(1)/
+endef
+
+$(eval $(call handoff_revision,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR)))
+$(eval $(call handoff_revision,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR)))
+
+.PHONY: handoff
+handoff: handoff-mxu_seq handoff-mxu_seq_eco

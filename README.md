@@ -138,8 +138,31 @@ Other targets:
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the layout flow stage by stage into `build/flow/` |
 | `make checks` | the project's own checks: scan shift, four-state, clock tree, utilization, SLVT share |
 | `make signoff` | from a clean checkout to GDS, then the whole sign-off run and `make checks` |
+| `make handoff` | the hand-off views of both revisions, into `build/handoff/` |
 
 Every result goes to `build/`, which may be a link to a cache folder.
+
+Hand-off views
+--------------
+
+`make handoff` writes each revision's views from its routed database, the
+base revision (`mxu_seq`, 1.15 ns) into `build/handoff/mxu_seq/` and the ECO
+revision (`mxu_seq_eco`, 1.11 ns) into `build/handoff/mxu_seq_eco/`, in about
+a minute for each. The abstract, the timing models and the SDCs are kept in
+`views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
+build. [The integration notes](doc/integration.rst) say how a chip uses them.
+
+| view | path | built by |
+|---|---|---|
+| routed database | `build/handoff/LEVEL/LEVEL.odb` | copy of the layout's final database |
+| GDS | `build/handoff/LEVEL/LEVEL.gds` | copy of the layout's merged GDS |
+| DEF | `build/handoff/LEVEL/LEVEL.def` | the router, from the database |
+| abstract LEF | `views/LEVEL/LEVEL.lef` | `write_abstract_lef -bloat_occupied_layers` |
+| Liberty at SS, TT, FF | `views/LEVEL/LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model` in the `func` mode, one corner a session, on that corner's SPEF |
+| netlist | `build/handoff/LEVEL/LEVEL.v` | `write_verilog` without taps, fill and decap |
+| netlist with supplies | `build/handoff/LEVEL/LEVEL.pg.v` | `write_verilog -include_pwr_gnd` |
+| SPEF at SS, TT, FF | `build/handoff/LEVEL/LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | OpenROAD's extraction with the kit's rules, as in the sign-off |
+| SDC of `func` and `shift` | `views/LEVEL/LEVEL_func.sdc`, `LEVEL_shift.sdc` | `write_sdc` after the mode's SDC is read on the routed layout |
 
 Own checks
 ----------
@@ -198,4 +221,6 @@ Repository
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each that decided something |
+| `handoff/` | the scripts and make rules of the hand-off views |
+| `views/` | the committed hand-off views: abstract, timing models and SDCs |
 | `tools/` | everything that names the team's tools |
