@@ -556,7 +556,7 @@ north  ``inst_`` (130), ``csr_`` (108 AXI4-Lite and         258    190 um
        ``csr_irq``, ``csr_aresetn``), ``csr_clk_phase``,
        ``rst_n``, ``scan_`` (18)
 south  ``ub_rd_`` (24), ``ub_wr_`` (29), ``ub_done_`` (7)   60     190 um
-east   ``arr_wt_row`` (1,024), ``arr_wt_valid``,            1,059  284 um
+east   ``arr_wt_row`` (1,024), ``arr_wt_valid``,            1,058  284 um
        ``arr_wt_start``, ``arr_cmd_`` (32)
 =====  ===================================================  =====  ======
 
