@@ -87,8 +87,13 @@ $(FLOW_WORK)/final.png: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/save_image.t
 	  $(FLOW_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
+$(FLOW_WORK)/clock.png: $(FLOW_RESULTS)/6_final.def $(FLOW_SCRIPTS)/save_clock_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  $(FLOW_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(FLOW_SCRIPTS)/save_clock_image.tcl RUN_LOG_NAME_STEM=6_clock_image
+
 .PHONY: flow-synth flow-floorplan flow-place flow-place-views flow-place-report flow-place-image flow-cts flow-grt \
-	flow-route flow-final flow-final-image flow-check flow-clean
+	flow-route flow-final flow-final-image flow-clock-image flow-check flow-clean
 flow-synth: $(FLOW_RESULTS)/1_synth.odb
 flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 flow-place: $(FLOW_RESULTS)/3_place.odb
@@ -100,13 +105,14 @@ flow-grt: $(FLOW_RESULTS)/5_1_grt.odb
 flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.gds
 flow-final-image: $(FLOW_WORK)/final.png
+flow-clock-image: $(FLOW_WORK)/clock.png
 
 flow-check: $(FLOW_RESULTS)/3_place.def
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --def $< --config $(FLOW_CONFIG) --stage place
 
 flow-clean:
 	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/place.png \
-	  $(FLOW_WORK)/final.png
+	  $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
 
 # EQUIVALENCE OF THE PLACED NETLIST
 .PHONY: equiv-place
