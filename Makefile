@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 include handoff/handoff.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -17,7 +18,8 @@ PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 .PHONY: help lint bench cases model-test signoff-ci early ci signoff place-checks
 
 help:
-	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff | handoff"
+	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
+	@echo "make eco | eco-checks | signoff-eco | handoff"
 
 # SIMULATION MODELS
 # The kit ships RVT models only; the LVT cells that the RTL instantiates are

@@ -1,4 +1,5 @@
-set clk_period 1150
+# The period in ps comes from CLK_PERIOD_PS, which the ECO revision sets to 1110. The base revision keeps 1150.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 1150}]
 set csr_period [expr {2 * $clk_period}]
 
 # CLOCKS

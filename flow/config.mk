@@ -26,6 +26,9 @@ export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/parasitics.tcl
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # CONSTRAINTS
+# The functional SDC reads the core clock period in ps from CLK_PERIOD_PS.
+# The ECO revision sets 1110.
+export CLK_PERIOD_PS ?= 1150
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/mxu_seq_func.sdc
 export FLOW_SDC_FILE := $(SDC_FILE)
 

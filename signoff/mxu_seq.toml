@@ -12,6 +12,7 @@ gds = "build/flow/results/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mxu_seq_func.sdc"]
+vars = { CLK_PERIOD_PS = "1150" }
 
 [[mode]]
 name = "shift"
