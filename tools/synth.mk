@@ -60,4 +60,5 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	liberty=$$(printf "'%s', " $(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) | sed 's/, $$//'); \
 	    sed "s|@LIBERTY@|$$liberty|" tools/eqcheck/mxu_seq.yaml.in > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep "Verdict" $(EQ_DIR)/eqcheck.out; exit $$status
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep "Verdict" $(EQ_DIR)/eqcheck.out; \
+	    grep -h "Verdict:" $(EQ_DIR)/eqcheck.out | sed 's/.*Verdict: //' > $(EQ_DIR)/verdict.txt; exit $$status
