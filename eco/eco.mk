@@ -21,6 +21,7 @@ ECO_PNR       = $(PNR_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit
 # The base's final stage writes its database beside the DEF, which make knows
 # as the stage's target.
 eco_db = $(if $(filter 0,$(1)),$(ECO_START),$(ECO_DIR)/round$(1)/eco.odb)
+eco_def = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.def)
 eco_dep = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.odb)
 
 .PHONY: eco eco-checks eco-checks-negative signoff-eco eco-clean \
@@ -30,12 +31,14 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/summary.txt
 	@cat $(ECO_DIR)/summary.txt
 
 # EXTRACTION AND TIMING OF EACH ROUND
-# The wires of a round's result are extracted once, for the next round and
-# for its own timing, which is read in every mode at every corner.
+# The wires of a round's result are extracted once from its DEF, as the
+# sign-off extracts them, for the next round and for its own timing, which is
+# read in every mode at every corner.
 define eco_timing
-$(ECO_DIR)/round$(1)/eco.spef: $(call eco_dep,$(1)) eco/extract.tcl
+$(ECO_DIR)/round$(1)/eco.spef: $(call eco_dep,$(1)) flow/extract.tcl
 	mkdir -p $$(@D)
-	SECONDS=0; ECO_DB=$(call eco_db,$(1)) ECO_SPEF=$$@ $(ECO_PNR) eco/extract.tcl > $$(@D)/extract.log 2>&1 || \
+	SECONDS=0; EXTRACT_LEFS="$$(LAYOUT_LEFS)" EXTRACT_DEF=$(call eco_def,$(1)) EXTRACT_CORNER=SS EXTRACT_RULES=$$(RC_RULES_SS) \
+	  EXTRACT_SPEF=$$@ $$(EXTRACT_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/extract.tcl > $$(@D)/extract.log 2>&1 || \
 	  { tail -20 $$(@D)/extract.log; exit 1; }; echo "extraction $$$$SECONDS s" > $$(@D)/extract.seconds
 
 $(ECO_DIR)/round$(1)/timing.txt: $(call eco_dep,$(1)) $(ECO_DIR)/round$(1)/eco.spef eco/report_timing.tcl \

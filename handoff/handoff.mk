@@ -19,12 +19,12 @@ HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
-HANDOFF_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+LAYOUT_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
-HANDOFF_RC_RULES_SS ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
-HANDOFF_RC_RULES_TT ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
-HANDOFF_RC_RULES_FF ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+RC_RULES_SS ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+RC_RULES_TT ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
+RC_RULES_FF ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
 EXTRACT_EXE ?= openroad
 
 HANDOFF_SCRIPTS := handoff/common.tcl
@@ -63,10 +63,10 @@ $(5)/$(1).def $(5)/$(1).lef $(5)/$(1).v $(5)/$(1).pg.v &: $(2) handoff/layout_vi
 # PARASITICS
 # Extracted from the DEF as the sign-off extracts them. The writer's date is
 # cleared, so that a rebuild gives the same file.
-$(5)/$(1)_%.spef: $(5)/$(1).def handoff/extract.tcl
+$(5)/$(1)_%.spef: $(5)/$(1).def flow/extract.tcl
 	mkdir -p $$($(1)_LOGS)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$$< HANDOFF_CORNER=$$* HANDOFF_RC_RULES=$$(HANDOFF_RC_RULES_$$*) \
-	  HANDOFF_SPEF=$$@.tmp $(EXTRACT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit handoff/extract.tcl \
+	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$$< EXTRACT_CORNER=$$* EXTRACT_RULES=$$(RC_RULES_$$*) \
+	  EXTRACT_SPEF=$$@.tmp $(EXTRACT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $$($(1)_LOGS)/extract_$$*.log 2>&1 || { tail -20 $$($(1)_LOGS)/extract_$$*.log; exit 1; }
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@.tmp
 	mv $$@.tmp $$@
