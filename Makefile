@@ -15,11 +15,11 @@ BENCH := $(shell jq -r '.bench.files[]' design.json)
 BENCH_TESTS := $(shell jq -r '.bench.plusargs[]' design.json | sed 's/+test=//')
 PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 
-.PHONY: help lint bench cases model-test signoff-ci early ci signoff place-checks
+.PHONY: help lint bench cases model-test signoff-ci early ci signoff signoff-base release place-checks
 
 help:
 	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
-	@echo "make eco | eco-checks | signoff-eco | handoff"
+	@echo "make eco | eco-checks | handoff | signoff-base | signoff-eco | release"
 
 # SIMULATION MODELS
 # The kit ships RVT models only; the LVT cells that the RTL instantiates are
@@ -66,12 +66,20 @@ signoff-ci:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
 
-# The whole build to GDS and the hand-off views, then the sign-off and the
-# project's own checks. A failing sign-off does not keep the checks from
-# running.
-signoff: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
-	status=0; signoff run signoff/mxu_seq.toml --out build/signoff/full || status=1; \
+# Both revisions from the netlist to GDS with their hand-off views, then the
+# whole sign-off run of each and the project's own checks. A failing step
+# does not keep the others from running.
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+
+signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
+	status=0; signoff run signoff/mxu_seq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# The release bars of both revisions: every check passes and nothing is open.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # LAYOUT REPORTS
 # The worst paths of the whole sign-off run, and the global router's overflow

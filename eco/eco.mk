@@ -161,8 +161,8 @@ eco-checks-negative: | $(NEGATIVE_DIR)
 # SIGN-OFF OF THE ECO REVISION
 # The whole sign-off run of mxu_seq_eco, then the ECO's own checks. A failing
 # sign-off does not keep the checks from running.
-signoff-eco: $(ECO_RESULTS)/6_final.gds
-	status=0; signoff run signoff/mxu_seq_eco.toml --out build/signoff/eco || status=1; \
+signoff-eco: $(ECO_RESULTS)/6_final.gds handoff-mxu_seq_eco
+	status=0; signoff run signoff/mxu_seq_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; exit $$status
 
 eco-clean:
