@@ -98,6 +98,23 @@ congestion-map: $(FLOW_RESULTS)/6_final.def
 
 ci: model-test cases signoff-ci synth flow-place flow-check place-checks equiv-place early
 
+# HOLD BUFFERS BY CAUSE
+# Each hold buffer of a routed database, with the hold path that it pads at
+# one corner (FF, or SS with HOLD_CORNER=SS) and the class of that path, in a
+# table beside the database's reports.
+HOLD_CAUSES_DB ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_CAUSES_SPEF ?= $(wildcard $(HOLD_CAUSES_DB:.odb=.spef))
+HOLD_CORNER ?= FF
+HOLD_CAUSES_OUT := $(FLOW_WORK)/reports/hold_causes_$(HOLD_CORNER)
+
+.PHONY: hold-causes
+hold-causes: scripts/hold_causes.tcl
+	mkdir -p $(dir $(HOLD_CAUSES_OUT))
+	HOLD_DB=$(HOLD_CAUSES_DB) HOLD_SPEF=$(HOLD_CAUSES_SPEF) HOLD_CORNER=$(HOLD_CORNER) HOLD_SDC=constraints/mxu_seq_func.sdc \
+	  HOLD_TABLE=$(HOLD_CAUSES_OUT).tsv $(PNR_EXE) -no_init -no_splash -threads 4 -exit scripts/hold_causes.tcl \
+	  > $(HOLD_CAUSES_OUT).log 2>&1 || { tail -5 $(HOLD_CAUSES_OUT).log; exit 1; }
+	@sed -n '/^hold buffers/,$$p' $(HOLD_CAUSES_OUT).log
+
 # PLACED DESIGN CHECKS
 # The flow through placement fails on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply. STA-1122

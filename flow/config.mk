@@ -73,14 +73,13 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7
                   -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_sink_slew 55 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 # The SRAM macros' Liberty asks 50 ps of hold at every corner. The margin
-# comes on top, for the gap between the flow's parasitics and the sign-off's.
-# Runs 09 and 10 needed 20 with the H-tree or re-ordered chains, which cost
-# the stock tree's layout 78 ps of setup on the csr_aresetn recovery path.
-export HOLD_SLACK_MARGIN ?= 15
-# SCAN_REORDER = 1 orders the chains again on the finished tree, by leaf
-# cluster, before hold repair (run 10). It cuts the hold buffers on shift hops
-# from 1,546 to 81, but the signed-off layout keeps the placement order.
-export SCAN_REORDER ?= 0
+# comes on top, for the gap between the estimated wires and the sign-off's
+# extraction, which reaches 11 ps on a few nets into the macros' data pins.
+# With 12 the sign-off reads 8.6 ps of hold at FF in both modes (run 12).
+export HOLD_SLACK_MARGIN ?= 12
+# The chains are ordered again on the finished tree, by leaf cluster, before
+# hold repair (runs 10 and 12). SCAN_REORDER = 0 keeps the placement order.
+export SCAN_REORDER ?= 1
 
 # ROUTING
 export FASTROUTE_TCL = $(LAYOUT_DIR)/fastroute.tcl
@@ -94,4 +93,5 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(LAYOUT_DIR)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_DIR)/final_timing.tcl

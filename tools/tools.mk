@@ -11,15 +11,19 @@ FLOW_THREADS  ?= 8
 FLOW_RESULTS  := $(FLOW_WORK)/results
 FLOW_SCRIPTS  := $(LAYOUT_ROOT)/flow
 FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl slices.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-PLACE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,first_place.tcl slice_cells.tcl scan_stitch.tcl release_slices.tcl)
+PLACE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,first_place.tcl slice_cells.tcl scan_stitch.tcl release_slices.tcl parasitics.tcl) \
+                   $(LAYOUT_ROOT)/tools/extraction_rules.tcl
 ROUTE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_post.tcl scan_restitch.tcl cts_htree_balance.tcl report_clock_tree.tcl shift_hold.tcl)
 CTS_HOOKS       := $(addprefix $(FLOW_SCRIPTS)/,cts_macros_off.tcl cts_htree.tcl cts_htree_balance.tcl cts_macros_on.tcl cts_post.tcl parasitics.tcl) \
-                   $(LAYOUT_ROOT)/tools/net_layers.tcl
-FINAL_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl)
+                   $(LAYOUT_ROOT)/tools/net_layers.tcl $(LAYOUT_ROOT)/tools/extraction_rules.tcl
+FINAL_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl final_timing.tcl)
 PNR_EXE       ?= /usr/local/bin/laypnr
 # The router's own command that keeps chosen nets on a layer range, sourced by
 # the clock H-tree script.
 export NET_LAYERS_TCL := $(LAYOUT_ROOT)/tools/net_layers.tcl
+# The router's own command that prices wire estimates by the extraction rules,
+# sourced by the layer parasitics script.
+export EXTRACTION_RULES_TCL := $(LAYOUT_ROOT)/tools/extraction_rules.tcl
 
 # STOCK FLOW
 # Stages are called by their do- targets, so that this file alone decides
