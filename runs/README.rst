@@ -111,3 +111,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 34 over the adjusted capacity
      - 0
      - 28,036 (53.23%)
+   * - `12 <12-hold-causes.rst>`_
+     - e49b1d3 (its defaults: ``SCAN_REORDER=1 HOLD_SLACK_MARGIN=12``)
+     - GDS; sign-off slack, clocks and electrical
+     - 0 (worst +85.1)
+     - 0
+     - +8.6 (FF)
+     - 24 over the adjusted capacity
+     - 0
+     - 27,937 (53.04%)
