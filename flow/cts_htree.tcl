@@ -50,6 +50,16 @@ for {set tier 0} {$tier < 3} {incr tier} {
   dict set taps west_$tier [list [expr { ([$core xMin] + $west_x0) / 2 }] $y $tier]
   dict set taps east_$tier [list [expr { ($east_x1 + [$core xMax]) / 2 }] $y $tier]
 }
+# The centre slot holds about an eighth of the registers. One tap there drove
+# a net across the whole slot, whose far ends came late at FF against the
+# chains that balanced them, so the slot gets a tap in each quarter instead.
+lassign [lindex $columns 1] centre_x0 centre_x1
+lassign [lindex $tiers 1] centre_y0 centre_y1
+dict unset taps slot_1_1
+foreach {quarter x_share y_share} {sw 0.25 0.25 se 0.75 0.25 nw 0.25 0.75 ne 0.75 0.75} {
+  dict set taps slot_1_1_$quarter [list [expr { round($centre_x0 + $x_share * ($centre_x1 - $centre_x0)) }] \
+    [expr { round($centre_y0 + $y_share * ($centre_y1 - $centre_y0)) }] 1]
+}
 for {set column 0} {$column < 3} {incr column} {
   dict set taps north_$column [list [channel_x $column] [expr { ($north_y1 + [$core yMax]) / 2 }] 0]
   dict set taps south_$column [list [channel_x $column] [expr { ([$core yMin] + $south_y0) / 2 }] 2]
@@ -132,6 +142,56 @@ dict for {tap point} $taps {
   dict set tap_nets $tap [add_buffer BUFx16f_ASAP7_75t_L clk_tap_$tap $x $y $bar($tier,$side)]
 }
 
+# H-TREE PLACES
+# The trunk, spine, bar and tap buffers stay where the tree puts them, so that
+# the north and south tiers are mirror images and their wires are alike at
+# every corner. Left to the legalizer, the north tier's bar drivers and taps
+# moved up to 35 um away from their points. Each buffer takes the row and site
+# at its point, or the next row out while it would come within two sites of
+# another tree buffer, and is then fixed, so that the other cells give way.
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  lappend rows [list $row_y $row_x [[$row getSite] getWidth] [$row getOrient]]
+}
+set rows [lsort -integer -index 0 -unique $rows]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pad [expr { 2 * [lindex $rows 0 2] }]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^clk_(trunk|spine_|bar_|tap_)} [$inst getName]] } {
+    continue
+  }
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set row_index 0
+  for {set index 0} {$index < [llength $rows]} {incr index} {
+    if { [lindex $rows $index 0] <= $y } {
+      set row_index $index
+    }
+  }
+  for {set try 0} {$try < 20} {incr try} {
+    set shift [expr { ($try + 1) / 2 * ($try % 2 ? 1 : -1) }]
+    lassign [lindex $rows [expr { min(max($row_index + $shift, 0), [llength $rows] - 1) }]] row_y row_x site_width orient
+    set site_x [expr { $row_x + round(double($x - $row_x) / $site_width) * $site_width }]
+    set overlaps 0
+    foreach box $fixed_boxes {
+      lassign $box x0 y0 x1 y1
+      if { $site_x < $x1 + $pad && $site_x + [$master getWidth] + $pad > $x0 && $row_y < $y1 && $row_y + $row_height > $y0 } {
+        set overlaps 1
+      }
+    }
+    if { !$overlaps } {
+      break
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend fixed_boxes [list $site_x $row_y [expr { $site_x + [$master getWidth] }] [expr { $row_y + $row_height }]]
+}
+detailed_placement
+
 # Double width and spacing on M6 and M7 for the trunk, spine and bar nets.
 create_ndr -name clock_htree -width {M6:M7 *2} -spacing {M6:M7 *2}
 set htree_nets [lmap net [concat [list $trunk] $spine_nets $bar_nets] { $net getName }]
@@ -157,6 +217,19 @@ if { [info exists ::env(NET_LAYERS_TCL)] } {
 proc pin_tap { iterm } {
   set box [$iterm getBBox]
   return [sink_tap [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# Tap that drives a cluster root at a pin: the region's, or in the centre
+# slot the quarter's
+proc leaf_tap { iterm } {
+  set tap [pin_tap $iterm]
+  if { $tap ne "slot_1_1" } {
+    return $tap
+  }
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  return slot_1_1_[expr { $y < [tier_centre 1] ? "s" : "n" }][expr { $x < [channel_x 1] ? "w" : "e" }]
 }
 
 proc gate_output { gate } {
@@ -273,14 +346,14 @@ detailed_placement
 # tree drifts from the others between the slow and the fast corner.
 set counts [dict create]
 foreach iterm $gate_clocks {
-  set tap [pin_tap $iterm]
+  set tap [leaf_tap $iterm]
   $iterm disconnect
   $iterm connect [dict get $tap_nets $tap]
   dict lappend counts $tap gate
 }
 set by_tap [dict create]
 foreach iterm $registers {
-  dict lappend by_tap [pin_tap $iterm] $iterm
+  dict lappend by_tap [leaf_tap $iterm] $iterm
 }
 set cluster_limit 140
 set leaf_nets {}
@@ -329,7 +402,7 @@ dict for {name iterms} $macro_pins {
   } else {
     set x [expr { [$macro_box xMin] - $dbu - [$buffer_master getWidth] / 2 }]
   }
-  set tap [pin_tap [lindex $iterms 0]]
+  set tap [leaf_tap [lindex $iterms 0]]
   set net [add_buffer BUFx12f_ASAP7_75t_L clk_macro_[dict size $macro_done] $x $pin_y [dict get $tap_nets $tap]]
   foreach iterm $iterms {
     $iterm disconnect

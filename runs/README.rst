@@ -111,6 +111,15 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 34 over the adjusted capacity
      - 0
      - 28,036 (53.23%)
+   * - `11 <11-htree-corners.rst>`_
+     - a9a7d95's H-tree scripts on run 08's placement, ``CLOCK_TREE=htree SCAN_REORDER=1``, margins 15 to 25
+     - GDS; sign-off slack and clocks, for each of four trees and the stock tree
+     - 0 (worst +69.3 at 25 ps)
+     - 0
+     - +6.0 (FF, 25 ps)
+     - 21 over the adjusted capacity
+     - 0
+     - n/a
    * - `12 <12-hold-causes.rst>`_
      - e49b1d3 (its defaults: ``SCAN_REORDER=1 HOLD_SLACK_MARGIN=12``)
      - GDS; sign-off slack, clocks and electrical
