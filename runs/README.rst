@@ -112,7 +112,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 0
      - 28,036 (53.23%)
    * - `11 <11-htree-corners.rst>`_
-     - a9a7d95's H-tree scripts on run 08's placement, ``CLOCK_TREE=htree SCAN_REORDER=1``, margins 15 to 25
+     - 9ed24c4's H-tree scripts on run 08's placement, ``CLOCK_TREE=htree SCAN_REORDER=1``, margins 15 to 25
      - GDS; sign-off slack and clocks, for each of four trees and the stock tree
      - 0 (worst +69.3 at 25 ps)
      - 0
