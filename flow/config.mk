@@ -55,14 +55,14 @@ export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY     = 0.60
 
 # CLOCK TREE
-# One tree from the clk pin for registers, clock gates and, once it is built,
-# the SRAM macros. Buffers are LVT, and the skew bound keeps the builder from
-# spending skew on timing. CLOCK_TREE = htree builds the planned trunk and
-# H-tree to the taps by script instead, with the macros on buffers of their
-# own, and leaves only the clusters below the taps and the clock gates to the
-# builder. No stage depends on this choice, so a change needs the clock tree
-# stage run again.
-export CLOCK_TREE ?= stock
+# The planned trunk and H-tree are built by script to the taps, with the
+# macros on buffers of their own, 15 ps ahead of the registers. The builder
+# makes only the clusters below the taps and the clock gates, and the delay
+# chains in front of the clusters are balanced at SS and FF together (runs 11
+# and 13). CLOCK_TREE = stock leaves the whole register tree to the builder
+# and hangs the macros on it afterwards, MACRO_CLOCK_LEAD (ps) ahead. No stage
+# depends on this choice, so a change needs the clock tree stage run again.
+export CLOCK_TREE ?= htree
 ifeq ($(CLOCK_TREE),htree)
 export PRE_CTS_TCL  = $(LAYOUT_DIR)/cts_htree.tcl
 else
@@ -72,11 +72,13 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/cts_post.tcl
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
                   -root_buf BUFx24_ASAP7_75t_L -max_skew 40 -max_sink_slew 55 -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
+export MACRO_CLOCK_LEAD ?= 20
 # The SRAM macros' Liberty asks 50 ps of hold at every corner. The margin
 # comes on top, for the gap between the estimated wires and the sign-off's
-# extraction, which reaches 11 ps on a few nets into the macros' data pins.
-# With 12 the sign-off reads 8.6 ps of hold at FF in both modes (run 12).
-export HOLD_SLACK_MARGIN ?= 12
+# extraction, which reaches 11 ps on a few nets into the macros' data pins
+# and on long input nets. With 16 the sign-off reads 8.2 ps of hold at FF on
+# the H-tree (run 13), where we keep at least 6 ps.
+export HOLD_SLACK_MARGIN ?= 16
 # The chains are ordered again on the finished tree, by leaf cluster, before
 # hold repair (runs 10 and 12). SCAN_REORDER = 0 keeps the placement order.
 export SCAN_REORDER ?= 1

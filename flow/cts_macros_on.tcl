@@ -106,10 +106,10 @@ detailed_placement
 
 # MACRO CLOCK ARRIVAL
 # Each macro buffer is moved to the tree net whose arrival, plus the buffer's
-# own stage as measured, comes nearest to the mean register arrival. The macros
-# get no lead on the registers, because the skew limit counts them and the
-# tree's own spread already takes most of it.
-set macro_lead 0.0
+# own stage as measured, comes nearest to the mean register arrival less the
+# macros' lead. The lead eases the 50 ps of hold at the macro inputs, but the
+# skew limit counts the macro clock pins too.
+set macro_lead $::env(MACRO_CLOCK_LEAD)
 estimate_parasitics -placement
 set sum 0.0
 set count 0

@@ -2,10 +2,14 @@ include = "signoff/mxu_seq.limits.toml"
 design = "design.json"
 patience = 3
 
+# FLOW_WORK of the make rules; a trial layout is judged with -D flow_dir=FOLDER
+[vars]
+flow_dir = "build/flow"
+
 [files]
 synth = "build/synth/mxu_seq.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "$flow_dir/results/6_final.def"
+gds = "$flow_dir/results/6_final.gds"
 
 # MODES
 
