@@ -3,16 +3,16 @@ mxu_seq,bench_preload_busy_pct,100
 mxu_seq,bench_shift_latency_cycles,4
 mxu_seq,bench_stream_busy_pct,100
 mxu_seq,bench_tile_load_cycles,128
-mxu_seq,cell_area_um2,4820.06
+mxu_seq,cell_area_um2,4544.02
 mxu_seq,core_area_um2,52666.9
 mxu_seq,die_area_um2,54308.6
 mxu_seq,excepted_endpoints,12
 mxu_seq,exceptions,6
-mxu_seq,hold_slack_ns,0.00435
+mxu_seq,hold_slack_ns,0.008173
 mxu_seq,max_delays_ns,1.15
 mxu_seq,period_ns,1.15
-mxu_seq,power_mw,124.217
-mxu_seq,setup_slack_ns,0.08286
+mxu_seq,power_mw,125.592
+mxu_seq,setup_slack_ns,0.048902
 mxu_seq,synth_cells,19266
-mxu_seq,timed_endpoints,35969
-mxu_seq,wire_length_um,631465
+mxu_seq,timed_endpoints,36047
+mxu_seq,wire_length_um,618063

@@ -59,3 +59,17 @@ scheme = "reset"
 from = ["rst_n", "csr_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/mxu_seq/*.lef"
+built = "build/handoff/mxu_seq/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_seq/*.lib"
+built = "build/handoff/mxu_seq/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_seq/*.sdc"
+built = "build/handoff/mxu_seq/*.sdc"
