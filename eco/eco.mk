@@ -6,11 +6,13 @@
 ECO_PERIOD_PS ?= 1110
 ECO_ROUNDS    ?= func
 ECO_THREADS   ?= 4
+# Hold keeps the 6 ps at FF that the base keeps for flat timing at the chip.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN  ?= 0
+ECO_HOLD_MARGIN  ?= 6
 ECO_DIR       ?= build/eco
 ECO_START     ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_DEF ?= $(FLOW_RESULTS)/6_final.def
+ECO_START_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 ECO_RESULTS   := $(ECO_DIR)/results
 ECO_CORNERS   := SS TT FF
 ECO_MODES     := func shift
@@ -78,11 +80,15 @@ $(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef
 	  echo "repair and routing $$$$SECONDS s" > $$(@D)/round.seconds
 	grep "^ECO" $$(@D)/round.log
 
-# The round's netlist is proved equal to the frozen RTL. The synthesized
-# netlist, whose stages guide the proof, is the base's and is never made here.
+# The round's netlist is proved equal to the frozen base's routed netlist,
+# which the sign-off's equiv check proves equal to the synthesized netlist,
+# and make equiv that to the RTL. Both layout netlists carry the H-tree's
+# copies of the clock gates, which the checker cannot pair with the RTL's
+# gates in a direct comparison (its search ends without a relation).
 $(ECO_DIR)/round$(1)/equiv.txt: $(ECO_DIR)/round$(1)/eco.odb
-	SECONDS=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SYNTH_DIR)/mxu_seq.v equiv \
-	  EQ_NETLIST=$(ECO_DIR)/round$(1)/mxu_seq.v EQ_NAME=$(notdir $(ECO_DIR))-round$(1) > $$@.log 2>&1; status=$$$$?; \
+	SECONDS=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SYNTH_DIR)/mxu_seq.v equiv-netlist \
+	  EQ_GOLDEN=$(ECO_START_NETLIST) EQ_NETLIST=$(ECO_DIR)/round$(1)/mxu_seq.v EQ_NAME=$(notdir $(ECO_DIR))-round$(1) \
+	  > $$@.log 2>&1; status=$$$$?; \
 	  echo "equivalence $$$$SECONDS s" > $$(@D)/equiv.seconds; \
 	  { cat build/eqcheck/$(notdir $(ECO_DIR))-round$(1)/verdict.txt 2>/dev/null | grep . || echo "no verdict"; \
 	    echo "exit $$$$status"; } > $$@; cat $$@; \
@@ -149,7 +155,8 @@ check-eco-clocks:
 	  CLOCK_SDC=constraints/mxu_seq_func.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef $(CLOCK_REPORT))
 
 # Each ECO check must fail on a spoiled input: one macro shifted by 1 um in a
-# copy of the final DEF, and a touched-instance limit below the count.
+# copy of the final DEF, a touched-instance limit below the count, and one
+# gate changed in a copy of the last round's netlist.
 eco-checks-negative: | $(NEGATIVE_DIR)
 	@perl -pe 'if (!$$done && /^\s*- \S+ fake\S+ .*\+ (PLACED|FIXED) \( (-?\d+) /) { s/\( (-?\d+) /"( " . ($$1 + 1000) . " "/e; $$done = 1 }' \
 	  $(ECO_RESULTS)/6_final.def > $(NEGATIVE_DIR)/macro_shifted.def
@@ -157,6 +164,14 @@ eco-checks-negative: | $(NEGATIVE_DIR)
 	  $(NEGATIVE_DIR)/macro_shifted.def)
 	$(call expect_failure,eco_touched_limit,limit 0%,python3 eco/compare_def.py touched $(ECO_START_DEF) \
 	  $(NEGATIVE_DIR)/macro_shifted.def --limit-pct 0)
+	@perl -pe 'if (!$$done && s/^ AND2x2_ASAP7_75t_R /  OR2x2_ASAP7_75t_R /) { $$done = 1 }' \
+	  $(ECO_DIR)/round$(ECO_LAST)/mxu_seq.v > $(NEGATIVE_DIR)/eco_gate_swapped.v
+	@if $(MAKE) --no-print-directory -o $(SYNTH_DIR)/mxu_seq.v equiv-netlist EQ_GOLDEN=$(ECO_START_NETLIST) \
+	    EQ_NETLIST=$(NEGATIVE_DIR)/eco_gate_swapped.v EQ_NAME=eco-negative > $(NEGATIVE_DIR)/eco_gate_swapped.out 2>&1; then \
+	  echo "NOT CAUGHT: one AND2 made an OR2 in a copy of the last round's netlist"; exit 1; \
+	elif grep -q "NOT-EQUIVALENT" $(NEGATIVE_DIR)/eco_gate_swapped.out; then \
+	  echo "failed as it must: one AND2 made an OR2 in a copy of the last round's netlist is not equivalent"; \
+	else echo "NOT CAUGHT: no verdict, see $(NEGATIVE_DIR)/eco_gate_swapped.out"; exit 1; fi
 
 # SIGN-OFF OF THE ECO REVISION
 # The whole sign-off run of mxu_seq_eco, then the ECO's own checks. A failing

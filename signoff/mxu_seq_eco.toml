@@ -67,3 +67,17 @@ scheme = "reset"
 from = ["rst_n", "csr_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+# HAND-OFF VIEWS
+
+[[rebuilt]]
+committed = "views/mxu_seq_eco/*.lef"
+built = "build/handoff/mxu_seq_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_seq_eco/*.lib"
+built = "build/handoff/mxu_seq_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_seq_eco/*.sdc"
+built = "build/handoff/mxu_seq_eco/*.sdc"
