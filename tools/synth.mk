@@ -10,7 +10,7 @@ SYNTH_LIB_NAMES := $(foreach vt,LVT RVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120
     asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
 SYNTH_LIBS := $(SYNTH_LIB_NAMES:%=$(SYNTH_LIB_DIR)/%.lib)
 
-.PHONY: synth synth-timing equiv
+.PHONY: synth synth-timing equiv equiv-netlist
 
 synth: $(SYNTH_DIR)/mxu_seq.v
 
@@ -60,5 +60,25 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	liberty=$$(printf "'%s', " $(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) | sed 's/, $$//'); \
 	    sed "s|@LIBERTY@|$$liberty|" tools/eqcheck/mxu_seq.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep "Verdict" $(EQ_DIR)/eqcheck.out; \
+	    grep -h "Verdict:" $(EQ_DIR)/eqcheck.out | sed 's/.*Verdict: //' > $(EQ_DIR)/verdict.txt; exit $$status
+
+# EQUIVALENCE OF TWO LAYOUT NETLISTS
+# A netlist against an earlier one of the same layout, such as an ECO round
+# against the frozen base: both carry the clock tree's copies of the clock
+# gates, which the comparison with the RTL cannot pair. The RTL is read only
+# for the macros' boxes.
+EQ_GOLDEN ?= $(FLOW_RESULTS)/6_final.v
+
+equiv-netlist: $(EQ_NETLIST) $(EQ_GOLDEN) $(SYNTH_LIBS) tools/eqcheck/netlist.yaml.in tools/eqcheck/remove_ports.py
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top mxu_seq $(SYNTH_LIBS:%=--lib %) $(SYNTH_MACRO_LIBS:%=--lib %) \
+	    -G SCOREBOARD_ENTRIES=$(SCOREBOARD_ENTRIES) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
+	    -o $(EQ_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/remove_ports.py $(EQ_GOLDEN) $(EQ_DIR)/in/golden.v --top mxu_seq --port scan_out
+	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top mxu_seq --port scan_out
+	liberty=$$(printf "'%s', " $(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) | sed 's/, $$//'); \
+	    sed "s|@LIBERTY@|$$liberty|" tools/eqcheck/netlist.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep "Verdict" $(EQ_DIR)/eqcheck.out; \
 	    grep -h "Verdict:" $(EQ_DIR)/eqcheck.out | sed 's/.*Verdict: //' > $(EQ_DIR)/verdict.txt; exit $$status
