@@ -5,11 +5,13 @@ The plan was checked before design work by working concrete cases through
 it: normal programs, limits, errors, resets and mode changes, and the
 budgets recomputed by hand. R1 to R10 are the faults found in the first
 plan. R11 to R14 were found in a second pass over the issue timing and the
-CSR sampling. Each fault below has a failing case, and the fix is now part
+CSR sampling. R15 to R19 were found in a review of the signed-off base
+layout (run 08) before netlist freeze. Each fault below has a failing case, and the fix is now part
 of the specification and of *Josselin-SEQ ports and registers*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
-sign-off timing and the two Murphi models (``make model``).
+sign-off timing, the two Murphi models (``make model``) and the layout runs
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +169,57 @@ sign-off timing and the two Murphi models (``make model``).
      - ``csr`` (one error, two errors in adjacent cycles and two issues in
        adjacent cycles, each started in both divider phases),
        ``reset_csr``
+   * - R15
+     - The signed-off tree was the stock builder's, not the planned trunk
+       and H-tree. The H-tree of run 09 missed hold at FF by 2.1 ps,
+       because its delay chains were chosen on SS arrivals: a delay buffer
+       keeps about half its SS delay at FF and wire 0.7 to 0.9 of it.
+     - medium
+     - The chains are chosen from each cluster's mean at SS and FF
+       together, the top of the tree is fixed at its points, and the
+       centre slot has a tap in each quarter. The H-tree is signed off:
+       297.3 ps of insertion and 45.5 ps of skew.
+     - runs 11, 13 and 14, ``make checks`` (clock tree)
+   * - R16
+     - 6,187 of 33,904 cells were hold buffers. 1,525 sat on scan hops
+       stitched by location, 499 between registers of pipelines split over
+       two leaf clusters and 1,021 on SRAM inputs clocked after their
+       write registers. The scan re-order had been dropped because the
+       ``csr_aresetn`` release fell to +4.5 ps: shift-mode padding for the
+       late ``csr_clk`` synchronizer sat on the reset input's trunk.
+     - medium
+     - Each synchronizer's reset pins get their own branch, the chains are
+       ordered on the tree, and the H-tree clocks each region from one tap
+       and the macros 15 ps ahead. 2,308 hold buffers remain, 1,724 of
+       them on input ports held against the specification's minimum of 0.
+     - runs 12 and 14 (``make hold-causes``)
+   * - R17
+     - The flow aimed at 15 ps of hold at FF and the sign-off read 4.4 ps.
+       The flow priced wires with the platform's values, about 5 ps kinder
+       at FF than the sign-off's extraction, and its final report timed
+       against registers picked on global routes.
+     - medium
+     - Estimates are priced by the extraction rules, and the final report
+       reads the constraints again on the extracted wires. At least 6 ps is
+       kept at FF in every mode (specification, *Hold margin*): 8.2 ps.
+     - runs 12 and 14, sign-off slack
+   * - R18
+     - The run records gave the worst slack but not the paths that the ECO
+       starts from.
+     - low
+     - ``make worst-paths`` lists the five worst paths of each mode and
+       corner with their class, and the record of the frozen base holds
+       them.
+     - run 14
+   * - R19
+     - Global routing ended 179 tracks over the adjusted capacity on 172
+       edges, with no place given.
+     - low
+     - ``make congestion-map`` places them. They lay over and along the
+       outer weight macros, where only M6 crosses. With the estimates of
+       R17, the re-order and the smaller repair, 38 tracks on 36 edges
+       remain, scattered along the macro edges. Detailed routing is clean.
+     - runs 13 and 14
 
 Points taken without a failing case:
 

@@ -132,22 +132,22 @@ A UB range covers rows ``ub_base`` to ``ub_end = ub_base + (count-1) *
 stride``, inclusive, computed without wrap. The ranges used for hazards are
 these bounds, whatever the stride.
 
-============== ==================== ======================= ===============
-opcode         UB traffic           array command           other
-============== ==================== ======================= ===============
-read-host      write stream, host=1 none                    scoreboard entry
-read-weights   none                 none                    ``count`` tiles
-                                                            requested, 16 KiB
-                                                            apart from
-                                                            ``wt_addr``
-matrix-multiply read stream, host=0 ``op`` 0 (reuse=1) or 1 the next tile is
-                                    (reuse=0), ``count``    claimed when
-                                    rows                    reuse=0
-activate       write stream, host=0 ``op`` 2, ``count``     scoreboard entry
-                                    rows
-write-host     read stream, host=1  none                    parked if it must
-                                                            wait
-============== ==================== ======================= ===============
+=============== ==================== ======================= =================
+opcode          UB traffic           array command           other
+=============== ==================== ======================= =================
+read-host       write stream, host=1 none                    scoreboard entry
+read-weights    none                 none                    ``count`` tiles
+                                                             requested, 16 KiB
+                                                             apart from
+                                                             ``wt_addr``
+matrix-multiply read stream, host=0  ``op`` 0 (reuse=1) or 1 the next tile is
+                                     (reuse=0), ``count``    claimed when
+                                     rows                    reuse=0
+activate        write stream, host=0 ``op`` 2, ``count``     scoreboard entry
+                                     rows
+write-host      read stream, host=1  none                    parked if it must
+                                                             wait
+=============== ==================== ======================= =================
 
 Decoder errors
 ~~~~~~~~~~~~~~
@@ -244,21 +244,21 @@ Hazard rules
 Weight rows and array commands (east, ``clk``)
 ----------------------------------------------
 
-=========================  ===  =====  ====================================
-port                       dir  width  meaning
-=========================  ===  =====  ====================================
-``arr_wt_row[1023:0]``     out  1024   a weight row for the shadow weights
-``arr_wt_valid``           out  1      ``arr_wt_row`` carries a row
-``arr_wt_start``           out  1      a tile's shift begins
-``arr_cmd_valid``          out  1      an array command
-``arr_cmd_ready``          in   1      the array starts the command now
-``arr_cmd_op[1:0]``        out  2      0 matrix-multiply on the active
-                                       weights, 1 swap the shadow weights
-                                       in and matrix-multiply, 2 activate
-``arr_cmd_rows[11:0]``     out  12     rows to process, 1 to 4,095
-``arr_cmd_acc_addr[11:0]`` out  12     first accumulator row
-``arr_cmd_flags[3:0]``     out  4      the instruction's flags
-=========================  ===  =====  ====================================
+==========================  ===  =====  ====================================
+port                        dir  width  meaning
+==========================  ===  =====  ====================================
+``arr_wt_row[1023:0]``      out  1024   a weight row for the shadow weights
+``arr_wt_valid``            out  1      ``arr_wt_row`` carries a row
+``arr_wt_start``            out  1      a tile's shift begins
+``arr_cmd_valid``           out  1      an array command
+``arr_cmd_ready``           in   1      the array starts the command now
+``arr_cmd_op[1:0]``         out  2      0 matrix-multiply on the active
+                                        weights, 1 swap the shadow weights
+                                        in and matrix-multiply, 2 activate
+``arr_cmd_rows[11:0]``      out  12     rows to process, 1 to 4,095
+``arr_cmd_acc_addr[11:0]``  out  12     first accumulator row
+``arr_cmd_flags[3:0]``      out  4      the instruction's flags
+==========================  ===  =====  ====================================
 
 The block shifts a tile with ``arr_wt_start`` high for one cycle, then, after
 ``SHIFT_LATENCY`` (4) cycles, rows 0 to 127 on consecutive cycles with

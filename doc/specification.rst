@@ -544,6 +544,21 @@ Placement
   manufacturing grid, overlapping nothing. Soft blockages keep unrelated
   logic out of the slice channels.
 
+As built, the core is 187.38 x 281.07 um inside a die of 190.30 x
+285.39 um. The three tiers stand at y = 12.2, 100.8 and 189.3 um, 4.5 um
+apart, with north and south strips of 10 um. Slice columns start 19 um from
+the core's west edge, each pair 47.4 um wide with its 14 um channel, and
+neighbouring pairs stand back to back at the M4 spacing (0.07 um) in place
+of the planned 2 um, since each macro blocks M4 to its edges. That leaves an
+east strip of 25.9 um. The queue macros stand in the middle tier's centre
+slot at x = 68.0 and 107.1 um, on the M5 track grid. Utilization is 52.93% on the routed design of run
+14.
+
+.. figure:: layout.png
+   :width: 60%
+
+   Routed base layout, run 14.
+
 Pins
 ~~~~
 
@@ -585,31 +600,51 @@ Clocks
 
 * ``clk`` enters at the middle of the west edge, the edge point nearest the
   tree's centre that no wide bus crowds. A trunk runs to the centre, then
-  an H-tree on M6 and M7 with double width and double spacing reaches the
-  nine slots, with one tap per tier band for each of the four strips, then
-  leaf clusters. Clock cells are LVT.
+  an H-tree on M6 and M7 with double width and double spacing. Every tap is
+  four buffers from the pin: the trunk driver at the pin, a spine driver
+  for each tier at the centre, a driver for each half of the tier's bar,
+  and the tap (``BUFx24`` and ``BUFx16f``). These buffers are fixed at
+  their points, so the north and south tiers are mirror images.
+* There are 24 taps: one in the channel of each of the eight outer slots,
+  one in each quarter of the centre slot, one for each tier band in the
+  west and east strips and one for each slice column in the north and south
+  strips. A sink takes the tap of its region. A clock gate whose registers
+  lie in several regions is split into one copy for each region (39
+  copies), and a gate with more than 24 registers takes ``ICGx4``.
+  Ungated registers hang on ``BUFx12f`` buffers behind the tap, in bands of
+  at most 140, and each macro on a ``BUFx12f`` of its own. The tree builder
+  makes only the clusters below these roots. Clock cells are LVT.
+* Each cluster root has a chain of ``BUFx2`` in front of it, chosen from
+  the cluster's mean arrival at SS and at FF together, so that the clusters
+  stay level at both corners. A delay buffer keeps about half its SS delay
+  at FF, and wire keeps 0.7 to 0.9 of it, so chains chosen at SS alone
+  leave the clusters spread at FF (runs 09 and 11).
+* The macro clusters are aimed 15 ps ahead of the registers, which eases
+  the 50 ps of hold at the macro inputs and stays inside the skew limit.
 * ``csr_clk`` is ``clk`` through a ``clock_gate`` that passes every second
   rising edge, declared with ``-edges {1 2 5}`` on the gate's output. It is
   high for 575 ps of its 2,300 ps period, its edges are ``clk``'s, and the
   two trees balance together. ``csr_clk_phase`` is registered on ``clk``
   and timed by ``clk`` at 50% of its period.
-* The macro clock pins join the register tree and may lead their slice
-  registers by up to about 40 ps, which cuts the hold buffering into the
-  macros.
 
-===============================  ======  =====
-item                             target  limit
-===============================  ======  =====
-``clk`` insertion at SS          300 ps  350 ps
-``csr_clk`` insertion at SS      350 ps  420 ps
-skew over all sinks (flops and   60 ps   80 ps
-macro clock pins)
-===============================  ======  =====
+===============================  ======  ======  ===================
+item                             target  limit   run 14, SS
+===============================  ======  ======  ===================
+``clk`` insertion at SS          300 ps  350 ps  297.3 ps
+``csr_clk`` insertion at SS      350 ps  420 ps  274.2 ps
+skew over all sinks (flops and   60 ps   80 ps   45.5 ps (``clk``),
+macro clock pins)                                2.9 ps (``csr_clk``)
+===============================  ======  ======  ===================
 
 The insertion limit exists because the array and UB neighbors share the
 chip's clock tree and their links carry no skew budget. The farthest macro
 clock pins lie about 210 um (Manhattan) from the centre of the outline, and
 the trunk from the west pin adds about 80 um.
+
+.. figure:: clock_tree.png
+   :width: 60%
+
+   Clock nets and macros of the routed base layout, run 14.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -643,6 +678,20 @@ trades its depth against how many writes can be outstanding.
 The base revision keeps SLVT well under the 28% cap, so that the ECO to
 1.11 ns has Vt to swap. The ECO may touch 2% of the routed design's
 instances.
+
+Hold margin
+~~~~~~~~~~~
+
+We keep at least 6 ps of hold slack at FF in every mode, on top of the
+10 ps hold uncertainty. A block's hold reads 4 to 6 ps worse in the chip's
+flat timing than alone, and the array and UB neighbors share the chip's
+tree with no skew budget. The flow prices its wire estimates by the same
+extraction rules that the sign-off extracts with, and repairs hold on
+global routes at both corners and in both modes to a margin of 16 ps above
+the 50 ps that the SRAM macros ask. The margin covers the estimate's error
+on long input nets and on a few nets into the macros' data pins, up to
+about 11 ps. The sign-off of run 14 reads 8.2 ps at FF in ``func`` and
+8.3 ps in ``shift``.
 
 Sizing parameter
 ----------------

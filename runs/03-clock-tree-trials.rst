@@ -1,5 +1,5 @@
 03: clock tree and global routing trials
-=======================================
+========================================
 
 The placed design of run 02 was taken through the stock tree builder and
 global routing with the macro clock pins off the clock net during the build

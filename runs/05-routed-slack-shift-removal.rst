@@ -36,17 +36,17 @@ once more with that case analysis lifted (and set again before the stage's
 constraints are written). The scan enable tree itself was intact: 7,241 SE
 pins behind it and two loads on the port net.
 
-=============================  ==========  ==========  ==========
-figure                         run 05      shift hold  case lifted
-=============================  ==========  ==========  ==========
-setup, worst (ps)              +61.0       +56.2       +59.8
-hold, worst over modes (ps)    -75.5       +6.2        +6.1
-slew violations                18          18          0
-clk insertion, skew (ps)       319.5, 71.1 321.2, 71.6 320.5, 71.5
-DRC left                       4           4           4
-routed area (um2, util.)       28,120      28,116      28,116
-                               (53%)       (53%)       (53%)
-=============================  ==========  ==========  ==========
+=============================  ===========  ===========  ===========
+figure                         run 05       shift hold   case lifted
+=============================  ===========  ===========  ===========
+setup, worst (ps)              +61.0        +56.2        +59.8
+hold, worst over modes (ps)    -75.5        +6.2         +6.1
+slew violations                18           18           0
+clk insertion, skew (ps)       319.5, 71.1  321.2, 71.6  320.5, 71.5
+DRC left                       4            4            4
+routed area (um2, util.)       28,120       28,116       28,116
+                               (53%)        (53%)        (53%)
+=============================  ===========  ===========  ===========
 
 The first shift-mode repair padded 840 ends to the 15 ps margin although
 only 13 missed; with ``-hold_missed_only`` it took 19 buffers.

@@ -1,5 +1,5 @@
 06: spacing between back-to-back macros, and port budgets on the final tree
-=========================================================================
+===========================================================================
 
 The four violations left by run 05 were M4 spacing between the weight
 macros of neighbouring slices in the top and bottom tiers::

@@ -177,18 +177,18 @@ With the scan re-order on, every run below met setup and the recovery
 checks, and the sign-off's worst hold at FF differed between the modes by
 1.6 ps at most:
 
-=====================================  =======  =======  =======  ========
-margin (ps), repair of shift mode      hold     hold     setup    hold
-                                       func FF  shift FF SS       buffers
-=====================================  =======  =======  =======  ========
-15, missed ends only, to 5 ps          +13.1    +11.5    +83.3    4,793
-10, every end                          +11.4    +11.4    +73.9    5,230
-5, every end                           +11.3    +11.3    +73.0    5,243
-5, missed ends only                    +3.0     +3.0     +69.7    4,835
-9, missed ends only                    +4.1     +4.1     +80.8    4,779
-11, missed ends only                   +4.0     +4.0     +87.0    4,790
-12, missed ends only (run 12)          +8.6     +8.6     +85.1    4,778
-=====================================  =======  =======  =======  ========
+=====================================  =======  ========  =======  ========
+margin (ps), repair of shift mode      hold     hold      setup    hold
+                                       func FF  shift FF  SS       buffers
+=====================================  =======  ========  =======  ========
+15, missed ends only, to 5 ps          +13.1    +11.5     +83.3    4,793
+10, every end                          +11.4    +11.4     +73.9    5,230
+5, every end                           +11.3    +11.3     +73.0    5,243
+5, missed ends only                    +3.0     +3.0      +69.7    4,835
+9, missed ends only                    +4.1     +4.1      +80.8    4,779
+11, missed ends only                   +4.0     +4.0      +87.0    4,790
+12, missed ends only (run 12)          +8.6     +8.6      +85.1    4,778
+=====================================  =======  ========  =======  ========
 
 Padding every end in shift mode floors hold near 11 ps whatever the
 functional margin, because that session repairs almost the same paths at
