@@ -129,3 +129,30 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 24 over the adjusted capacity
      - 0
      - 27,937 (53.04%)
+   * - `13 <13-trees-after-hold-fixes.rst>`_
+     - a9a7d95 with ``CLOCK_TREE=htree`` or ``MACRO_CLOCK_LEAD=20``, margins 12 and 16
+     - GDS; sign-off slack and clocks, for three layouts
+     - 0 (worst +48.5 to +75.7)
+     - 0
+     - +7.6 to +11.1 (FF)
+     - 29 to 54 over the adjusted capacity
+     - 0
+     - n/a
+   * - `14 <14-netlist-freeze.rst>`_
+     - 21d631b (netlist freeze)
+     - GDS, the whole sign-off (PASS, recorded) and the own checks
+     - 0 (worst +48.9)
+     - 0
+     - +8.2 (FF)
+     - 38 over the adjusted capacity
+     - 0
+     - 27,874 (52.93%)
+   * - `15 <15-eco-1p11.rst>`_
+     - be6cb8d on run 14, at 1.11 ns
+     - ECO round, GDS, the whole sign-off of ``mxu_seq_eco`` (OPEN on frozen, recorded)
+     - 0 (worst +11.1)
+     - 0
+     - +8.2 (FF)
+     - as run 14
+     - 0
+     - 27,874 (52.93%)

@@ -16,3 +16,20 @@ mxu_seq,setup_slack_ns,0.048902
 mxu_seq,synth_cells,19266
 mxu_seq,timed_endpoints,36047
 mxu_seq,wire_length_um,618063
+mxu_seq_eco,bench_preload_busy_pct,100
+mxu_seq_eco,bench_shift_latency_cycles,4
+mxu_seq_eco,bench_stream_busy_pct,100
+mxu_seq_eco,bench_tile_load_cycles,128
+mxu_seq_eco,cell_area_um2,4544.02
+mxu_seq_eco,core_area_um2,52666.9
+mxu_seq_eco,die_area_um2,54308.6
+mxu_seq_eco,excepted_endpoints,12
+mxu_seq_eco,exceptions,6
+mxu_seq_eco,hold_slack_ns,0.008173
+mxu_seq_eco,max_delays_ns,1.11
+mxu_seq_eco,period_ns,1.11
+mxu_seq_eco,power_mw,127.619
+mxu_seq_eco,setup_slack_ns,0.011124
+mxu_seq_eco,synth_cells,19266
+mxu_seq_eco,timed_endpoints,36047
+mxu_seq_eco,wire_length_um,618063

@@ -30,6 +30,11 @@ vars = { CLK_PERIOD_PS = "1110" }
 name = "shift"
 sdc = ["constraints/mxu_seq_shift.sdc"]
 
+# POWER
+# The workload runs the bench at the ECO's period.
+[power]
+workload = "test=workload +period_ns=1.11"
+
 # MACROS
 
 [[macro]]
