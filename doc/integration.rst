@@ -9,8 +9,9 @@ the block. The behaviour at its ports is in *Josselin-SEQ ports and
 registers*, and the floorplan and clocking behind them in the *Floorplan*
 and *Clocks and timing* sections of *Josselin-SEQ specification*.
 
-Figures marked (run 08) come from the signed-off base layout of run 08 in
-the runs table, as rebuilt by ``make signoff``. They are renewed after the
+Figures marked (run 14) come from the base layout at netlist freeze, run 14
+in the runs table, as rebuilt by ``make signoff``, and those marked (run 15)
+from the ECO revision. They are renewed after the
 final runs of each revision.
 
 Revisions
@@ -98,7 +99,7 @@ every port in scan shift                50% of 10 ns   5,000 ps  5,000 ps
 
 The budgets were met with every port driven by a ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 10 fF. The port registers of ``clk`` sit within
-25.1 ps of the mean arrival (run 08), against the sign-off window of 5% of
+14.2 ps of the mean arrival (run 14), against the sign-off window of 5% of
 the period.
 
 Clocks
@@ -116,16 +117,19 @@ block's mean register arrival, measured from the ``clk`` pin, which the
 sign-off drove with a ``BUFx4_ASAP7_75t_L``.
 
 =====================================  ========  ========  ========
-figure (run 08)                        SS        TT        FF
+figure (run 14)                        SS        TT        FF
 =====================================  ========  ========  ========
-mean arrival of ``clk`` at registers   269.4 ps  202.7 ps  164.6 ps
-mean arrival of ``csr_clk``            274.8 ps  209.4 ps  172.1 ps
+mean ``clk`` arrival at the port       261.0 ps  202.6 ps  169.2 ps
+registers
+mean ``csr_clk`` arrival at the port   257.1 ps  203.0 ps  171.9 ps
+registers
 =====================================  ========  ========  ========
 
-At SS the insertion of ``clk`` is 320.2 ps to the latest sink, macro clock
-pins included, and its skew over all 6,945 sinks is 59.6 ps (run 08,
-``make checks``). ``csr_clk`` reaches its 253 sinks with 293.0 ps of
-insertion and 3.3 ps of skew. The specification's limits are 350 ps, 420 ps
+At SS the insertion of ``clk`` is 297.3 ps to the latest sink, macro clock
+pins included, and its skew over all 6,945 sinks is 45.5 ps (run 14,
+``make checks``). ``csr_clk`` reaches its 253 sinks with 274.2 ps of
+insertion and 2.9 ps of skew. The tree is the trunk and H-tree of the
+specification's *Clocks* section, and the ECO revision keeps it unchanged. The specification's limits are 350 ps, 420 ps
 and 80 ps. The Liberty views carry the tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
@@ -175,7 +179,7 @@ Scan
 ----
 
 Full scan runs on eight chains of 896 and 897 flops (7,172 scan flops),
-stitched in placement order. The six synchronizer flops stay off the
+ordered on the finished clock tree by leaf cluster. The six synchronizer flops stay off the
 chains.
 
 =================  ====================================================
@@ -194,11 +198,11 @@ Both are 0 in functional operation. Every scan flop (``SDFHx1``) shifts
 through its inverting output, so chains 0 to 3 (897 flops) invert the
 shifted data and chains 4 to 7 (896 flops) do not. A pattern shifted
 through all eight chains of the routed netlist came out bit for bit
-(run 08, ``make checks``).
+(run 14, ``make checks``).
 
 Shift is timed at 10 ns (100 MHz) in the ``shift`` mode, with every port
 budgeted at 50% of the period from the mean arrival. It closed with
-+4,243 ps of setup at SS and +4.5 ps of hold at FF (run 08). Capture at
++4,238 ps of setup at SS and +8.3 ps of hold at FF (run 14). Capture at
 speed is not timed as a mode of its own.
 
 Power
@@ -223,8 +227,9 @@ M4          the macros' own supply stripes,  in the macros
 
 Signals use M1 to M7, so M8 and M9 carry supply alone.
 
-The static drop on the sign-off workload was 1.68% on VDD (11.8 mV) and
-1.71% on VSS (12.0 mV) at TT (run 08). The sign-off fed each net over its
+The static drop on the sign-off workload was 1.69% on VDD (11.8 mV) and
+1.71% on VSS (12.0 mV) at TT (run 14), and 1.73% and 1.76% for the ECO
+revision at 1.11 ns (run 15). The sign-off fed each net over its
 nine M9 pin shapes as ideal supplies, since the configuration names no
 other sources, and counted the macros at 4 mW for each weight macro and
 1.5 mW for each queue macro (the specification's estimates). The
@@ -232,21 +237,25 @@ specification's limit is 3% per rail for the block and the chip's grid
 above it together, because their drops add. The block takes about 1.7%,
 which leaves about 1.3% for the chip's grid down to the M9 pins.
 
-The block draws 124.2 mW on the sign-off workload, 116.7 mW of it in the
-macros (run 08).
+The block draws 125.6 mW on the sign-off workload at 1.15 ns, 116.7 mW of
+it in the macros (run 14), and 127.6 mW at 1.11 ns (run 15).
 
 Timing at the chip
 ------------------
 
-The block passes setup at SS with +82.9 ps and hold at SS, TT and FF with
-+14.1, +9.6 and +4.4 ps in the ``func`` mode (run 08). The flow repairs
-hold with a margin of 15 ps on its own parasitics, of which 4.4 ps remain
-at FF with the sign-off's extraction.
+The base revision passes setup at SS with +48.9 ps at 1.15 ns and hold at
+SS, TT and FF with +25.4, +15.0 and +8.2 ps in the ``func`` mode (run 14).
+The ECO revision passes setup at SS with +11.1 ps at 1.11 ns and keeps the
+same hold (run 15).
 
-A block's hold usually reads 4 to 6 ps worse in the chip's flat timing than
-in the block's own sign-off. The 4.4 ps kept at FF covers that only in
-part. The flat timing of the chip must therefore be run at FF before
-tape-out. Its worst hold slack inside the block is ``[to be measured] ps``.
+A block's hold reads 4 to 6 ps worse in the chip's flat timing than in the
+block's own sign-off, and the neighbors share the chip's tree with no skew
+budget. We therefore keep at least 6 ps of hold at FF in every mode. The
+flow repairs hold on global routes, with estimates priced by the sign-off's
+extraction rules, to a margin of 16 ps, of which 8.2 ps (``func``) and
+8.3 ps (``shift``) remain at FF in the sign-off. The chip's flat timing at
+FF is still to be run, and its worst hold inside the block is the figure
+to watch.
 
 The Liberty views are written from the ``func`` constraints without
 ``set_driving_cell``, so that the clock pin's driver is not counted into
@@ -337,15 +346,16 @@ hold the same parasitics.
 Open items
 ----------
 
-* The views of ``mxu_seq_eco`` are built once its ECO database exists, and
-  ``signoff/mxu_seq_eco.toml`` compares its committed views in the same
-  way.
+* The ECO revision's sign-off is OPEN on one item: its ``frozen`` check
+  refuses to compare a layout with itself, and the ECO touched no
+  instance, so its final DEF is the base's. The ECO's own checks stand in
+  (see the README).
 * The sign-off does not judge the Liberty views against the layout. They
-  were compared with flat timing only at the 17 ports above, and the
-  AXI4-Lite ports were not compared.
+  were compared with flat timing only at 17 ports on the run 08 layout,
+  and the AXI4-Lite ports were not compared.
 * The abstract was not tried in a chip's floorplan, and the flat timing
   with the chip's tree is not run.
 * The macros are black boxes in DRC and LVS, and the DRC deck judged 116
-  of the die's 580 windows in each of three draws (run 08).
+  of the die's 580 windows in each sign-off run.
 * The AXI4-Lite ports need the two-cycle exceptions above at the chip.
   Nothing in the views enforces them.
