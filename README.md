@@ -6,62 +6,82 @@ weight-stationary systolic array, together with the array's weight FIFO. It
 takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
-256x128 SRAM macros. It is one flat level in ASAP7, built for 1.15 ns
-(870 MHz) in its base revision, with a timing ECO to 1.11 ns planned on the
-routed database.
+256x128 SRAM macros. It is one flat level in ASAP7, in two revisions: the
+base at 1.15 ns (870 MHz) for the first stepping, and the ECO revision
+(`mxu_seq_eco`) at 1.11 ns (900 MHz) for the second, made by a timing ECO
+on the base's routed database.
 
-![The routed layout of run 08: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
+![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
-*The routed layout of run 08 (commit 4690fdc), drawn from its DEF with `make flow-final-image`.*
+*The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make flow-final-image`.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
-and register in [the ports and registers note](doc/interface.rst), and the
-faults found in the plan with their fixes and tests in
-[the design review](doc/design_review.rst).
+and register in [the ports and registers note](doc/interface.rst), the
+faults found in the plan and the layout with their fixes and tests in
+[the design review](doc/design_review.rst), and what a chip needs to use the
+block in [the integration notes](doc/integration.rst).
 
 Status
 ------
 
-The base revision at 1.15 ns is built to GDS, and the whole sign-off run
-on it passes every check that applies (SIGNOFF PASS, run 08 of
-[runs/](runs/README.rst)). The layout rebuilds from a clean checkout with
-`make signoff`, byte for byte in its DEF and netlist; on a clean clone of
-6e345fc that gave SIGNOFF PASS again, with the recorded figures compared,
-and every own check passed.
+The base revision signs off at 1.15 ns:
+the whole sign-off run gives SIGNOFF PASS (run 14 of
+[runs/](runs/README.rst)) and every own check passes. The ECO revision
+meets 1.11 ns in every mode and corner and passes every sign-off check but
+one, `frozen`, which stands open as a fault of the sign-off command (below),
+so its verdict is SIGNOFF OPEN and it is not signed off.
+
+Netlist freeze is at commit 21d631b. From there the RTL, the netlist
+function, all flops, macro placement, pins and the clock-tree topology are
+frozen, and the routed database that `make signoff` rebuilds at that commit
+(byte for byte in its DEF and netlist at every later commit) is the start
+of the timing ECO. A later change to any of these needs a reason from a
+report, a review or a failing test, named in its commit message. RTL freeze
+was declared at 4690fdc (the RTL files are unchanged since 408304e).
 
 Closed:
 
-* the specification, the ports and registers note, the design review, the
-  two Murphi models and the Python reference model,
+* the specification, the ports and registers note, the design review (R1
+  to R19), the two Murphi models and the Python reference model,
 * the full-size RTL (32 scoreboard entries, 19,266 cells after synthesis)
   and its self-checking testbench, with every drawn mutant caught and 100%
   line and branch coverage,
-* the floorplan, scan (eight chains of 896 and 897 flops), clock tree,
-  routing, fill and GDS, with setup, hold, clocks, electrical rules, DRC,
-  LVS and IR drop passing at the sign-off corners,
+* the floorplan, scan (eight chains of 896 and 897 flops, ordered on the
+  clock tree), the planned trunk and H-tree balanced at SS and FF (297.3 ps
+  of insertion, 45.5 ps of skew), routing, fill and GDS, with setup, hold,
+  clocks, electrical rules, DRC, LVS and IR drop passing at the sign-off
+  corners, and at least 6 ps of hold kept at FF in every mode (8.2 ps),
+* hold buffers classed by cause and cut from 6,187 to 2,308 (runs 12 to
+  14), and the flow's estimates priced by the sign-off's extraction rules,
+  so that its hold margin is the one the sign-off sees,
+* the timing ECO to 1.11 ns as scripted rounds (`eco/`), its own checks
+  (instances touched, macro places, SLVT, clock tree, each seen to fail on
+  a spoiled input) and its configuration with the 1.11 ns limits,
+* the hand-off views of both revisions (`make handoff`) and the
+  integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
   insertion and skew, utilization and SLVT share.
 
-RTL freeze: the RTL is frozen at commit 4690fdc (its files are unchanged
-since 408304e). From here on an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit message.
-
 Open:
 
-* The timing ECO to 1.11 ns has not been started.
-* The signed-off clock tree is the stock builder's, tuned, with the macro
-  clock pins on the register tree. The planned trunk and H-tree on M6 and M7
-  are built by `flow/cts_htree.tcl` (`CLOCK_TREE=htree`). It met insertion
-  (329 ps) and skew (54 ps) with 2,000 fewer hold buffers, but missed hold
-  at FF by 2.1 ps in the whole sign-off (run 09), because its delay chains
-  are balanced at SS only. Neither tree reaches the 300 ps insertion target
-  (the limit is 350 ps).
-* Hold at FF has 4.4 ps left, and 6,187 of the 33,904 cells are hold
-  buffers: 4,193 on port and logic inputs, 1,546 on scan shift hops and 397
-  on macro inputs (run 10). Re-ordering the chains on the tree
-  (`SCAN_REORDER=1`) removes most shift-hop buffers but needed a 20 ps hold
-  margin that took the recovery slack of `csr_aresetn` to +4.5 ps, so it is
-  not used in the signed-off layout.
+* The ECO revision's `frozen` check (in `signoff/pending`). The base already
+  meets 1.11 ns with +11.1 ps of setup at SS and +8.2 ps of hold at FF, so
+  the ECO round touched no instance, and its final DEF is the base's byte
+  for byte. The sign-off's frozen check then stops with "frozen.start is
+  the final layout itself". `make eco-checks` stands in: 0 of 29,256
+  instances touched, 18 of 18 macros in place, the round's netlist proved
+  equal to the frozen base's. On a trial at 1.07 ns, where two rounds
+  touched 30 instances, the same check passes (run 15).
+* The equivalence checker cannot compare the routed netlist with the RTL
+  directly: the H-tree's per-region copies of the clock gates leave its
+  search without a relation between the registers. Each ECO round is
+  therefore proved equal to the frozen base's netlist, which the sign-off's
+  equiv check proves equal to the synthesized netlist, which `make equiv`
+  proves equal to the RTL (run 15).
+* Hold at FF has 8.2 ps left against the 6 ps that we keep for flat timing
+  at the chip, and the chip's flat timing has not been run. 1,724 of the
+  2,308 hold buffers sit on input ports held against the specification's
+  minimum external delay of 0 at the mean arrival.
 * The planned size of about 50,000 cells was corrected to about 20,000
   (the specification's *First cell counts*): the function needs no more.
 * Figures that rest on the SRAM macros (their timing, power and IR drop)
@@ -69,8 +89,8 @@ Open:
   fed from the block's M9 pins, as the plan defines it.
 * The sign-off's RTL comparison proves 25,226 of 25,237 points and covers
   the other 11 (bits of the decoder's `stage_offset`) by 20,000 random
-  cycles. The equivalence checker proves the placed netlist equal to the
-  RTL in full.
+  cycles. The equivalence checker proves the synthesized and the placed
+  netlists equal to the RTL in full.
 * Some guard checks inside the bench's newest scenarios were not seen to
   fail on their own, because an earlier check fires first on every fault
   tried: the timing guards of the refused-command scenario in `errors`, the
@@ -79,38 +99,43 @@ Open:
 * Neither protocol model shows that the array port needs five queue
   entries (two passed); the depth rests on the timing argument in the
   specification and an assertion in `array_out`.
-* The DRC deck judges 116 of the die's 580 windows in a run. Three draws
-  (the sign-off run and seeds 2 and 3) passed, and the windows that none of
-  them took are unchecked.
+* The DRC deck judges 116 of the die's 580 windows in a run, and the
+  windows that no run drew are unchecked.
+* The Liberty views were compared with flat timing at 17 ports only, and
+  the abstract has not been tried in a chip's floorplan.
 
 Targets and results
 -------------------
 
-Measured on the layout that `make signoff` rebuilt from a clean checkout of
-commit 4690fdc (run 07 of [runs/](runs/README.rst), whose figures it
-repeated exactly). Slack is in the `func` mode unless named.
+Base revision: the whole sign-off run on the layout that `make signoff`
+rebuilds at 21d631b (run 14, figures recorded at 5dd6ad6). ECO revision:
+its whole sign-off run on the ECO database of that base (run 15, recorded
+at 2a03574). Slack is in the `func` mode unless named.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| clock period, setup at SS | 1.15 ns | +82.9 ps worst slack, TNS 0 | sign-off slack |
-| hold at SS, TT and FF | 0 ps | +14.1, +9.6, +4.4 ps | sign-off slack |
-| `shift` mode at 100 MHz, setup and hold | 0 ps | +4,243 ps and +4.5 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps | 320.2 ps | `make checks` |
-| `csr_clk` insertion at SS | 420 ps | 293.0 ps | `make checks` |
-| skew over every sink, macros included | 80 ps | 59.6 ps (`clk`), 3.3 ps (`csr_clk`) | `make checks` |
-| port register skew | 57.5 ps | 25.1 ps | sign-off clocks |
-| static IR drop, VDD and VSS | 3% | 1.68%, 1.71% | sign-off ir |
-| utilization, routed | 52% | 53.45% | `make checks` |
-| SLVT share of cells | 28% | 2.21% | `make checks` |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | sign-off mutants |
-| cells | 100,000 ceiling | 19,266 after synthesis, 33,904 placed with taps, tree and hold buffers | sign-off size |
-| power on the workload | none | 124.2 mW, 116.7 of it macros | sign-off power |
+| target | limit | base, 1.15 ns (run 14) | ECO, 1.11 ns (run 15) | source |
+|---|---|---|---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +11.1 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +148.1, +209.3 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,238 ps, +8.3 ps | +4,238 ps, +8.3 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | `make checks`, `make eco-checks` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same |
+| port register skew | 5% of the period | 14.2 ps | 14.2 ps | sign-off clocks |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 1.23% | `make checks`, `make eco-checks` |
+| instances touched by the ECO | 2% | n/a | 0 of 29,256 | `make eco-checks` |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW | sign-off power |
 
 Building and testing
 --------------------
@@ -137,8 +162,13 @@ Other targets:
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the layout flow stage by stage into `build/flow/` |
 | `make checks` | the project's own checks: scan shift, four-state, clock tree, utilization, SLVT share |
-| `make signoff` | from a clean checkout to GDS, then the whole sign-off run and `make checks` |
+| `make worst-paths`, `make congestion-map`, `make hold-causes` | the worst paths of the whole sign-off run, the global-route overflow on the floorplan, the hold buffers by cause |
+| `make eco` | the timing ECO rounds on the base's routed database, into `build/eco/` |
+| `make eco-checks`, `make eco-checks-negative` | the ECO's own checks, and each on a spoiled input |
 | `make handoff` | the hand-off views of both revisions, into `build/handoff/` |
+| `make signoff-base`, `make signoff-eco` | one revision to GDS with its views, its whole sign-off run and its own checks |
+| `make signoff` | both revisions from a clean checkout, as the two targets above |
+| `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
 
@@ -191,6 +221,32 @@ utilization, macro placement and orientation, channels, keep-outs, pin
 sides and layers, chains, routing layers) and `flow/place_checks.tcl`
 (unconstrained endpoints, unmatched names, illegal macros, open supplies).
 
+Timing ECO
+----------
+
+The ECO revision is the base's routed database taken to 1.11 ns by
+scripted rounds (`make eco`, scripts in `eco/`, record in run 15). The
+functional SDC reads its period from `CLK_PERIOD_PS`, 1150 for the base and
+1110 for the ECO, so both revisions time one set of constraints, and
+`signoff/mxu_seq_eco.toml` holds the 1.11 ns clock limits ahead of the
+locked ones with a `[frozen]` table against the base's routed DEF (ports,
+pins, pin order, outline, logic and clock tree).
+
+Each round extracts the previous database as the sign-off does, times both
+modes at SS, TT and FF, repairs setup by size, Vt and buffers, then hold to
+6 ps, with the clock tree kept out and every unchanged cell locked, routes
+the touched nets again, fills, proves its netlist equal to the frozen
+base's and lists the instances it touched. On the frozen base the one round
+touched nothing, because the base meets 1.11 ns (+11.1 ps of setup at SS).
+A trial at 1.07 ns closed a 33.5 ps miss in two rounds with 30 instances.
+
+`make eco-checks` holds the result to the specification: at most 2% of the
+base's instances touched over all rounds, every macro in its start place
+and orientation, SLVT at most 28%, insertion within 350 and 420 ps and skew
+within 80 ps. `make eco-checks-negative` shows each check failing on a
+spoiled input (a macro moved by 1 um, a touched limit below the count, one
+gate changed in a round's netlist).
+
 Tools
 -----
 
@@ -202,7 +258,8 @@ The project needs:
   [tools/README.rst](tools/README.rst), which also says which tool runs
   each step,
 * OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD
-  for pictures, Verilator 5, rumur, Python 3 with pytest, jq and GNU make.
+  for pictures and extraction, ImageMagick's `convert` for the README's
+  pictures, Verilator 5, rumur, Python 3 with pytest, jq and GNU make.
 
 `.ci/run` installs the Debian and Python packages that CI needs.
 
@@ -221,6 +278,7 @@ Repository
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each that decided something |
+| `eco/` | the timing ECO's rounds, its make rules and its own checks |
 | `handoff/` | the scripts and make rules of the hand-off views |
 | `views/` | the committed hand-off views: abstract, timing models and SDCs |
 | `tools/` | everything that names the team's tools |
