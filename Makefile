@@ -96,6 +96,14 @@ congestion-map: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/congestion_map.py --def $< --report $(CONGESTION_REPORT) $(MACRO_LEFS:%=--lef %) \
 	  --png $(FLOW_WORK)/congestion.png
 
+# DOCUMENT PICTURES
+# The routed layout and its clock nets, scaled down for the README and the
+# specification.
+.PHONY: doc-pictures
+doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
+	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 doc/layout.png
+	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 doc/clock_tree.png
+
 ci: model-test cases signoff-ci synth flow-place flow-check place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE

@@ -13,7 +13,7 @@ on the base's routed database.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
-*The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make flow-final-image`.*
+*The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make doc-pictures`.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
 and register in [the ports and registers note](doc/interface.rst), the
@@ -162,6 +162,7 @@ Other targets:
 | `make synth` | synthesis into `build/synth/` |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final` | the layout flow stage by stage into `build/flow/` |
 | `make checks` | the project's own checks: scan shift, four-state, clock tree, utilization, SLVT share |
+| `make doc-pictures` | the layout and clock tree pictures of `doc/`, from the final DEF |
 | `make worst-paths`, `make congestion-map`, `make hold-causes` | the worst paths of the whole sign-off run, the global-route overflow on the floorplan, the hold buffers by cause |
 | `make eco` | the timing ECO rounds on the base's routed database, into `build/eco/` |
 | `make eco-checks`, `make eco-checks-negative` | the ECO's own checks, and each on a spoiled input |
