@@ -31,7 +31,10 @@ global route overflow (tracks, edges)  179, 172        38, 36
 DRC (three draws), LVS                 0, clean        0, clean
 =====================================  ==============  ==============
 
-The cell counts leave out taps, fill and decap. Setup fell by 34 ps with
+The flow's own final report (``flow/final_timing.tcl`` on the router's
+extraction) reads +9.4 ps of hold at FF, 1.2 ps from the sign-off's
++8.2 ps, where run 08's flow and sign-off stood about 10 ps apart. The cell
+counts leave out taps, fill and decap. Setup fell by 34 ps with
 the H-tree (the stock tree with the same settings read +75.7 ps in run 13),
 and the two worst classes are given below. The layout meets 1.11 ns as it
 stands (run 15).
