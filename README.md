@@ -24,12 +24,19 @@ block in [the integration notes](doc/integration.rst).
 Status
 ------
 
-The base revision signs off at 1.15 ns:
+Release 1.0 is commit bd0a61f (later commits change documents only). On a
+clean clone of it, `make release` rebuilt both revisions to GDS with their
+views in 30 minutes, the base byte for byte in its DEF, netlist and Liberty
+views, and printed every figure of the table below again. The base
+revision signs off at 1.15 ns:
 the whole sign-off run gives SIGNOFF PASS (run 14 of
 [runs/](runs/README.rst)) and every own check passes. The ECO revision
 meets 1.11 ns in every mode and corner and passes every sign-off check but
 one, `frozen`, which stands open as a fault of the sign-off command (below),
-so its verdict is SIGNOFF OPEN and it is not signed off.
+so its verdict is SIGNOFF OPEN and it is not signed off. Under the release
+bars, which take no pending row, the base gave SIGNOFF PASS and the ECO
+revision SIGNOFF FAIL on that one check (29 others passed), and both
+revisions' own checks passed.
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
