@@ -246,6 +246,9 @@ modes at SS, TT and FF, repairs setup by size, Vt and buffers, then hold to
 the touched nets again, fills, proves its netlist equal to the frozen
 base's and lists the instances it touched. On the frozen base the one round
 touched nothing, because the base meets 1.11 ns (+11.1 ps of setup at SS).
+Run 15 gives WNS at 1.11 ns for both modes at SS, TT and FF from the
+sign-off, and TNS, which is 0 in every mode and corner, from the rounds'
+own timing.
 A trial at 1.07 ns closed a 33.5 ps miss in two rounds with 30 instances.
 
 `make eco-checks` holds the result to the specification: at most 2% of the
