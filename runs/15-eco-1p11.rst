@@ -31,8 +31,10 @@ miss worse than it found it stops, and the last round fails on any
 negative slack.
 
 The checker's direct comparison of a routed netlist with the RTL ends
-without a relation between the registers on this layout (a budget of one
-hour, also with the resets named and with clock gates taken as enables),
+without a relation between the registers on this layout (after 11 minutes
+of a one-hour budget, and again within 15-minute budgets with the resets
+named, with cloned clock gates allowed and with clock gates taken as
+enables),
 because the H-tree splits clock gates into 39 more copies, one for each
 region, which it cannot pair with the RTL's gates. The chain of proofs is
 therefore: ``make equiv`` proves the synthesized netlist equal to the RTL,
