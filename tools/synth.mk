@@ -67,8 +67,10 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.
 # A netlist against an earlier one of the same layout, such as an ECO round
 # against the frozen base: both carry the clock tree's copies of the clock
 # gates, which the comparison with the RTL cannot pair. The RTL is read only
-# for the macros' boxes.
+# for the macros' boxes. EQ_RESULT receives one line that starts with equal,
+# different or undecided, for rules outside this folder.
 EQ_GOLDEN ?= $(FLOW_RESULTS)/6_final.v
+EQ_RESULT ?= $(EQ_DIR)/result.txt
 
 equiv-netlist: $(EQ_NETLIST) $(EQ_GOLDEN) $(SYNTH_LIBS) tools/eqcheck/netlist.yaml.in tools/eqcheck/remove_ports.py
 	rm -rf $(EQ_DIR)
@@ -81,4 +83,7 @@ equiv-netlist: $(EQ_NETLIST) $(EQ_GOLDEN) $(SYNTH_LIBS) tools/eqcheck/netlist.ya
 	liberty=$$(printf "'%s', " $(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)) | sed 's/, $$//'); \
 	    sed "s|@LIBERTY@|$$liberty|" tools/eqcheck/netlist.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; grep "Verdict" $(EQ_DIR)/eqcheck.out; \
-	    grep -h "Verdict:" $(EQ_DIR)/eqcheck.out | sed 's/.*Verdict: //' > $(EQ_DIR)/verdict.txt; exit $$status
+	    grep -h "Verdict:" $(EQ_DIR)/eqcheck.out | sed 's/.*Verdict: //' > $(EQ_DIR)/verdict.txt; \
+	    case "$$status $$(cat $(EQ_DIR)/verdict.txt)" in "0 EQUIVALENT"*) result=equal;; *NOT-EQUIVALENT*) result=different;; \
+	      *) result=undecided;; esac; \
+	    echo "$$result, exit $$status" > $(EQ_RESULT); exit $$status
