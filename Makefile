@@ -19,7 +19,8 @@ PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
 
 help:
 	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
-	@echo "make eco | eco-checks | handoff | signoff-base | signoff-eco | release"
+	@echo "make eco-LEVEL | eco-checks-LEVEL | handoff | signoff-base | signoff-LEVEL | release"
+	@echo "  ECO levels: $(ECO_LEVELS)"
 
 # SIMULATION MODELS
 # The kit ships RVT models only; the LVT cells that the RTL instantiates are
@@ -66,18 +67,18 @@ signoff-ci:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
 
-# Both revisions from the netlist to GDS with their hand-off views, then the
+# Every level from the netlist to GDS with its hand-off views, then the
 # whole sign-off run of each and the project's own checks. A failing step
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 	status=0; signoff run signoff/mxu_seq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
-# The release bars of both revisions: every check passes and nothing is open.
+# The release bars of every level: every check passes and nothing is open.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 

@@ -1,11 +1,14 @@
 # TIMING ECO
-# The ECO revision (mxu_seq_eco) is the base's routed database taken to
-# 1.11 ns by scripted rounds. Each word of ECO_ROUNDS is one round and names
-# the mode whose paths it repairs: func repairs setup, then hold, and shift
-# repairs hold alone. Round 0 is the base itself, extracted and timed.
+# An ECO level is the base's routed database taken to a shorter period by
+# scripted rounds. Each word of ECO_ROUNDS is one round: func repairs setup,
+# then hold, shift repairs hold alone, and vt swaps cells on missing setup
+# paths to SLVT in place, up to ECO_SWAP_LIMIT cells. Round 0 is the base
+# itself, extracted and timed. The variables below are the 900 MHz
+# revision's, and each level's own are set at the end of this file.
 ECO_PERIOD_PS ?= 1110
 ECO_ROUNDS    ?= func
 ECO_THREADS   ?= 4
+ECO_SWAP_LIMIT ?= 500
 # Hold keeps the 6 ps at FF that the base keeps for flat timing at the chip.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 6
@@ -25,9 +28,11 @@ ECO_PNR       = $(PNR_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit
 eco_db = $(if $(filter 0,$(1)),$(ECO_START),$(ECO_DIR)/round$(1)/eco.odb)
 eco_def = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.def)
 eco_dep = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.odb)
+eco_script = eco/$(if $(filter vt,$(1)),vt_swap,round).tcl
+eco_mode = $(if $(filter vt,$(1)),func,$(1))
 
-.PHONY: eco eco-checks eco-checks-negative signoff-eco eco-clean \
-	check-eco-touched check-eco-macros check-eco-vt check-eco-clocks
+.PHONY: eco eco-checks eco-checks-negative eco-clean \
+	check-eco-touched check-eco-macros check-eco-vt check-eco-clocks check-eco-slack
 
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/summary.txt
 	@cat $(ECO_DIR)/summary.txt
@@ -35,20 +40,20 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/summary.txt
 # EXTRACTION AND TIMING OF EACH ROUND
 # The wires of a round's result are extracted once from its DEF, as the
 # sign-off extracts them, for the next round and for its own timing, which is
-# read in every mode at every corner.
+# read in every mode at every corner. The final views are timed the same way.
 define eco_timing
-$(ECO_DIR)/round$(1)/eco.spef: $(call eco_dep,$(1)) flow/extract.tcl
+$(ECO_DIR)/$(1)/eco.spef: $(4) flow/extract.tcl
 	mkdir -p $$(@D)
-	SECONDS=0; EXTRACT_LEFS="$$(LAYOUT_LEFS)" EXTRACT_DEF=$(call eco_def,$(1)) EXTRACT_CORNER=SS EXTRACT_RULES=$$(RC_RULES_SS) \
+	SECONDS=0; EXTRACT_LEFS="$$(LAYOUT_LEFS)" EXTRACT_DEF=$(3) EXTRACT_CORNER=SS EXTRACT_RULES=$$(RC_RULES_SS) \
 	  EXTRACT_SPEF=$$@ $$(EXTRACT_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/extract.tcl > $$(@D)/extract.log 2>&1 || \
 	  { tail -20 $$(@D)/extract.log; exit 1; }; echo "extraction $$$$SECONDS s" > $$(@D)/extract.seconds
 
-$(ECO_DIR)/round$(1)/timing.txt: $(call eco_dep,$(1)) $(ECO_DIR)/round$(1)/eco.spef eco/report_timing.tcl \
+$(ECO_DIR)/$(1)/timing.txt: $(4) $(ECO_DIR)/$(1)/eco.spef eco/report_timing.tcl \
     constraints/mxu_seq_func.sdc constraints/mxu_seq_shift.sdc
 	mkdir -p $$(@D)/timing
 	SECONDS=0; for corner in $(ECO_CORNERS); do \
 	  for mode in $(ECO_MODES); do \
-	    CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_DB=$(call eco_db,$(1)) ECO_SPEF=$$(@D)/eco.spef ECO_SDC=constraints/mxu_seq_$$$$mode.sdc \
+	    CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_DB=$(2) ECO_SPEF=$$(@D)/eco.spef ECO_SDC=constraints/mxu_seq_$$$$mode.sdc \
 	      ECO_MODE=$$$$mode ECO_CORNER=$$$$corner ECO_REPORT=$$(@D)/timing/$$$${mode}_$$$$corner \
 	      $(ECO_PNR) eco/report_timing.tcl > $$(@D)/timing/$$$${mode}_$$$$corner.log 2>&1 & \
 	  done; \
@@ -62,21 +67,34 @@ $(ECO_DIR)/round$(1)/timing.txt: $(call eco_dep,$(1)) $(ECO_DIR)/round$(1)/eco.s
 	done
 	cat $$(@D)/timing/*.log | grep "^SLACK" | sort -k2,2r -k3,3 -k4,4r | cut -d' ' -f2- > $$@
 endef
-$(foreach number,$(ECO_NUMBERS),$(eval $(call eco_timing,$(number))))
+$(foreach number,$(ECO_NUMBERS),$(eval $(call eco_timing,round$(number),$(call eco_db,$(number)),$(call eco_def,$(number)),$(call eco_dep,$(number)))))
+$(eval $(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def))
+
+# SETTINGS
+# Rewritten only when a setting changes, so that the rounds redo their work
+# on a new setting and not on a new date.
+ECO_SETTINGS := period $(ECO_PERIOD_PS) ps, rounds $(ECO_ROUNDS), setup margin $(ECO_SETUP_MARGIN) ps, \
+	hold margin $(ECO_HOLD_MARGIN) ps, swap limit $(ECO_SWAP_LIMIT)
+
+.PHONY: eco-settings
+$(ECO_DIR)/settings.txt: eco-settings
+	@mkdir -p $(@D)
+	@echo "$(ECO_SETTINGS)" | cmp -s - $@ || echo "$(ECO_SETTINGS)" > $@
 
 # ROUNDS
 # A round starts from the previous round's database and extraction. It
 # fails when it leaves negative slack in any mode or corner and no round
 # follows, so that a round that does not converge stops the ECO.
 define eco_round
-$(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef eco/round.tcl flow/fastroute.tcl \
-    constraints/mxu_seq_$(3).sdc
+$(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef $(call eco_script,$(3)) flow/fastroute.tcl \
+    $(ECO_DIR)/settings.txt \
+    constraints/mxu_seq_$(call eco_mode,$(3)).sdc
 	mkdir -p $$(@D)
-	SECONDS=0; CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START=$(call eco_db,$(2)) ECO_SPEF=$(ECO_DIR)/round$(2)/eco.spef ECO_MODE=$(3) \
-	  ECO_SDC=constraints/mxu_seq_$(3).sdc ECO_OUT=$$(@D) ECO_FLOW_DIR=flow \
+	SECONDS=0; CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_START=$(call eco_db,$(2)) ECO_SPEF=$(ECO_DIR)/round$(2)/eco.spef \
+	  ECO_MODE=$(call eco_mode,$(3)) ECO_SDC=constraints/mxu_seq_$(call eco_mode,$(3)).sdc ECO_OUT=$$(@D) ECO_FLOW_DIR=flow \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
-	  $(ECO_PNR) eco/round.tcl > $$(@D)/round.log 2>&1 || { tail -20 $$(@D)/round.log; exit 1; }; \
+	  ECO_SWAP_LIMIT=$(ECO_SWAP_LIMIT) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	  $(ECO_PNR) $(call eco_script,$(3)) > $$(@D)/round.log 2>&1 || { tail -20 $$(@D)/round.log; exit 1; }; \
 	  echo "repair and routing $$$$SECONDS s" > $$(@D)/round.seconds
 	grep "^ECO" $$(@D)/round.log
 
@@ -86,13 +104,13 @@ $(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef
 # copies of the clock gates, which the checker cannot pair with the RTL's
 # gates in a direct comparison (its search ends without a relation).
 $(ECO_DIR)/round$(1)/equiv.txt: $(ECO_DIR)/round$(1)/eco.odb
+	rm -f $$(@D)/equiv.result
 	SECONDS=0; $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(SYNTH_DIR)/mxu_seq.v equiv-netlist \
 	  EQ_GOLDEN=$(ECO_START_NETLIST) EQ_NETLIST=$(ECO_DIR)/round$(1)/mxu_seq.v EQ_NAME=$(notdir $(ECO_DIR))-round$(1) \
-	  > $$@.log 2>&1; status=$$$$?; \
+	  EQ_RESULT=$(abspath $(ECO_DIR))/round$(1)/equiv.result > $$@.log 2>&1; \
 	  echo "equivalence $$$$SECONDS s" > $$(@D)/equiv.seconds; \
-	  { cat build/eqcheck/$(notdir $(ECO_DIR))-round$(1)/verdict.txt 2>/dev/null | grep . || echo "no verdict"; \
-	    echo "exit $$$$status"; } > $$@; cat $$@; \
-	  if [ $$$$status -ne 0 ]; then rm $$@; exit 1; fi
+	  { cat $$(@D)/equiv.result 2>/dev/null || echo "undecided, no result"; } > $$@; cat $$@; \
+	  grep -q "^equal, exit 0$$$$" $$@ || { rm $$@; exit 1; }
 
 $(ECO_DIR)/round$(1)/done.txt: $(ECO_DIR)/round$(1)/timing.txt $(ECO_DIR)/round$(1)/equiv.txt
 	@if [ $(1) -eq $(ECO_LAST) ] && grep -E "wns -[0-9]" $(ECO_DIR)/round$(1)/timing.txt; then \
@@ -101,6 +119,20 @@ $(ECO_DIR)/round$(1)/done.txt: $(ECO_DIR)/round$(1)/timing.txt $(ECO_DIR)/round$
 endef
 $(foreach number,$(wordlist 2,$(words $(ECO_NUMBERS)),$(ECO_NUMBERS)),\
   $(eval $(call eco_round,$(number),$(shell echo $$(($(number) - 1))),$(word $(number),$(ECO_ROUNDS)))))
+
+# PATH CLASSES
+# The worst path to every endpoint that misses setup at SS in one round
+# (the base by default), by class, with what swaps to SLVT could give.
+ECO_CLASS_ROUND ?= 0
+
+.PHONY: eco-classes
+eco-classes: $(ECO_DIR)/round$(ECO_CLASS_ROUND)/classes_SS.tsv eco/path_classes.py
+	python3 eco/path_classes.py $<
+
+$(ECO_DIR)/round$(ECO_CLASS_ROUND)/classes_SS.tsv: $(ECO_DIR)/round$(ECO_CLASS_ROUND)/eco.spef eco/path_classes.tcl
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_DB=$(call eco_db,$(ECO_CLASS_ROUND)) ECO_SPEF=$< ECO_SDC=constraints/mxu_seq_func.sdc \
+	  ECO_CORNER=SS ECO_TABLE=$@ $(ECO_PNR) eco/path_classes.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+	grep "^PATHS" $(@:.tsv=.log)
 
 # FINAL VIEWS
 # The last round's database takes the place of the routed stage in a results
@@ -138,7 +170,7 @@ $(ECO_DIR)/summary.txt: $(ECO_NUMBERS:%=$(ECO_DIR)/round%/timing.txt) \
 # Instances touched over all rounds, macro places, SLVT share and the clock
 # tree, each on the final views against the base's routed DEF.
 eco-checks:
-	$(call run_all,check-eco-touched check-eco-macros check-eco-vt check-eco-clocks,failed)
+	$(call run_all,check-eco-touched check-eco-macros check-eco-vt check-eco-clocks check-eco-slack,failed)
 
 check-eco-touched:
 	$(call run_check,eco_touched,python3 eco/compare_def.py touched $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def \
@@ -146,6 +178,11 @@ check-eco-touched:
 
 check-eco-macros:
 	$(call run_check,eco_macros,python3 eco/compare_def.py macros $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def)
+
+# Setup met and at least ECO_HOLD_MARGIN of hold kept, in every mode at
+# every corner of the final views.
+check-eco-slack: $(ECO_DIR)/final/timing.txt
+	$(call run_check,eco_slack,python3 eco/check_slack.py $< --hold-margin $(ECO_HOLD_MARGIN))
 
 check-eco-vt:
 	$(call run_check,eco_slvt_share,python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v)
@@ -155,30 +192,62 @@ check-eco-clocks:
 	  CLOCK_SDC=constraints/mxu_seq_func.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef $(CLOCK_REPORT))
 
 # Each ECO check must fail on a spoiled input: one macro shifted by 1 um in a
-# copy of the final DEF, a touched-instance limit below the count, and one
-# gate changed in a copy of the last round's netlist.
-eco-checks-negative: | $(NEGATIVE_DIR)
+# copy of the final DEF, FF hold of 5.9 ps in a copy of the final timing, a
+# touched-instance limit below the count, and one gate changed in a copy of
+# the last round's netlist.
+eco-checks-negative: $(ECO_DIR)/final/timing.txt | $(NEGATIVE_DIR)
 	@perl -pe 'if (!$$done && /^\s*- \S+ fake\S+ .*\+ (PLACED|FIXED) \( (-?\d+) /) { s/\( (-?\d+) /"( " . ($$1 + 1000) . " "/e; $$done = 1 }' \
 	  $(ECO_RESULTS)/6_final.def > $(NEGATIVE_DIR)/macro_shifted.def
 	$(call expect_failure,eco_macro_shifted,macros moved,python3 eco/compare_def.py macros $(ECO_START_DEF) \
 	  $(NEGATIVE_DIR)/macro_shifted.def)
+	@sed '/func FF hold/s/worst [-0-9.]*/worst 5.9/' $(ECO_DIR)/final/timing.txt > $(NEGATIVE_DIR)/eco_hold_short.txt
+	$(call expect_failure,eco_hold_short,hold,python3 eco/check_slack.py $(NEGATIVE_DIR)/eco_hold_short.txt \
+	  --hold-margin $(ECO_HOLD_MARGIN))
 	$(call expect_failure,eco_touched_limit,limit 0%,python3 eco/compare_def.py touched $(ECO_START_DEF) \
 	  $(NEGATIVE_DIR)/macro_shifted.def --limit-pct 0)
 	@perl -pe 'if (!$$done && s/^ AND2x2_ASAP7_75t_R /  OR2x2_ASAP7_75t_R /) { $$done = 1 }' \
 	  $(ECO_DIR)/round$(ECO_LAST)/mxu_seq.v > $(NEGATIVE_DIR)/eco_gate_swapped.v
+	@rm -f $(NEGATIVE_DIR)/eco_gate_swapped.result
 	@if $(MAKE) --no-print-directory -o $(SYNTH_DIR)/mxu_seq.v equiv-netlist EQ_GOLDEN=$(ECO_START_NETLIST) \
-	    EQ_NETLIST=$(NEGATIVE_DIR)/eco_gate_swapped.v EQ_NAME=eco-negative > $(NEGATIVE_DIR)/eco_gate_swapped.out 2>&1; then \
+	    EQ_NETLIST=$(NEGATIVE_DIR)/eco_gate_swapped.v EQ_NAME=eco-negative EQ_RESULT=$(abspath $(NEGATIVE_DIR))/eco_gate_swapped.result \
+	    > $(NEGATIVE_DIR)/eco_gate_swapped.out 2>&1; then \
 	  echo "NOT CAUGHT: one AND2 made an OR2 in a copy of the last round's netlist"; exit 1; \
-	elif grep -q "NOT-EQUIVALENT" $(NEGATIVE_DIR)/eco_gate_swapped.out; then \
+	elif grep -q "^different" $(NEGATIVE_DIR)/eco_gate_swapped.result; then \
 	  echo "failed as it must: one AND2 made an OR2 in a copy of the last round's netlist is not equivalent"; \
 	else echo "NOT CAUGHT: no verdict, see $(NEGATIVE_DIR)/eco_gate_swapped.out"; exit 1; fi
 
-# SIGN-OFF OF THE ECO REVISION
-# The whole sign-off run of mxu_seq_eco, then the ECO's own checks. A failing
-# sign-off does not keep the checks from running.
-signoff-eco: $(ECO_RESULTS)/6_final.gds handoff-mxu_seq_eco
-	status=0; signoff run signoff/mxu_seq_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; exit $$status
+# LEVELS
+# Each ECO level's folder, period and rounds. make eco-LEVEL builds it, and
+# make signoff-LEVEL runs the whole sign-off of the level with its views,
+# then its own checks; a failing sign-off does not keep the checks from
+# running.
+# The 1 GHz level's swaps keep 10 ps of setup (1% of the period) for the
+# chip's flat timing, which reads the block's paths a few ps apart from its
+# own sign-off.
+ECO_LEVELS := mxu_seq_eco mxu_seq_1ghz
+mxu_seq_eco_ECO  := ECO_DIR=build/eco ECO_PERIOD_PS=1110 ECO_ROUNDS=func
+mxu_seq_1ghz_ECO := ECO_DIR=build/eco-1ghz ECO_PERIOD_PS=1000 ECO_ROUNDS=vt ECO_SETUP_MARGIN=10
+
+define eco_level
+.PHONY: eco-$(1) eco-classes-$(1) eco-checks-$(1) eco-checks-negative-$(1) signoff-$(1)
+eco-$(1):
+	$$(MAKE) --no-print-directory eco $$($(1)_ECO)
+
+eco-classes-$(1):
+	$$(MAKE) --no-print-directory eco-classes $$($(1)_ECO)
+
+eco-checks-$(1):
+	$$(MAKE) --no-print-directory eco-checks $$($(1)_ECO)
+
+eco-checks-negative-$(1):
+	$$(MAKE) --no-print-directory eco-checks-negative $$($(1)_ECO)
+
+signoff-$(1): eco-$(1)
+	$$(MAKE) --no-print-directory handoff-$(1)
+	status=0; signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/$(1) || status=1; \
+	$$(MAKE) --no-print-directory eco-checks-$(1) || status=1; exit $$$$status
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
 eco-clean:
 	rm -rf $(ECO_DIR)

@@ -11,6 +11,11 @@ ECO_HANDOFF_GDS    ?= build/eco/results/6_final.gds
 ECO_HANDOFF_PERIOD ?= 1110
 ECO_HANDOFF_DIR    ?= build/handoff/mxu_seq_eco
 
+BIN_HANDOFF_DB     ?= build/eco-1ghz/results/6_final.odb
+BIN_HANDOFF_GDS    ?= build/eco-1ghz/results/6_final.gds
+BIN_HANDOFF_PERIOD ?= 1000
+BIN_HANDOFF_DIR    ?= build/handoff/mxu_seq_1ghz
+
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
 HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
@@ -105,6 +110,7 @@ endef
 
 $(eval $(call handoff_revision,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR)))
 $(eval $(call handoff_revision,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR)))
+$(eval $(call handoff_revision,mxu_seq_1ghz,$(BIN_HANDOFF_DB),$(BIN_HANDOFF_GDS),$(BIN_HANDOFF_PERIOD),$(BIN_HANDOFF_DIR)))
 
 .PHONY: handoff
-handoff: handoff-mxu_seq handoff-mxu_seq_eco
+handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz

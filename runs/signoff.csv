@@ -16,6 +16,23 @@ mxu_seq,setup_slack_ns,0.048902
 mxu_seq,synth_cells,19266
 mxu_seq,timed_endpoints,36047
 mxu_seq,wire_length_um,618063
+mxu_seq_1ghz,bench_preload_busy_pct,100
+mxu_seq_1ghz,bench_shift_latency_cycles,4
+mxu_seq_1ghz,bench_stream_busy_pct,100
+mxu_seq_1ghz,bench_tile_load_cycles,128
+mxu_seq_1ghz,cell_area_um2,4544.02
+mxu_seq_1ghz,core_area_um2,52666.9
+mxu_seq_1ghz,die_area_um2,54308.6
+mxu_seq_1ghz,excepted_endpoints,12
+mxu_seq_1ghz,exceptions,6
+mxu_seq_1ghz,hold_slack_ns,0.008173
+mxu_seq_1ghz,max_delays_ns,1
+mxu_seq_1ghz,period_ns,1
+mxu_seq_1ghz,power_mw,134.037
+mxu_seq_1ghz,setup_slack_ns,0.011219
+mxu_seq_1ghz,synth_cells,19266
+mxu_seq_1ghz,timed_endpoints,36047
+mxu_seq_1ghz,wire_length_um,618063
 mxu_seq_eco,bench_preload_busy_pct,100
 mxu_seq_eco,bench_shift_latency_cycles,4
 mxu_seq_eco,bench_stream_busy_pct,100
