@@ -8,6 +8,7 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include handoff/handoff.mk
+include handoff/views_check.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL := $(shell jq -r '.files[]' design.json)

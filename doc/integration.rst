@@ -267,11 +267,58 @@ The views expect the chip to propagate its clock and to apply the
 block's own OCV derate (0.95 early and 1.05 late on cells and nets) to
 the block as a cell. Their clock-to-output arcs and clock-tree paths are
 written without the derate, while their setup and hold tables already hold
-it. Timed that way against a one-instance top, the views of run 08 agreed
-with flat timing of the routed block within 0.8 ps at SS and 0.6 ps at TT
-and FF, for setup and hold at 17 ``clk`` ports (inputs and outputs of
-every edge), with port delays of zero and 10 fF loads. Without the derate
-at the chip, outputs read 20 to 32 ps better than flat timing at SS.
+it. Without the derate at the chip, outputs read 20 to 32 ps better than
+flat timing at SS.
+
+``make views-check`` holds each level's committed SS and FF views to flat
+timing of its routed database. Each view is timed at a one-instance top
+with that derate, and both sides get the same boundary: port delays of
+zero against ``clk``, 10 fF on every output and no clock uncertainty. Every
+port is compared, with setup and hold slack at inputs and the latest and
+earliest clock-to-output at outputs, and with rising and falling data and
+clock edges kept apart. A row that differs by more than 1 ps, or that is
+timed on one side only, fails the check. The tolerance is a sixth of the
+6 ps of hold that we keep for flat timing at the chip, and it covers the
+interpolation of the output tables at 10 fF between their load points.
+
+On the frozen base layout (run 14), which both revisions share, the two
+levels gave the same differences. The table gives the largest difference
+in slack of each port group, view against flat, in ps.
+
+=================================  =============  ===============  =============  ===============
+ports                              inputs, SS     outputs, SS      inputs, FF     outputs, FF
+=================================  =============  ===============  =============  ===============
+``wt_``, ``wt_req_``               +0.01          -0.64            +0.01          -0.39
+``inst_``                          +0.01          -0.30            -0.01          -0.18
+``csr_`` AXI4-Lite, ``csr_irq``    -0.02          -0.46            -0.02          -0.29
+``csr_clk_phase``                  none           -0.34            none           -0.33
+``rst_n``, ``csr_aresetn``         +239.27        none             +159.63        none
+``ub_``                            -0.01          -0.56            0.00           -0.46
+``arr_``                           0.00           -0.60            -0.01          -0.37
+``scan_in``, ``scan_out``          0.00           -0.52            -0.01          -0.29
+=================================  =============  ===============  =============  ===============
+
+Every setup and hold check of a data input agrees within 0.02 ps, the
+rounding of the tables. The outputs differ by -0.64 to +0.26 ps, mostly
+with less slack in the view, because of the interpolation (at SS the
+median is -0.15 ps for the latest and -0.25 ps for the earliest
+clock-to-output). The AXI4-Lite ports, which the block times on
+``csr_clk``, agree with the view's ``clk`` arcs. No port is timed against
+a falling edge of ``clk`` or ``csr_clk`` on either side. ``scan_en``,
+``scan_mode`` and the 29 AXI4-Lite inputs that no register reads have no
+arc on either side.
+
+The reset pins fail the check. The block bounds the paths from both pins
+to one ``clk`` period from the pin with
+``set_max_delay -ignore_clock_latency`` (see *Resets*). In flat timing the
+only such path with a check is the release at the synchronizers, where the
+bound takes the place of the recovery check, and the assertion edge is
+timed on neither side. The views carry no such bound. They time the
+release as a recovery check against ``clk`` at the synchronizers, after
+the tree's insertion, so a chip timed with them gives ``rst_n`` 232 ps more
+than the block's bound at SS (149 ps at FF) and ``csr_aresetn`` 239 ps
+(160 ps). With the exception taken out, the flat recovery slack equals the
+view's (1,209.53 ps for ``rst_n`` at SS).
 
 Estimates
 ---------
@@ -350,9 +397,11 @@ Open items
   refuses to compare a layout with itself, and the ECO touched no
   instance, so its final DEF is the base's. The ECO's own checks stand in
   (see the README).
-* The sign-off does not judge the Liberty views against the layout. They
-  were compared with flat timing only at 17 ports on the run 08 layout,
-  and the AXI4-Lite ports were not compared.
+* The Liberty views of both revisions miss the block's bound on the reset
+  pins by up to 239 ps, so ``make views-check`` fails on ``rst_n`` and
+  ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees
+  within 0.64 ps. The TT views and the clock pin's own arcs (clock-tree
+  paths, minimum period and pulse width) are not compared.
 * The abstract was not tried in a chip's floorplan, and the flat timing
   with the chip's tree is not run.
 * The macros are black boxes in DRC and LVS, and the DRC deck judged 116
