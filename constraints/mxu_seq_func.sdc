@@ -96,8 +96,8 @@ set_output_delay {*}$clk_arrival -min 0 $out_ports
 set_input_delay {*}$clk_arrival -max [expr {0.50 * $clk_period}] [get_ports {rst_n csr_aresetn}]
 set_input_delay {*}$clk_arrival -min 0 [get_ports {rst_n csr_aresetn}]
 
-# The reset pins are asynchronous and reach only the asynchronous pins of their synchronizers, whose release is
-# timed as an ordinary path. Assertion needs no setup check, so it is bounded to one clk period from the pin.
+# The reset pins are asynchronous and reach only the asynchronous pins of their synchronizers. Release there is
+# bounded to one clk period from the pin, in place of the recovery check after the tree. Assertion is not timed.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n csr_aresetn}]
 # Assertion may come at any time, so there is no removal check on it.
 set_false_path -hold -from [get_ports {rst_n csr_aresetn}]
