@@ -10,28 +10,33 @@ registers*, and the floorplan and clocking behind them in the *Floorplan*
 and *Clocks and timing* sections of *Josselin-SEQ specification*.
 
 Figures marked (run 14) come from the base layout at netlist freeze, run 14
-in the runs table, as rebuilt by ``make signoff``, and those marked (run 15)
-from the ECO revision. They are renewed after the
-final runs of each revision.
+in the runs table, as rebuilt by ``make signoff``, those marked (run 15)
+from the ECO revision and those marked (run 16) from the 1 GHz level.
 
 Revisions
 ---------
 
-Two revisions are delivered. They share the RTL, the netlist function, the
-flops, the macro placement, the pins and the clock-tree topology, so one
-floorplan of the chip serves both. Only cell sizes, Vt and buffers differ,
-and with them the timing views.
+Three levels are delivered, all from one routed layout. They share the
+RTL, the netlist function, the flops, the macro placement, the pins, the
+clock tree and every cell's place and wire, so one floorplan of the chip
+serves all three. They differ only as the table says, and with that in
+their timing views.
 
-================  ============  ========  ==============================
-level             ``clk``       stepping  database
-================  ============  ========  ==============================
-``mxu_seq``       1.15 ns       first     the base layout
-                  (870 MHz)
-``mxu_seq_eco``   1.11 ns       second    the base layout after the
-                  (900 MHz)               timing ECO
-================  ============  ========  ==============================
+================  ============  ========  ===================================
+level             ``clk``       stepping  database as built
+================  ============  ========  ===================================
+``mxu_seq``       1.15 ns       first     the base layout at netlist freeze
+                  (870 MHz)               (run 14)
+``mxu_seq_eco``   1.11 ns       second    the base layout unchanged, because
+                  (900 MHz)               the base meets 1.11 ns and the ECO
+                                          round touched nothing (run 15)
+``mxu_seq_1ghz``  1.00 ns       bin       the base layout with 374 cells
+                  (1 GHz)                 swapped to their SLVT twins in
+                                          place, with no cell moved and no
+                                          wire changed (run 16)
+================  ============  ========  ===================================
 
-``csr_clk`` runs at half the rate of ``clk`` in both.
+``csr_clk`` runs at half the rate of ``clk`` in every level.
 
 Pins
 ----
@@ -83,24 +88,24 @@ clock that times the port, counted from the mean clock arrival at the
 block's registers (see *Clocks*). Every input lands in a register, and
 every output leaves from one, next to its pin.
 
-======================================  =============  ========  ========
-ports                                   clock          1.15 ns   1.11 ns
-======================================  =============  ========  ========
-``wt_``, ``wt_req_`` (west)             55% of clk     632.5 ps  610.5 ps
-``inst_`` (north)                       50% of clk     575.0 ps  555.0 ps
-``csr_`` AXI4-Lite and ``csr_irq``      50% of         1,150 ps  1,110 ps
+======================================  =============  ========  ========  ========
+ports                                   clock          1.15 ns   1.11 ns   1.00 ns
+======================================  =============  ========  ========  ========
+``wt_``, ``wt_req_`` (west)             55% of clk     632.5 ps  610.5 ps  550.0 ps
+``inst_`` (north)                       50% of clk     575.0 ps  555.0 ps  500.0 ps
+``csr_`` AXI4-Lite and ``csr_irq``      50% of         1,150 ps  1,110 ps  1,000 ps
                                         ``csr_clk``
-``csr_clk_phase``                       50% of clk     575.0 ps  555.0 ps
-``rst_n``, ``csr_aresetn``              50% of clk     575.0 ps  555.0 ps
-``ub_`` (south)                         45% of clk     517.5 ps  499.5 ps
-``arr_`` (east)                         40% of clk     460.0 ps  444.0 ps
-every port in scan shift                50% of 10 ns   5,000 ps  5,000 ps
-======================================  =============  ========  ========
+``csr_clk_phase``                       50% of clk     575.0 ps  555.0 ps  500.0 ps
+``rst_n``, ``csr_aresetn``              50% of clk     575.0 ps  555.0 ps  500.0 ps
+``ub_`` (south)                         45% of clk     517.5 ps  499.5 ps  450.0 ps
+``arr_`` (east)                         40% of clk     460.0 ps  444.0 ps  400.0 ps
+every port in scan shift                50% of 10 ns   5,000 ps  5,000 ps  5,000 ps
+======================================  =============  ========  ========  ========
 
 The budgets were met with every port driven by a ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 10 fF. The port registers of ``clk`` sit within
-14.2 ps of the mean arrival (run 14), against the sign-off window of 5% of
-the period.
+14.3 ps of the mean arrival in every level (runs 14 to 16), against the
+sign-off window of 5% of the period.
 
 Clocks
 ------
@@ -129,7 +134,7 @@ At SS the insertion of ``clk`` is 297.3 ps to the latest sink, macro clock
 pins included, and its skew over all 6,945 sinks is 45.5 ps (run 14,
 ``make checks``). ``csr_clk`` reaches its 253 sinks with 274.2 ps of
 insertion and 2.9 ps of skew. The tree is the trunk and H-tree of the
-specification's *Clocks* section, and the ECO revision keeps it unchanged. The specification's limits are 350 ps, 420 ps
+specification's *Clocks* section, and both ECO levels keep it unchanged. The specification's limits are 350 ps, 420 ps
 and 80 ps. The Liberty views carry the tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 
@@ -170,10 +175,13 @@ command logic, this array's unified-buffer port and its weight-memory
 channel must be reset with ``rst_n`` (see *Neighbor rules* in the
 specification).
 
-Both reset pins are constrained to 50% of ``clk`` for release, and their
-assertion is bounded to one ``clk`` period from the pin by
-``set_max_delay -ignore_clock_latency``. Assertion has no hold or removal
-check. The chip's reset tree must meet the same bound.
+Both reset pins carry an input delay of 50% of ``clk``. Their release is
+bounded to one ``clk`` period from the pin to the synchronizers' reset pins
+by ``set_max_delay -ignore_clock_latency``, which takes the place of the
+recovery check after the clock tree. Assertion is asynchronous and not
+timed, and there is no removal check. The chip's reset tree must meet the
+same bound. The Liberty views cannot carry it, so the chip applies it at
+the block's two reset pins (see *Timing at the chip*).
 
 Scan
 ----
@@ -202,7 +210,8 @@ through all eight chains of the routed netlist came out bit for bit
 
 Shift is timed at 10 ns (100 MHz) in the ``shift`` mode, with every port
 budgeted at 50% of the period from the mean arrival. It closed with
-+4,238 ps of setup at SS and +8.3 ps of hold at FF (run 14). Capture at
++4,186.9 ps of setup at SS and +8.3 ps of hold at FF in every level (runs
+14 to 16). Capture at
 speed is not timed as a mode of its own.
 
 Power
@@ -228,8 +237,9 @@ M4          the macros' own supply stripes,  in the macros
 Signals use M1 to M7, so M8 and M9 carry supply alone.
 
 The static drop on the sign-off workload was 1.69% on VDD (11.8 mV) and
-1.71% on VSS (12.0 mV) at TT (run 14), and 1.73% and 1.76% for the ECO
-revision at 1.11 ns (run 15). The sign-off fed each net over its
+1.71% on VSS (12.0 mV) at TT (run 14), 1.73% and 1.76% for the ECO
+revision at 1.11 ns (run 15), and 1.87% (13.1 mV) and 1.90% (13.3 mV) for
+the 1 GHz level at 1.00 ns (run 16). The sign-off fed each net over its
 nine M9 pin shapes as ideal supplies, since the configuration names no
 other sources, and counted the macros at 4 mW for each weight macro and
 1.5 mW for each queue macro (the specification's estimates). The
@@ -238,15 +248,17 @@ above it together, because their drops add. The block takes about 1.7%,
 which leaves about 1.3% for the chip's grid down to the M9 pins.
 
 The block draws 125.6 mW on the sign-off workload at 1.15 ns, 116.7 mW of
-it in the macros (run 14), and 127.6 mW at 1.11 ns (run 15).
+it in the macros (run 14), 127.6 mW at 1.11 ns (run 15) and 134.0 mW at
+1.00 ns, 123.8 mW of it in the macros (run 16).
 
 Timing at the chip
 ------------------
 
 The base revision passes setup at SS with +48.9 ps at 1.15 ns and hold at
 SS, TT and FF with +25.4, +15.0 and +8.2 ps in the ``func`` mode (run 14).
-The ECO revision passes setup at SS with +11.1 ps at 1.11 ns and keeps the
-same hold (run 15).
+The ECO revision passes setup at SS with +11.1 ps at 1.11 ns and the 1 GHz
+level with +11.2 ps at 1.00 ns, and both keep the same hold (runs 15 and
+16).
 
 A block's hold reads 4 to 6 ps worse in the chip's flat timing than in the
 block's own sign-off, and the neighbors share the chip's tree with no skew
@@ -281,9 +293,10 @@ timed on one side only, fails the check. The tolerance is a sixth of the
 6 ps of hold that we keep for flat timing at the chip, and it covers the
 interpolation of the output tables at 10 fF between their load points.
 
-On the frozen base layout (run 14), which both revisions share, the two
-levels gave the same differences. The table gives the largest difference
-in slack of each port group, view against flat, in ps.
+The three levels gave the same differences, since they share the layout
+and the 1 GHz level's swaps lie inside the block (``make views-check`` on
+the views committed at 32261c2). The table gives the largest difference in
+slack of each port group, view against flat, in ps.
 
 =================================  =============  ===============  =============  ===============
 ports                              inputs, SS     outputs, SS      inputs, FF     outputs, FF
@@ -335,10 +348,10 @@ are estimates:
 Views
 -----
 
-``make handoff`` builds the views of both revisions from their routed
-databases into ``build/handoff/LEVEL/``, for the levels ``mxu_seq`` and
-``mxu_seq_eco``, in about a minute for each. The abstract, the Liberty
-views and the SDCs of each revision are kept in ``views/LEVEL/``, and the
+``make handoff`` builds the views of every level from its routed database
+into ``build/handoff/LEVEL/``, for the levels ``mxu_seq``, ``mxu_seq_eco``
+and ``mxu_seq_1ghz``, in about two minutes for each. The abstract, the
+Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty
 figures within 1%).
 
@@ -397,7 +410,7 @@ Open items
   refuses to compare a layout with itself, and the ECO touched no
   instance, so its final DEF is the base's. The ECO's own checks stand in
   (see the README).
-* The Liberty views of both revisions miss the block's bound on the reset
+* The Liberty views of every level miss the block's bound on the reset
   pins by up to 239 ps, so ``make views-check`` fails on ``rst_n`` and
   ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees
   within 0.64 ps. The TT views and the clock pin's own arcs (clock-tree

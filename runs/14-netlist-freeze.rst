@@ -20,7 +20,7 @@ hold, func SS / FF                     +14.1 / +4.4    +25.4 / +8.2
 hold, shift SS / FF                    +12.7 / +4.5    +25.3 / +8.3
 ``clk`` insertion, skew at SS          320.2, 59.6 ps  297.3, 45.5 ps
 ``csr_clk`` insertion, skew at SS      293.0, 3.3 ps   274.2, 2.9 ps
-port register skew (sign-off, SS)      25.1 ps         14.2 ps
+port register skew (sign-off, SS)      25.1 ps         14.3 ps
 cells in the routed netlist            33,904          29,238
 hold buffers                           6,187           2,308
 utilization                            53.45%          52.93%
@@ -30,6 +30,10 @@ IR drop, VDD / VSS                     1.68 / 1.71%    1.69 / 1.71%
 global route overflow (tracks, edges)  179, 172        38, 36
 DRC (three draws), LVS                 0, clean        0, clean
 =====================================  ==============  ==============
+
+The port register skew read 14.2 ps here at first. The report of this run
+(``build/signoff/full``) and a clean-checkout ``make signoff`` of 41c7e5b
+both give 14.345 ps, which rounds to 14.3 ps.
 
 The flow's own final report (``flow/final_timing.tcl`` on the router's
 extraction) reads +9.4 ps of hold at FF, 1.2 ps from the sign-off's

@@ -57,10 +57,20 @@ mode    corner  setup           hold
 func    SS      +11.1           +25.4
 func    TT      +148.1          +15.0
 func    FF      +209.3          +8.2
-shift   SS      +4,238.5        +25.3
-shift   TT      +4,381.9        +15.0
+shift   SS      +4,186.9        +25.3
+shift   TT      +4,366.2        +15.0
 shift   FF      +4,443.1        +8.3
 ======  ======  ==============  ==============
+
+This table first gave +4,238.5 and +4,381.9 ps of ``shift`` setup at SS
+and TT, and the README and the integration notes +4,238 ps. Neither figure
+is in the report of this run (``build/signoff/eco``), which holds +4,186.9
+and +4,366.2 ps, the same as the base's run 14 and as a clean-checkout
+``make signoff`` of 41c7e5b. No kept report holds them: the nearest are
+the run 08 layout's sign-off (+4,243.4 and +4,376.8 ps) and a port-input
+path of this round's own shift report at SS (+4,238.9 ps), so they were
+most likely copied from a report of another run. The table now gives this
+run's figures.
 
 Recovery is +95.0 ps at SS in ``func`` (from ``rst_n``), and removal in
 ``shift`` +11.2 ps at FF (from ``csr_aresetn``).

@@ -156,3 +156,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - as run 14
      - 0
      - 27,874 (52.93%)
+   * - `16 <16-eco-1ghz.rst>`_
+     - 4d13cc6 on run 14, at 1.00 ns
+     - SLVT swap round, GDS, the whole sign-off of ``mxu_seq_1ghz`` (PASS, recorded)
+     - 0 (worst +11.2; -101.4 before the round)
+     - 0 (-7,925.9 before the round)
+     - +8.2 (FF)
+     - as run 14
+     - 0
+     - 27,874 (52.93%)
