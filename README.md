@@ -6,10 +6,11 @@ weight-stationary systolic array, together with the array's weight FIFO. It
 takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
-256x128 SRAM macros. It is one flat level in ASAP7, in two revisions: the
-base at 1.15 ns (870 MHz) for the first stepping, and the ECO revision
-(`mxu_seq_eco`) at 1.11 ns (900 MHz) for the second, made by a timing ECO
-on the base's routed database.
+256x128 SRAM macros. It is one flat level in ASAP7, delivered as three
+levels of one layout: the base at 1.15 ns (870 MHz) for the first stepping,
+the ECO revision (`mxu_seq_eco`) at 1.11 ns (900 MHz) for the second, and
+the 1 GHz bin (`mxu_seq_1ghz`) at 1.00 ns. The two faster levels are made
+by timing ECOs on the base's routed database.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
@@ -24,25 +25,24 @@ block in [the integration notes](doc/integration.rst).
 Status
 ------
 
-Release 1.0 is commit bd0a61f (later commits change documents only). On a
-clean clone of it, `make release` rebuilt both revisions to GDS with their
-views in 30 minutes, the base byte for byte in its DEF, netlist and Liberty
-views, and printed every figure of the table below again. The base
-revision signs off at 1.15 ns:
-the whole sign-off run gives SIGNOFF PASS (run 14 of
-[runs/](runs/README.rst)) and every own check passes. The ECO revision
-meets 1.11 ns in every mode and corner and passes every sign-off check but
-one, `frozen`, which stands open as a fault of the sign-off command (below),
-so its verdict is SIGNOFF OPEN and it is not signed off. Under the release
-bars, which take no pending row, the base gave SIGNOFF PASS and the ECO
-revision SIGNOFF FAIL on that one check (29 others passed), and both
-revisions' own checks passed.
+Release 1.0 is commit bd0a61f, with the base and the ECO revision.
+Release 1.1 adds the 1 GHz level, and the README states it with the
+outcome of its clean-checkout `make release` run. The base revision signs
+off at 1.15 ns: the whole sign-off run gives SIGNOFF PASS (run 14 of [runs/](runs/README.rst)) and every own check
+passes. The 1 GHz level signs off at 1.00 ns: its whole sign-off run,
+`frozen` check included, gives SIGNOFF PASS on the database that `make`
+rebuilds from the base and the committed ECO scripts (run 16), and its own
+checks pass. The ECO revision meets 1.11 ns in every mode and corner and
+passes every sign-off check but one, `frozen`, which stands open as a fault
+of the sign-off command (below), so its verdict is SIGNOFF OPEN and it is
+not signed off. The project's check of the Liberty views against flat
+timing fails on the two reset pins at every level (below).
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
 frozen, and the routed database that `make signoff` rebuilds at that commit
 (byte for byte in its DEF and netlist at every later commit) is the start
-of the timing ECO. A later change to any of these needs a reason from a
+of the timing ECOs. A later change to any of these needs a reason from a
 report, a review or a failing test, named in its commit message. RTL freeze
 was declared at 4690fdc (the RTL files are unchanged since 408304e).
 
@@ -61,10 +61,13 @@ Closed:
 * hold buffers classed by cause and cut from 6,187 to 2,308 (runs 12 to
   14), and the flow's estimates priced by the sign-off's extraction rules,
   so that its hold margin is the one the sign-off sees,
-* the timing ECO to 1.11 ns as scripted rounds (`eco/`), its own checks
-  (instances touched, macro places, SLVT, clock tree, each seen to fail on
-  a spoiled input) and its configuration with the 1.11 ns limits,
-* the hand-off views of both revisions (`make handoff`) and the
+* the timing ECOs as scripted rounds (`eco/`): the 900 MHz revision at
+  1.11 ns, which needs no change, and the 1 GHz level at 1.00 ns, where one
+  round swaps 374 cells to SLVT in place (1.28% of the base's instances),
+  each level with its own checks (instances touched, macro places, SLVT,
+  clock tree, slack and 6 ps of hold at FF, each seen to fail on a spoiled
+  input) and its configuration with its clock limits,
+* the hand-off views of all three levels (`make handoff`) and the
   integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
   insertion and skew, utilization and SLVT share.
@@ -75,10 +78,20 @@ Open:
   meets 1.11 ns with +11.1 ps of setup at SS and +8.2 ps of hold at FF, so
   the ECO round touched no instance, and its final DEF is the base's byte
   for byte. The sign-off's frozen check then stops with "frozen.start is
-  the final layout itself". `make eco-checks` stands in: 0 of 29,256
+  the final layout itself" (tried again with sign-off 1.6d at 4d13cc6, with
+  the same result). `make eco-checks-mxu_seq_eco` stands in: 0 of 29,256
   instances touched, 18 of 18 macros in place, the round's netlist proved
-  equal to the frozen base's. On a trial at 1.07 ns, where two rounds
-  touched 30 instances, the same check passes (run 15).
+  equal to the frozen base's. Where a round changes the layout, the same
+  check passes: on a trial at 1.07 ns (run 15), and on the 1 GHz level
+  (run 16).
+* `make views-check` compares each level's Liberty views with flat timing
+  of its routed database at SS and FF, port by port, within 1 ps. Every
+  data port agrees within 0.64 ps, but `rst_n` and `csr_aresetn` fail at
+  every level (rows `views_LEVEL` in `signoff/pending`): the block bounds
+  their release to one `clk` period from the pin, which the views cannot
+  carry, and the views time it as a recovery check after the clock tree,
+  up to 239 ps later at SS. The integration notes say how a chip applies
+  the bound.
 * The equivalence checker cannot compare the routed netlist with the RTL
   directly: the H-tree's per-region copies of the clock gates leave its
   search without a relation between the registers. Each ECO round is
@@ -108,8 +121,8 @@ Open:
   specification and an assertion in `array_out`.
 * The DRC deck judges 116 of the die's 580 windows in a run, and the
   windows that no run drew are unchecked.
-* The Liberty views were compared with flat timing at 17 ports only, and
-  the abstract has not been tried in a chip's floorplan.
+* The TT views and the clock pin's own arcs are not compared with flat
+  timing, and the abstract has not been tried in a chip's floorplan.
 
 Targets and results
 -------------------
@@ -117,32 +130,36 @@ Targets and results
 Base revision: the whole sign-off run on the layout that `make signoff`
 rebuilds at 21d631b (run 14, figures recorded at 5dd6ad6). ECO revision:
 its whole sign-off run on the ECO database of that base (run 15, recorded
-at 2a03574). Slack is in the `func` mode unless named.
+at 2a03574). 1 GHz level: its whole sign-off run (run 16, recorded at
+4d13cc6). The `shift` setup and the port register skew are those of the
+whole runs of a clean checkout of 41c7e5b, which printed +4,186.9 ps and
+14.3 ps for both earlier levels (run 15 says where the +4,238 ps given
+before came from). Slack is in the `func` mode unless named.
 
-| target | limit | base, 1.15 ns (run 14) | ECO, 1.11 ns (run 15) | source |
-|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +11.1 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +148.1, +209.3 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,238 ps, +8.3 ps | +4,238 ps, +8.3 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | `make checks`, `make eco-checks` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same |
-| port register skew | 5% of the period | 14.2 ps | 14.2 ps | sign-off clocks |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 1.23% | `make checks`, `make eco-checks` |
-| instances touched by the ECO | 2% | n/a | 0 of 29,256 | `make eco-checks` |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW | sign-off power |
+| target | limit | base, 1.15 ns (run 14) | ECO, 1.11 ns (run 15) | 1 GHz, 1.00 ns (run 16) | source |
+|---|---|---|---|---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +11.1 ps, TNS 0 | +11.2 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +148.1, +209.3 ps | +116.0, +170.9 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | `make checks`, `make eco-checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | sign-off clocks |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 1.23% | 2.51% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 0 of 29,256 | 374 of 29,256 (1.28%) | `make eco-checks-LEVEL` |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW | 134.0 mW, 123.8 of it macros | sign-off power |
 
 Building and testing
 --------------------
@@ -171,11 +188,13 @@ Other targets:
 | `make checks` | the project's own checks: scan shift, four-state, clock tree, utilization, SLVT share |
 | `make doc-pictures` | the layout and clock tree pictures of `doc/`, from the final DEF |
 | `make worst-paths`, `make congestion-map`, `make hold-causes` | the worst paths of the whole sign-off run, the global-route overflow on the floorplan, the hold buffers by cause |
-| `make eco` | the timing ECO rounds on the base's routed database, into `build/eco/` |
-| `make eco-checks`, `make eco-checks-negative` | the ECO's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of both revisions, into `build/handoff/` |
-| `make signoff-base`, `make signoff-eco` | one revision to GDS with its views, its whole sign-off run and its own checks |
-| `make signoff` | both revisions from a clean checkout, as the two targets above |
+| `make eco-mxu_seq_eco`, `make eco-mxu_seq_1ghz` | one ECO level's rounds on the base's routed database, into `build/eco/` and `build/eco-1ghz/` |
+| `make eco-classes-LEVEL` | the paths that miss setup at SS in a round of a level (round 0, the base, by default), by class |
+| `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
+| `make handoff` | the hand-off views of all three levels, into `build/handoff/` |
+| `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
+| `make signoff-base`, `make signoff-LEVEL` | one level to GDS with its views, its whole sign-off run and its own checks |
+| `make signoff` | all three levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
@@ -183,10 +202,10 @@ Every result goes to `build/`, which may be a link to a cache folder.
 Hand-off views
 --------------
 
-`make handoff` writes each revision's views from its routed database, the
-base revision (`mxu_seq`, 1.15 ns) into `build/handoff/mxu_seq/` and the ECO
-revision (`mxu_seq_eco`, 1.11 ns) into `build/handoff/mxu_seq_eco/`, in about
-a minute for each. The abstract, the timing models and the SDCs are kept in
+`make handoff` writes each level's views from its routed database into
+`build/handoff/LEVEL/`, for the base (`mxu_seq`, 1.15 ns), the ECO revision
+(`mxu_seq_eco`, 1.11 ns) and the 1 GHz level (`mxu_seq_1ghz`, 1.00 ns), in
+about two minutes for each. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
 build. [The integration notes](doc/integration.rst) say how a chip uses them.
 
@@ -216,6 +235,7 @@ the target fails if any fails.
 | `check-clocks` | insertion delay and skew at SS over every register and macro clock pin, for `clk` and `csr_clk`, on extracted wires once routed | 350, 420 and 80 ps |
 | `check-utilization` | standard cells (taps, tree and hold buffers) plus macros over the core, on the routed design | 52%, within 49 to 55% |
 | `check-vt` | SLVT share of the standard cells | 28% |
+| `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
 
 A check that misses keeps a row under its own key in `signoff/pending` with
 its figure, and a pass removes the row. `make checks-negative` runs each
@@ -232,31 +252,39 @@ sides and layers, chains, routing layers) and `flow/place_checks.tcl`
 Timing ECO
 ----------
 
-The ECO revision is the base's routed database taken to 1.11 ns by
-scripted rounds (`make eco`, scripts in `eco/`, record in run 15). The
-functional SDC reads its period from `CLK_PERIOD_PS`, 1150 for the base and
-1110 for the ECO, so both revisions time one set of constraints, and
-`signoff/mxu_seq_eco.toml` holds the 1.11 ns clock limits ahead of the
-locked ones with a `[frozen]` table against the base's routed DEF (ports,
+The ECO levels are the base's routed database taken to a shorter period by
+scripted rounds (`make eco-LEVEL`, scripts in `eco/`, records in runs 15
+and 16). The functional SDC reads its period from `CLK_PERIOD_PS`, 1150 for
+the base, 1110 for the ECO revision and 1000 for the 1 GHz level, so every
+level times one set of constraints. `signoff/mxu_seq_eco.toml` and
+`signoff/mxu_seq_1ghz.toml` each hold their clock limits ahead of the
+locked ones, with a `[frozen]` table against the base's routed DEF (ports,
 pins, pin order, outline, logic and clock tree).
 
-Each round extracts the previous database as the sign-off does, times both
-modes at SS, TT and FF, repairs setup by size, Vt and buffers, then hold to
-6 ps, with the clock tree kept out and every unchanged cell locked, routes
-the touched nets again, fills, proves its netlist equal to the frozen
-base's and lists the instances it touched. On the frozen base the one round
-touched nothing, because the base meets 1.11 ns (+11.1 ps of setup at SS).
-Run 15 gives WNS at 1.11 ns for both modes at SS, TT and FF from the
-sign-off, and TNS, which is 0 in every mode and corner, from the rounds'
-own timing.
-A trial at 1.07 ns closed a 33.5 ps miss in two rounds with 30 instances.
+Round 0 extracts the base as the sign-off does and times both modes at SS,
+TT and FF. A `func` round repairs setup by size, Vt and buffers, then hold
+to 6 ps, with the clock tree kept out and every unchanged cell locked, and
+routes the touched nets again. A `vt` round swaps cells on the missing
+setup paths to SLVT in place, which the kit allows without a move or a new
+wire because it draws the three Vt flavours of a cell alike but for the
+implant layer. Every round proves its netlist equal to the frozen base's
+and lists the instances it touched, and the final views are timed in every
+mode and corner.
 
-`make eco-checks` holds the result to the specification: at most 2% of the
-base's instances touched over all rounds, every macro in its start place
-and orientation, SLVT at most 28%, insertion within 350 and 420 ps and skew
-within 80 ps. `make eco-checks-negative` shows each check failing on a
-spoiled input (a macro moved by 1 um, a touched limit below the count, one
-gate changed in a round's netlist).
+At 1.11 ns the one `func` round touched nothing, because the base meets
+1.11 ns (+11.1 ps of setup at SS). At 1.00 ns the base misses by 101.4 ps,
+almost all on the issue decision (349 of 358 missing endpoints), and one
+`vt` round with a 10 ps setup margin swapped 374 cells (run 16). Runs 15
+and 16 give WNS for both modes at SS, TT and FF from the sign-off, and TNS,
+which is 0 in every mode and corner, from the final views' own timing.
+
+`make eco-checks-LEVEL` holds a level to the specification: at most 2% of
+the base's instances touched over all rounds, every macro in its start
+place and orientation, SLVT at most 28%, insertion within 350 and 420 ps,
+skew within 80 ps, setup met and at least 6 ps of hold at FF in every mode.
+`make eco-checks-negative-LEVEL` shows each check failing on a spoiled
+input (a macro moved by 1 um, FF hold of 5.9 ps, a touched limit below the
+count, one gate changed in a round's netlist).
 
 Tools
 -----
