@@ -77,7 +77,8 @@ signoff:
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 	status=0; signoff run signoff/mxu_seq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq || status=1; exit $$status
 
 # The release bars of every level: every check passes and nothing is open.
 release:

@@ -219,8 +219,9 @@ eco-checks-negative: $(ECO_DIR)/final/timing.txt | $(NEGATIVE_DIR)
 # LEVELS
 # Each ECO level's folder, period and rounds. make eco-LEVEL builds it, and
 # make signoff-LEVEL runs the whole sign-off of the level with its views,
-# then its own checks; a failing sign-off does not keep the checks from
-# running.
+# then its own checks and the views against flat timing; a failing step
+# does not keep the others from running.
+#
 # The 1 GHz level's swaps keep 10 ps of setup (1% of the period) for the
 # chip's flat timing, which reads the block's paths a few ps apart from its
 # own sign-off.
@@ -245,7 +246,8 @@ eco-checks-negative-$(1):
 signoff-$(1): eco-$(1)
 	$$(MAKE) --no-print-directory handoff-$(1)
 	status=0; signoff run signoff/$(1).toml $$(SIGNOFF_FLAGS) --out build/signoff/$(1) || status=1; \
-	$$(MAKE) --no-print-directory eco-checks-$(1) || status=1; exit $$$$status
+	$$(MAKE) --no-print-directory eco-checks-$(1) || status=1; \
+	$$(MAKE) --no-print-directory views-check-$(1) || status=1; exit $$$$status
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 

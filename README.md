@@ -193,7 +193,7 @@ Other targets:
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
 | `make handoff` | the hand-off views of all three levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
-| `make signoff-base`, `make signoff-LEVEL` | one level to GDS with its views, its whole sign-off run and its own checks |
+| `make signoff-base`, `make signoff-LEVEL` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
 | `make signoff` | all three levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
