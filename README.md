@@ -25,18 +25,28 @@ block in [the integration notes](doc/integration.rst).
 Status
 ------
 
-Release 1.0 is commit bd0a61f, with the base and the ECO revision.
-Release 1.1 adds the 1 GHz level, and the README states it with the
-outcome of its clean-checkout `make release` run. The base revision signs
-off at 1.15 ns: the whole sign-off run gives SIGNOFF PASS (run 14 of [runs/](runs/README.rst)) and every own check
-passes. The 1 GHz level signs off at 1.00 ns: its whole sign-off run,
-`frozen` check included, gives SIGNOFF PASS on the database that `make`
-rebuilds from the base and the committed ECO scripts (run 16), and its own
-checks pass. The ECO revision meets 1.11 ns in every mode and corner and
-passes every sign-off check but one, `frozen`, which stands open as a fault
-of the sign-off command (below), so its verdict is SIGNOFF OPEN and it is
-not signed off. The project's check of the Liberty views against flat
-timing fails on the two reset pins at every level (below).
+The base revision gives SIGNOFF PASS at 1.15 ns in its whole sign-off run
+(run 14 of [runs/](runs/README.rst)), and `make checks` passes. The 1 GHz
+level gives SIGNOFF PASS at 1.00 ns, its `frozen` check included, on the
+database that `make` rebuilds from the base and the committed ECO scripts
+(run 16), and `make eco-checks-mxu_seq_1ghz` passes. The ECO revision
+meets 1.11 ns in every mode and corner and passes every sign-off check but
+one, `frozen`, which stands open as a fault of the sign-off command
+(below), so its verdict is SIGNOFF OPEN. At every level the project's check
+of the Liberty views against flat timing fails on the two reset pins
+(below), so the design is not signed off as a whole while that miss
+stands.
+
+Release 1.1 is commit ffa3502 (later commits change documents only), and
+adds the 1 GHz level to release 1.0 (bd0a61f). On a clean clone of it,
+`make release` rebuilt all three levels to GDS with their views in 50
+minutes, byte for byte in their DEFs, netlists and committed views, and
+printed every figure of the table below again. Under the release bars,
+which take no pending row, the base and the 1 GHz level gave SIGNOFF PASS
+and the ECO revision SIGNOFF FAIL on `frozen` alone (29 other checks
+passed). `make checks` and `make eco-checks-LEVEL` passed at every level,
+and `make views-check` failed on the two reset pins at every level, so the
+run ended with a failure.
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
@@ -52,7 +62,8 @@ Closed:
   to R19), the two Murphi models and the Python reference model,
 * the full-size RTL (32 scoreboard entries, 19,266 cells after synthesis)
   and its self-checking testbench, with every drawn mutant caught and 100%
-  line and branch coverage,
+  line and branch coverage. The testbench is now locked with the limits,
+  and `tb/` is the locked copy byte for byte,
 * the floorplan, scan (eight chains of 896 and 897 flops, ordered on the
   clock tree), the planned trunk and H-tree balanced at SS and FF (297.3 ps
   of insertion, 45.5 ps of skew), routing, fill and GDS, with setup, hold,
@@ -98,8 +109,9 @@ Open:
   therefore proved equal to the frozen base's netlist, which the sign-off's
   equiv check proves equal to the synthesized netlist, which `make equiv`
   proves equal to the RTL (run 15).
-* Hold at FF has 8.2 ps left against the 6 ps that we keep for flat timing
-  at the chip, and the chip's flat timing has not been run. 1,724 of the
+* Hold at FF has 8.2 ps left at every level against the 6 ps that we keep
+  for flat timing at the chip, and the 1 GHz level keeps 11.2 ps of setup
+  at SS. The chip's flat timing has not been run. 1,724 of the
   2,308 hold buffers sit on input ports held against the specification's
   minimum external delay of 0 at the mean arrival.
 * The planned size of about 50,000 cells was corrected to about 20,000
