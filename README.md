@@ -89,8 +89,8 @@ Open:
   meets 1.11 ns with +11.1 ps of setup at SS and +8.2 ps of hold at FF, so
   the ECO round touched no instance, and its final DEF is the base's byte
   for byte. The sign-off's frozen check then stops with "frozen.start is
-  the final layout itself" (tried again with sign-off 1.6d at 4d13cc6, with
-  the same result). `make eco-checks-mxu_seq_eco` stands in: 0 of 29,256
+  the final layout itself" (again with sign-off 1.6d in release 1.1's
+  run). `make eco-checks-mxu_seq_eco` stands in: 0 of 29,256
   instances touched, 18 of 18 macros in place, the round's netlist proved
   equal to the frozen base's. Where a round changes the layout, the same
   check passes: on a trial at 1.07 ns (run 15), and on the 1 GHz level
