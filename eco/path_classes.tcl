@@ -1,28 +1,9 @@
 set corner $::env(ECO_CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-# LIBRARIES OF ONE CORNER
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_nldm_211120 INVBUF_%s_nldm_220122 OA_%s_nldm_211120 SEQ_%s_nldm_220123
-      SIMPLE_%s_nldm_211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}_$corner].lib*]
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# DESIGN AND CONSTRAINTS
-# As in the round's timing: wires, constraints, then wires again.
-read_db $::env(ECO_DB)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_spef $::env(ECO_SPEF)
+set eco_corners [list $corner]
+set eco_db $::env(ECO_DB)
+set eco_spef $::env(ECO_SPEF)
+set eco_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] read_design.tcl]
 
 # MISSING ENDPOINTS
 # The worst path to every endpoint that misses setup, with each cell on it:

@@ -1,41 +1,15 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(ECO_OUT)
 set mode $::env(ECO_MODE)
 
-# LIBRARIES
-# Setup and hold are repaired at every corner, as sign-off times them. The kit
-# has two releases of the fast SIMPLE library, and sign-off reads the first,
-# as here. The SRAM macros have a typical view only, which every corner reads.
-set cell_libraries {AO_%s_nldm_211120 INVBUF_%s_nldm_220122 OA_%s_nldm_211120 SEQ_%s_nldm_220123
-  SIMPLE_%s_nldm_211120}
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group $cell_libraries {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}_$corner].lib*]
-    }
-  }
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-}
+# CORNERS
+# Setup and hold are repaired at every corner, as sign-off times them.
+set eco_corners {SS TT FF}
+set eco_db $::env(ECO_START)
+set eco_spef $::env(ECO_SPEF)
+set eco_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] read_design.tcl]
 
-# DESIGN AND CONSTRAINTS
-# The extracted wires are read before the constraints, which ask for the mean
-# clock arrival, and again after them, whose loads would otherwise not reach
-# the nets' models. ASAP7 has one set of extraction rules, so every corner
-# reads the same file.
-read_db $::env(ECO_START)
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# REPAIR'S WIRE MODELS AND CELLS
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}

@@ -1,32 +1,16 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
 set out $::env(ECO_OUT)
 set corner SS
 set margin $::env(ECO_SETUP_MARGIN)
 set limit $::env(ECO_SWAP_LIMIT)
 
-# LIBRARIES OF THE SLOW CORNER
+# THE SLOW CORNER
 # Setup misses at SS alone. Hold is judged afterwards in every corner, each
 # in a session of its own.
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_nldm_211120 INVBUF_%s_nldm_220122 OA_%s_nldm_211120 SEQ_%s_nldm_220123
-      SIMPLE_%s_nldm_211120} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}_$corner].lib*]
-  }
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-# DESIGN AND CONSTRAINTS
-read_db $::env(ECO_START)
-read_spef $::env(ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
-read_spef $::env(ECO_SPEF)
+set eco_corners [list $corner]
+set eco_db $::env(ECO_START)
+set eco_spef $::env(ECO_SPEF)
+set eco_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] read_design.tcl]
 
 proc report_slack { label } {
   set worst [sta::worst_slack_cmd max]
