@@ -1,22 +1,29 @@
 # TIMING ECO
-# An ECO level is the base's routed database taken to a shorter period by
+# An ECO build is the base's routed database taken to a shorter period by
 # scripted rounds. Each word of ECO_ROUNDS is one round: func repairs setup,
 # then hold, shift repairs hold alone, and vt swaps cells on missing setup
 # paths to SLVT in place, up to ECO_SWAP_LIMIT cells. Round 0 is the base
-# itself, extracted and timed. The variables below are the 900 MHz
-# revision's, and each level's own are set at the end of this file.
-ECO_PERIOD_PS ?= 1110
-ECO_ROUNDS    ?= func
+# itself, extracted and timed. The variables below are the second
+# stepping's, the one build that the levels at the end of this file judge.
+ECO_PERIOD_PS ?= 1000
+ECO_ROUNDS    ?= vt
 ECO_THREADS   ?= 4
 ECO_SWAP_LIMIT ?= 500
-# Hold keeps the 6 ps at FF that the base keeps for flat timing at the chip.
-ECO_SETUP_MARGIN ?= 0
+# Setup keeps 10 ps (1% of the period) for the chip's flat timing, which reads
+# the block's paths a few ps apart from its own sign-off. Hold keeps the 6 ps
+# at FF that the base keeps for the same reason.
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 6
-ECO_DIR       ?= build/eco
+ECO_DIR       ?= build/stepping2
+# The level that judges the build's final database, and its period; the
+# level names its own checks' logs and pending rows.
+ECO_LEVEL ?= $(notdir $(ECO_DIR))
+ECO_LEVEL_PERIOD_PS ?= $(ECO_PERIOD_PS)
 ECO_START     ?= $(FLOW_RESULTS)/6_final.odb
 ECO_START_DEF ?= $(FLOW_RESULTS)/6_final.def
 ECO_START_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 ECO_RESULTS   := $(ECO_DIR)/results
+ECO_FINAL     := $(ECO_DIR)/final-$(ECO_LEVEL_PERIOD_PS)
 ECO_CORNERS   := SS TT FF
 ECO_MODES     := func shift
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
@@ -30,17 +37,20 @@ eco_def = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.def)
 eco_dep = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.odb)
 eco_script = eco/$(if $(filter vt,$(1)),vt_swap,round).tcl
 eco_mode = $(if $(filter vt,$(1)),func,$(1))
+ECO_READ      := eco/read_design.tcl
 
 .PHONY: eco eco-checks eco-checks-negative eco-clean \
 	check-eco-touched check-eco-macros check-eco-vt check-eco-clocks check-eco-slack
 
-eco: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/summary.txt
+eco: $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/summary.txt $(ECO_FINAL)/timing.txt
 	@cat $(ECO_DIR)/summary.txt
+	@echo "final database at $(ECO_LEVEL_PERIOD_PS) ps"; sed 's/^/  /' $(ECO_FINAL)/timing.txt
 
 # EXTRACTION AND TIMING OF EACH ROUND
 # The wires of a round's result are extracted once from its DEF, as the
 # sign-off extracts them, for the next round and for its own timing, which is
-# read in every mode at every corner. The final views are timed the same way.
+# read in every mode at every corner at the period given. The final database
+# is timed the same way, at the period of the level that judges it.
 define eco_timing
 $(ECO_DIR)/$(1)/eco.spef: $(4) flow/extract.tcl
 	mkdir -p $$(@D)
@@ -48,12 +58,12 @@ $(ECO_DIR)/$(1)/eco.spef: $(4) flow/extract.tcl
 	  EXTRACT_SPEF=$$@ $$(EXTRACT_EXE) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/extract.tcl > $$(@D)/extract.log 2>&1 || \
 	  { tail -20 $$(@D)/extract.log; exit 1; }; echo "extraction $$$$SECONDS s" > $$(@D)/extract.seconds
 
-$(ECO_DIR)/$(1)/timing.txt: $(4) $(ECO_DIR)/$(1)/eco.spef eco/report_timing.tcl \
+$(ECO_DIR)/$(1)/timing.txt: $(4) $(ECO_DIR)/$(1)/eco.spef eco/report_timing.tcl $(ECO_READ) \
     constraints/mxu_seq_func.sdc constraints/mxu_seq_shift.sdc
 	mkdir -p $$(@D)/timing
 	SECONDS=0; for corner in $(ECO_CORNERS); do \
 	  for mode in $(ECO_MODES); do \
-	    CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_DB=$(2) ECO_SPEF=$$(@D)/eco.spef ECO_SDC=constraints/mxu_seq_$$$$mode.sdc \
+	    CLK_PERIOD_PS=$(5) ECO_DB=$(2) ECO_SPEF=$$(@D)/eco.spef ECO_SDC=constraints/mxu_seq_$$$$mode.sdc \
 	      ECO_MODE=$$$$mode ECO_CORNER=$$$$corner ECO_REPORT=$$(@D)/timing/$$$${mode}_$$$$corner \
 	      $(ECO_PNR) eco/report_timing.tcl > $$(@D)/timing/$$$${mode}_$$$$corner.log 2>&1 & \
 	  done; \
@@ -67,8 +77,9 @@ $(ECO_DIR)/$(1)/timing.txt: $(4) $(ECO_DIR)/$(1)/eco.spef eco/report_timing.tcl 
 	done
 	cat $$(@D)/timing/*.log | grep "^SLACK" | sort -k2,2r -k3,3 -k4,4r | cut -d' ' -f2- > $$@
 endef
-$(foreach number,$(ECO_NUMBERS),$(eval $(call eco_timing,round$(number),$(call eco_db,$(number)),$(call eco_def,$(number)),$(call eco_dep,$(number)))))
-$(eval $(call eco_timing,final,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def))
+$(foreach number,$(ECO_NUMBERS),$(eval $(call eco_timing,round$(number),$(call eco_db,$(number)),$(call eco_def,$(number)),$(call eco_dep,$(number)),$(ECO_PERIOD_PS))))
+
+$(eval $(call eco_timing,$(notdir $(ECO_FINAL)),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.def,$(ECO_LEVEL_PERIOD_PS)))
 
 # SETTINGS
 # Rewritten only when a setting changes, so that the rounds redo their work
@@ -86,7 +97,8 @@ $(ECO_DIR)/settings.txt: eco-settings
 # fails when it leaves negative slack in any mode or corner and no round
 # follows, so that a round that does not converge stops the ECO.
 define eco_round
-$(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef $(call eco_script,$(3)) flow/fastroute.tcl \
+$(ECO_DIR)/round$(1)/eco.odb: $(call eco_dep,$(2)) $(ECO_DIR)/round$(2)/eco.spef $(call eco_script,$(3)) $(ECO_READ) \
+    flow/fastroute.tcl \
     $(ECO_DIR)/settings.txt \
     constraints/mxu_seq_$(call eco_mode,$(3)).sdc
 	mkdir -p $$(@D)
@@ -122,15 +134,17 @@ $(foreach number,$(wordlist 2,$(words $(ECO_NUMBERS)),$(ECO_NUMBERS)),\
 
 # PATH CLASSES
 # The worst path to every endpoint that misses setup at SS in one round
-# (the base by default), by class, with what swaps to SLVT could give.
+# (the base by default), at the level's period, by class, with what swaps
+# to SLVT could give.
 ECO_CLASS_ROUND ?= 0
+ECO_CLASSES := $(ECO_DIR)/round$(ECO_CLASS_ROUND)/classes_SS_$(ECO_LEVEL_PERIOD_PS).tsv
 
 .PHONY: eco-classes
-eco-classes: $(ECO_DIR)/round$(ECO_CLASS_ROUND)/classes_SS.tsv eco/path_classes.py
+eco-classes: $(ECO_CLASSES) eco/path_classes.py
 	python3 eco/path_classes.py $<
 
-$(ECO_DIR)/round$(ECO_CLASS_ROUND)/classes_SS.tsv: $(ECO_DIR)/round$(ECO_CLASS_ROUND)/eco.spef eco/path_classes.tcl
-	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_DB=$(call eco_db,$(ECO_CLASS_ROUND)) ECO_SPEF=$< ECO_SDC=constraints/mxu_seq_func.sdc \
+$(ECO_CLASSES): $(ECO_DIR)/round$(ECO_CLASS_ROUND)/eco.spef eco/path_classes.tcl $(ECO_READ)
+	CLK_PERIOD_PS=$(ECO_LEVEL_PERIOD_PS) ECO_DB=$(call eco_db,$(ECO_CLASS_ROUND)) ECO_SPEF=$< ECO_SDC=constraints/mxu_seq_func.sdc \
 	  ECO_CORNER=SS ECO_TABLE=$@ $(ECO_PNR) eco/path_classes.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 	grep "^PATHS" $(@:.tsv=.log)
 
@@ -173,34 +187,34 @@ eco-checks:
 	$(call run_all,check-eco-touched check-eco-macros check-eco-vt check-eco-clocks check-eco-slack,failed)
 
 check-eco-touched:
-	$(call run_check,eco_touched,python3 eco/compare_def.py touched $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def \
+	$(call run_check,eco_touched_$(ECO_LEVEL),python3 eco/compare_def.py touched $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def \
 	  --list $(ECO_DIR)/touched.tsv)
 
 check-eco-macros:
-	$(call run_check,eco_macros,python3 eco/compare_def.py macros $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def)
+	$(call run_check,eco_macros_$(ECO_LEVEL),python3 eco/compare_def.py macros $(ECO_START_DEF) $(ECO_RESULTS)/6_final.def)
 
 # Setup met and at least ECO_HOLD_MARGIN of hold kept, in every mode at
-# every corner of the final views.
-check-eco-slack: $(ECO_DIR)/final/timing.txt
-	$(call run_check,eco_slack,python3 eco/check_slack.py $< --hold-margin $(ECO_HOLD_MARGIN))
+# every corner of the final database, at the level's period.
+check-eco-slack: $(ECO_FINAL)/timing.txt
+	$(call run_check,eco_slack_$(ECO_LEVEL),python3 eco/check_slack.py $< --hold-margin $(ECO_HOLD_MARGIN))
 
 check-eco-vt:
-	$(call run_check,eco_slvt_share,python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v)
+	$(call run_check,eco_slvt_share_$(ECO_LEVEL),python3 scripts/vt_share.py $(ECO_RESULTS)/6_final.v)
 
 check-eco-clocks:
-	$(call run_check,eco_clock_tree,CLK_PERIOD_PS=$(ECO_PERIOD_PS) CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
+	$(call run_check,eco_clock_tree_$(ECO_LEVEL),CLK_PERIOD_PS=$(ECO_LEVEL_PERIOD_PS) CLOCK_DB=$(ECO_RESULTS)/6_final.odb \
 	  CLOCK_SDC=constraints/mxu_seq_func.sdc CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef $(CLOCK_REPORT))
 
 # Each ECO check must fail on a spoiled input: one macro shifted by 1 um in a
 # copy of the final DEF, FF hold of 5.9 ps in a copy of the final timing, a
 # touched-instance limit below the count, and one gate changed in a copy of
 # the last round's netlist.
-eco-checks-negative: $(ECO_DIR)/final/timing.txt | $(NEGATIVE_DIR)
+eco-checks-negative: $(ECO_FINAL)/timing.txt | $(NEGATIVE_DIR)
 	@perl -pe 'if (!$$done && /^\s*- \S+ fake\S+ .*\+ (PLACED|FIXED) \( (-?\d+) /) { s/\( (-?\d+) /"( " . ($$1 + 1000) . " "/e; $$done = 1 }' \
 	  $(ECO_RESULTS)/6_final.def > $(NEGATIVE_DIR)/macro_shifted.def
 	$(call expect_failure,eco_macro_shifted,macros moved,python3 eco/compare_def.py macros $(ECO_START_DEF) \
 	  $(NEGATIVE_DIR)/macro_shifted.def)
-	@sed '/func FF hold/s/worst [-0-9.]*/worst 5.9/' $(ECO_DIR)/final/timing.txt > $(NEGATIVE_DIR)/eco_hold_short.txt
+	@sed '/func FF hold/s/worst [-0-9.]*/worst 5.9/' $(ECO_FINAL)/timing.txt > $(NEGATIVE_DIR)/eco_hold_short.txt
 	$(call expect_failure,eco_hold_short,hold,python3 eco/check_slack.py $(NEGATIVE_DIR)/eco_hold_short.txt \
 	  --hold-margin $(ECO_HOLD_MARGIN))
 	$(call expect_failure,eco_touched_limit,limit 0%,python3 eco/compare_def.py touched $(ECO_START_DEF) \
@@ -217,22 +231,32 @@ eco-checks-negative: $(ECO_DIR)/final/timing.txt | $(NEGATIVE_DIR)
 	else echo "NOT CAUGHT: no verdict, see $(NEGATIVE_DIR)/eco_gate_swapped.out"; exit 1; fi
 
 # LEVELS
-# Each ECO level's folder, period and rounds. make eco-LEVEL builds it, and
-# make signoff-LEVEL runs the whole sign-off of the level with its views,
-# then its own checks and the views against flat timing; a failing step
-# does not keep the others from running.
+# Each ECO level names its build and the period at which it judges the
+# build's final database. make eco-LEVEL builds it, and make signoff-LEVEL
+# runs the whole sign-off of the level with its views, then its own checks
+# and the views against flat timing; a failing step does not keep the
+# others from running. make eco-base-LEVEL times the base itself at the
+# level's period, with no round.
 #
-# The 1 GHz level's swaps keep 10 ps of setup (1% of the period) for the
-# chip's flat timing, which reads the block's paths a few ps apart from its
-# own sign-off.
+# The second stepping is one database, one mask set, for two clocks: the
+# 900 MHz revision (mxu_seq_eco) and the 1 GHz grade (mxu_seq_1ghz) judge
+# the same build, whose rounds close 1.00 ns.
+STEPPING2_ECO := ECO_DIR=build/stepping2 ECO_PERIOD_PS=1000 ECO_ROUNDS=vt ECO_SETUP_MARGIN=10
 ECO_LEVELS := mxu_seq_eco mxu_seq_1ghz
-mxu_seq_eco_ECO  := ECO_DIR=build/eco ECO_PERIOD_PS=1110 ECO_ROUNDS=func
-mxu_seq_1ghz_ECO := ECO_DIR=build/eco-1ghz ECO_PERIOD_PS=1000 ECO_ROUNDS=vt ECO_SETUP_MARGIN=10
+mxu_seq_eco_PERIOD_PS  := 1110
+mxu_seq_1ghz_PERIOD_PS := 1000
+mxu_seq_eco_ECO  := $(STEPPING2_ECO) ECO_LEVEL=mxu_seq_eco ECO_LEVEL_PERIOD_PS=$(mxu_seq_eco_PERIOD_PS)
+mxu_seq_1ghz_ECO := $(STEPPING2_ECO) ECO_LEVEL=mxu_seq_1ghz ECO_LEVEL_PERIOD_PS=$(mxu_seq_1ghz_PERIOD_PS)
 
 define eco_level
-.PHONY: eco-$(1) eco-classes-$(1) eco-checks-$(1) eco-checks-negative-$(1) signoff-$(1)
+.PHONY: eco-$(1) eco-base-$(1) eco-classes-$(1) eco-checks-$(1) eco-checks-negative-$(1) signoff-$(1)
 eco-$(1):
 	$$(MAKE) --no-print-directory eco $$($(1)_ECO)
+
+eco-base-$(1):
+	$$(MAKE) --no-print-directory build/eco-base/$(1)/round0/timing.txt ECO_DIR=build/eco-base/$(1) \
+	  ECO_PERIOD_PS=$$($(1)_PERIOD_PS) ECO_ROUNDS=
+	cat build/eco-base/$(1)/round0/timing.txt
 
 eco-classes-$(1):
 	$$(MAKE) --no-print-directory eco-classes $$($(1)_ECO)

@@ -1,20 +1,24 @@
 # HAND-OFF VIEWS
-# Each revision's views are built from its routed database, GDS and clock
-# period (ps) into a folder of its own.
+# Each level's views are built from its routed database, GDS and clock
+# period (ps) into a folder of its own. The 900 MHz revision and the 1 GHz
+# grade are the second stepping, one database judged at two periods.
 BASE_HANDOFF_DB     ?= $(FLOW_RESULTS)/6_final.odb
 BASE_HANDOFF_GDS    ?= $(FLOW_RESULTS)/6_final.gds
 BASE_HANDOFF_PERIOD ?= 1150
 BASE_HANDOFF_DIR    ?= build/handoff/mxu_seq
 
-ECO_HANDOFF_DB     ?= build/eco/results/6_final.odb
-ECO_HANDOFF_GDS    ?= build/eco/results/6_final.gds
+STEPPING2_DB       ?= build/stepping2/results/6_final.odb
+STEPPING2_GDS      ?= build/stepping2/results/6_final.gds
+
+ECO_HANDOFF_DB     ?= $(STEPPING2_DB)
+ECO_HANDOFF_GDS    ?= $(STEPPING2_GDS)
 ECO_HANDOFF_PERIOD ?= 1110
 ECO_HANDOFF_DIR    ?= build/handoff/mxu_seq_eco
 
-BIN_HANDOFF_DB     ?= build/eco-1ghz/results/6_final.odb
-BIN_HANDOFF_GDS    ?= build/eco-1ghz/results/6_final.gds
-BIN_HANDOFF_PERIOD ?= 1000
-BIN_HANDOFF_DIR    ?= build/handoff/mxu_seq_1ghz
+GHZ_HANDOFF_DB     ?= $(STEPPING2_DB)
+GHZ_HANDOFF_GDS    ?= $(STEPPING2_GDS)
+GHZ_HANDOFF_PERIOD ?= 1000
+GHZ_HANDOFF_DIR    ?= build/handoff/mxu_seq_1ghz
 
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
@@ -35,10 +39,10 @@ EXTRACT_EXE ?= openroad
 HANDOFF_SCRIPTS := handoff/common.tcl
 HANDOFF_PNR = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# One revision: level, database, GDS, period and folder. Only the final
+# One level: name, database, GDS, period and folder. Only the final
 # database and GDS are prerequisites, and the layout's own rules decide
 # whether they are stale.
-define handoff_revision
+define handoff_level
 $(1)_LOGS := $(5)/logs
 $(1)_ENV := FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(5) HANDOFF_DB=$(2) HANDOFF_CELL=$(HANDOFF_CELL) \
 	HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(4)"
@@ -108,9 +112,9 @@ handoff-views-$(1): $$($(1)_SMALL_VIEWS)
 	cp $$^ views/$(1)/
 endef
 
-$(eval $(call handoff_revision,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR)))
-$(eval $(call handoff_revision,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR)))
-$(eval $(call handoff_revision,mxu_seq_1ghz,$(BIN_HANDOFF_DB),$(BIN_HANDOFF_GDS),$(BIN_HANDOFF_PERIOD),$(BIN_HANDOFF_DIR)))
+$(eval $(call handoff_level,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR)))
+$(eval $(call handoff_level,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR)))
+$(eval $(call handoff_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DB),$(GHZ_HANDOFF_GDS),$(GHZ_HANDOFF_PERIOD),$(GHZ_HANDOFF_DIR)))
 
 .PHONY: handoff
 handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz

@@ -56,7 +56,7 @@ endef
 
 $(eval $(call views_check_level,mxu_seq,$(BASE_HANDOFF_DIR),$(BASE_HANDOFF_PERIOD)))
 $(eval $(call views_check_level,mxu_seq_eco,$(ECO_HANDOFF_DIR),$(ECO_HANDOFF_PERIOD)))
-$(eval $(call views_check_level,mxu_seq_1ghz,$(BIN_HANDOFF_DIR),$(BIN_HANDOFF_PERIOD)))
+$(eval $(call views_check_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DIR),$(GHZ_HANDOFF_PERIOD)))
 
 # Every level runs, and the target fails if any fails.
 .PHONY: views-check views-check-negative

@@ -3,9 +3,11 @@ name = "mxu_seq_eco"
 design = "design.json"
 patience = 3
 
-# ECO_DIR of the make rules; a trial build is judged with -D eco_dir=FOLDER
+# The second stepping's database, ECO_DIR of the make rules, which the 900 MHz
+# revision and the 1 GHz grade both judge; a trial build is judged with
+# -D eco_dir=FOLDER
 [vars]
-eco_dir = "build/eco"
+eco_dir = "build/stepping2"
 
 [files]
 synth = "build/synth/mxu_seq.v"
@@ -13,8 +15,9 @@ def = "$eco_dir/results/6_final.def"
 gds = "$eco_dir/results/6_final.gds"
 
 # FROZEN AT NETLIST FREEZE
-# Placement is not kept whole, because the rounds resize, add and move
-# cells. The macros' places and orientations are held by the ECO's own check.
+# Placement is not kept whole, because the round changes cells' Vt in place
+# (and other kinds of round resize, add and move cells). The macros' places
+# and orientations are held by the ECO's own check.
 [frozen]
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
