@@ -45,8 +45,8 @@ mxu_seq_eco,exceptions,6
 mxu_seq_eco,hold_slack_ns,0.008173
 mxu_seq_eco,max_delays_ns,1.11
 mxu_seq_eco,period_ns,1.11
-mxu_seq_eco,power_mw,127.619
-mxu_seq_eco,setup_slack_ns,0.011124
+mxu_seq_eco,power_mw,127.625
+mxu_seq_eco,setup_slack_ns,0.060681
 mxu_seq_eco,synth_cells,19266
 mxu_seq_eco,timed_endpoints,36047
 mxu_seq_eco,wire_length_um,618063
