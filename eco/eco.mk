@@ -165,6 +165,21 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds &
 	$(ECO_FLOW_MAKE) do-gds > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
 	test $(ECO_RESULTS)/6_final.gds -nt $(ECO_RESULTS)/5_route.odb
 
+# MASKS
+# The GDS layers on which the build differs from the base, with the area of
+# each layer's XOR: a report, run on one core in some minutes.
+ECO_START_GDS ?= $(FLOW_RESULTS)/6_final.gds
+ECO_LAYER_NAMES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+.PHONY: eco-masks
+eco-masks: $(ECO_DIR)/mask_layers.txt
+	@cat $<
+
+$(ECO_DIR)/mask_layers.txt: $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds --top mxu_seq \
+	  --names $(ECO_LAYER_NAMES) > $@.tmp
+	mv $@.tmp $@
+
 # SUMMARY
 # Slack of every round, the changes of each and its equivalence verdict.
 $(ECO_DIR)/summary.txt: $(ECO_NUMBERS:%=$(ECO_DIR)/round%/timing.txt) \
@@ -236,7 +251,8 @@ eco-checks-negative: $(ECO_FINAL)/timing.txt | $(NEGATIVE_DIR)
 # runs the whole sign-off of the level with its views, then its own checks
 # and the views against flat timing; a failing step does not keep the
 # others from running. make eco-base-LEVEL times the base itself at the
-# level's period, with no round.
+# level's period, with no round, and make eco-masks-LEVEL lists the GDS
+# layers on which the level's database differs from the base's.
 #
 # The second stepping is one database, one mask set, for two clocks: the
 # 900 MHz revision (mxu_seq_eco) and the 1 GHz grade (mxu_seq_1ghz) judge
@@ -249,7 +265,7 @@ mxu_seq_eco_ECO  := $(STEPPING2_ECO) ECO_LEVEL=mxu_seq_eco ECO_LEVEL_PERIOD_PS=$
 mxu_seq_1ghz_ECO := $(STEPPING2_ECO) ECO_LEVEL=mxu_seq_1ghz ECO_LEVEL_PERIOD_PS=$(mxu_seq_1ghz_PERIOD_PS)
 
 define eco_level
-.PHONY: eco-$(1) eco-base-$(1) eco-classes-$(1) eco-checks-$(1) eco-checks-negative-$(1) signoff-$(1)
+.PHONY: eco-$(1) eco-base-$(1) eco-classes-$(1) eco-masks-$(1) eco-checks-$(1) eco-checks-negative-$(1) signoff-$(1)
 eco-$(1):
 	$$(MAKE) --no-print-directory eco $$($(1)_ECO)
 
@@ -260,6 +276,9 @@ eco-base-$(1):
 
 eco-classes-$(1):
 	$$(MAKE) --no-print-directory eco-classes $$($(1)_ECO)
+
+eco-masks-$(1):
+	$$(MAKE) --no-print-directory eco-masks $$($(1)_ECO)
 
 eco-checks-$(1):
 	$$(MAKE) --no-print-directory eco-checks $$($(1)_ECO)
