@@ -10,31 +10,44 @@ registers*, and the floorplan and clocking behind them in the *Floorplan*
 and *Clocks and timing* sections of *Josselin-SEQ specification*.
 
 Figures marked (run 14) come from the base layout at netlist freeze, run 14
-in the runs table, as rebuilt by ``make signoff``, those marked (run 15)
-from the ECO revision and those marked (run 16) from the 1 GHz level.
+in the runs table, as rebuilt by ``make signoff``, those marked (run 17)
+from the second stepping at 1.11 ns and those marked (run 16) from the same
+database at 1.00 ns.
 
 Revisions
 ---------
 
-Three levels are delivered, all from one routed layout. They share the
-RTL, the netlist function, the flops, the macro placement, the pins, the
-clock tree and every cell's place and wire, so one floorplan of the chip
-serves all three. They differ only as the table says, and with that in
-their timing views.
+The block comes in two steppings, each one routed database and one mask
+set, and three levels, each a stepping signed off at one clock. The two
+steppings share the RTL, the netlist function, the flops, the macro
+placement, the pins, the clock tree and every cell's place and wire, so one
+floorplan of the chip serves all three levels. The second stepping is the
+first with 374 cells swapped to their SLVT twins in place (run 16's round),
+which the kit draws alike but for the implant layer: its GDS differs from
+the first's on the SLVT and LVT implant layers (97/0 and 98/0) alone, and
+on no well, diffusion, gate, metal or via layer (run 17,
+``make eco-masks-mxu_seq_eco``).
 
-================  ============  ========  ===================================
-level             ``clk``       stepping  database as built
-================  ============  ========  ===================================
-``mxu_seq``       1.15 ns       first     the base layout at netlist freeze
-                  (870 MHz)               (run 14)
-``mxu_seq_eco``   1.11 ns       second    the base layout unchanged, because
-                  (900 MHz)               the base meets 1.11 ns and the ECO
-                                          round touched nothing (run 15)
-``mxu_seq_1ghz``  1.00 ns       bin       the base layout with 374 cells
-                  (1 GHz)                 swapped to their SLVT twins in
-                                          place, with no cell moved and no
-                                          wire changed (run 16)
-================  ============  ========  ===================================
+================  ============  ========  ==========================  ==============
+level             ``clk``       stepping  database as built           masks
+================  ============  ========  ==========================  ==============
+``mxu_seq``       1.15 ns       first     the base layout at netlist  the first
+                  (870 MHz)               freeze (run 14)             stepping's
+``mxu_seq_eco``   1.11 ns       second    the base layout with 374    the first's,
+                  (900 MHz)               cells swapped to SLVT in    with new SLVT
+                                          place, no cell moved and    and LVT
+                                          no wire changed (run 17)    implant masks
+``mxu_seq_1ghz``  1.00 ns       second    the same database, byte     the same as
+                  (1 GHz)                 for byte (runs 16 and 17)   ``mxu_seq_eco``
+================  ============  ========  ==========================  ==============
+
+``mxu_seq_eco`` and ``mxu_seq_1ghz`` are two speed grades of one silicon:
+the same DEF, netlist and GDS, judged at two periods, each with its own
+timing views. A part of the second stepping that is used at 900 MHz is
+the same part that a later raise of the chip's clock to 1 GHz could use.
+Run 15 keeps what the first stepping alone gives at 1.11 ns (+11.1 ps of
+setup at SS with no instance touched), as a record; the first stepping is
+signed off at 1.15 ns only.
 
 ``csr_clk`` runs at half the rate of ``clk`` in every level.
 
@@ -104,7 +117,7 @@ every port in scan shift                50% of 10 ns   5,000 ps  5,000 ps  5,000
 
 The budgets were met with every port driven by a ``BUFx4_ASAP7_75t_L`` and
 every output loaded with 10 fF. The port registers of ``clk`` sit within
-14.3 ps of the mean arrival in every level (runs 14 to 16), against the
+14.3 ps of the mean arrival in every level (runs 14, 16 and 17), against the
 sign-off window of 5% of the period.
 
 Clocks
@@ -237,9 +250,10 @@ M4          the macros' own supply stripes,  in the macros
 Signals use M1 to M7, so M8 and M9 carry supply alone.
 
 The static drop on the sign-off workload was 1.69% on VDD (11.8 mV) and
-1.71% on VSS (12.0 mV) at TT (run 14), 1.73% and 1.76% for the ECO
-revision at 1.11 ns (run 15), and 1.87% (13.1 mV) and 1.90% (13.3 mV) for
-the 1 GHz level at 1.00 ns (run 16). The sign-off fed each net over its
+1.71% on VSS (12.0 mV) at TT (run 14) for the first stepping at 1.15 ns,
+1.73% (12.1 mV) and 1.76% (12.3 mV) for the second stepping at 1.11 ns
+(run 17), and 1.87% (13.1 mV) and 1.90% (13.3 mV) for it at 1.00 ns
+(run 16). The sign-off fed each net over its
 nine M9 pin shapes as ideal supplies, since the configuration names no
 other sources, and counted the macros at 4 mW for each weight macro and
 1.5 mW for each queue macro (the specification's estimates). The
@@ -247,18 +261,19 @@ specification's limit is 3% per rail for the block and the chip's grid
 above it together, because their drops add. The block takes about 1.7%,
 which leaves about 1.3% for the chip's grid down to the M9 pins.
 
-The block draws 125.6 mW on the sign-off workload at 1.15 ns, 116.7 mW of
-it in the macros (run 14), 127.6 mW at 1.11 ns (run 15) and 134.0 mW at
-1.00 ns, 123.8 mW of it in the macros (run 16).
+The first stepping draws 125.6 mW on the sign-off workload at 1.15 ns,
+116.7 mW of it in the macros (run 14). The second stepping draws 127.6 mW
+at 1.11 ns, 118.4 mW of it in the macros (run 17), and 134.0 mW at
+1.00 ns, 123.8 mW of it in the macros (run 16). Its 374 SLVT cells add
+5.6 uW of leakage at TT to the first stepping's 2.33 mW (run 17).
 
 Timing at the chip
 ------------------
 
-The base revision passes setup at SS with +48.9 ps at 1.15 ns and hold at
-SS, TT and FF with +25.4, +15.0 and +8.2 ps in the ``func`` mode (run 14).
-The ECO revision passes setup at SS with +11.1 ps at 1.11 ns and the 1 GHz
-level with +11.2 ps at 1.00 ns, and both keep the same hold (runs 15 and
-16).
+The first stepping passes setup at SS with +48.9 ps at 1.15 ns and hold
+at SS, TT and FF with +25.4, +15.0 and +8.2 ps in the ``func`` mode
+(run 14). The second stepping passes setup at SS with +60.7 ps at 1.11 ns
+(run 17) and +11.2 ps at 1.00 ns (run 16), and keeps the same hold at both.
 
 A block's hold reads 4 to 6 ps worse in the chip's flat timing than in the
 block's own sign-off, and the neighbors share the chip's tree with no skew
@@ -293,10 +308,13 @@ timed on one side only, fails the check. The tolerance is a sixth of the
 6 ps of hold that we keep for flat timing at the chip, and it covers the
 interpolation of the output tables at 10 fF between their load points.
 
-The three levels gave the same differences, since they share the layout
-and the 1 GHz level's swaps lie inside the block (``make views-check`` on
-the views committed at 32261c2). The table gives the largest difference in
-slack of each port group, view against flat, in ps.
+The three levels gave nearly the same differences, since the steppings
+share the layout and the second stepping's swaps lie inside the block
+(``make views-check`` at 8d61a74 on the committed views). The table gives
+the largest difference in slack of each port group, view against flat, in
+ps, for the first stepping. The second stepping's differ only in the
+``ub_`` outputs (-0.52 ps at SS and -0.36 ps at FF, at both of its
+periods) and the ``inst_`` outputs at FF (-0.17 ps).
 
 =================================  =============  ===============  =============  ===============
 ports                              inputs, SS     outputs, SS      inputs, FF     outputs, FF
@@ -406,10 +424,6 @@ hold the same parasitics.
 Open items
 ----------
 
-* The ECO revision's sign-off is OPEN on one item: its ``frozen`` check
-  refuses to compare a layout with itself, and the ECO touched no
-  instance, so its final DEF is the base's. The ECO's own checks stand in
-  (see the README).
 * The Liberty views of every level miss the block's bound on the reset
   pins by up to 239 ps, so ``make views-check`` fails on ``rst_n`` and
   ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees

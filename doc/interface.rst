@@ -23,7 +23,7 @@ Clocks and resets
    * - ``clk``
      - in
      - 1
-     - core clock, 1.15 ns (base revision) or 1.11 ns (ECO revision)
+     - core clock, 1.15 ns (first stepping), 1.11 ns or 1.00 ns (second stepping)
    * - ``rst_n``
      - in
      - 1

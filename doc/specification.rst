@@ -9,8 +9,9 @@ and streams weight tiles into the array at one 1,024-bit row per cycle. The
 chip has four arrays and one copy of the block for each.
 
 We build it as one flat level in ASAP7, closed at 1.15 ns (870 MHz) for the
-base revision and taken to 1.11 ns (900 MHz) and to a 1 GHz bin (1.00 ns)
-by timing ECOs on the routed database. It holds about 7,200 flops and 18 SRAM macros. The row path from
+first stepping. A timing ECO on the routed database makes the second
+stepping, one database signed off at 1.11 ns (900 MHz) and at 1.00 ns
+(1 GHz). It holds about 7,200 flops and 18 SRAM macros. The row path from
 the weight macros to the east edge crosses the whole outline, so a
 partition would add boundary budgets without removing the hard path.
 
@@ -675,10 +676,11 @@ The issue decision is the deepest logic in the block. At 16 entries it is
 conditions and the update enables. ``SCOREBOARD_ENTRIES`` is the knob that
 trades its depth against how many writes can be outstanding.
 
-The base revision keeps SLVT well under the 28% cap, so that the ECOs have
+The first stepping keeps SLVT well under the 28% cap, so that an ECO has
 Vt to swap. An ECO may touch 2% of the routed design's instances. At
 1.00 ns the issue decision misses by 101 ps, and swapping 374 of its cells
-to SLVT in place closes it with 10 ps to spare.
+to SLVT in place closes it with 10 ps to spare. That is the second
+stepping, which meets 1.11 ns with about 60 ps to spare.
 
 Hold margin
 ~~~~~~~~~~~

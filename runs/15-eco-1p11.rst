@@ -1,6 +1,10 @@
 15: timing ECO to 1.11 ns on the frozen base
 =============================================
 
+Since run 17 the 900 MHz revision is the second stepping, the database of
+run 16's round signed off at 1.11 ns. This run stays as the record of
+what the base alone gives at 1.11 ns.
+
 The ECO revision (level ``mxu_seq_eco``) takes the routed database of run
 14, the base at netlist freeze, to 1.11 ns (900 MHz) by scripted rounds
 (``make eco``, scripts in ``eco/``). The functional SDC reads its period

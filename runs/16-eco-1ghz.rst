@@ -1,6 +1,11 @@
 16: the 1 GHz level by SLVT swaps on the frozen base
 ====================================================
 
+Since run 17 this database is the second stepping, which the 900 MHz
+revision signs off at 1.11 ns as well; the 1 GHz level is its grade at
+1.00 ns, not a bin of masks of its own. Its build folder is now
+``build/stepping2`` (``build/eco-1ghz`` here).
+
 The 1 GHz level (``mxu_seq_1ghz``) takes the routed database of run 14,
 the base at netlist freeze, to 1.00 ns by a timing ECO under the same rules
 as the 900 MHz revision (``make eco-mxu_seq_1ghz``, scripts in ``eco/``).

@@ -165,3 +165,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - as run 14
      - 0
      - 27,874 (52.93%)
+   * - `17 <17-second-stepping.rst>`_
+     - b9ea8cd on run 14, at 1.11 ns (and 17f0bf2 at 1.00 ns)
+     - run 16's round as the second stepping, one database; the whole sign-off of ``mxu_seq_eco`` (PASS, frozen included, recorded) and of ``mxu_seq_1ghz`` (PASS, recorded)
+     - 0 (worst +60.7 at 1.11 ns, +11.2 at 1.00 ns)
+     - 0
+     - +8.2 (FF)
+     - as run 14
+     - 0
+     - 27,874 (52.93%)

@@ -6,11 +6,13 @@ weight-stationary systolic array, together with the array's weight FIFO. It
 takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
-256x128 SRAM macros. It is one flat level in ASAP7, delivered as three
-levels of one layout: the base at 1.15 ns (870 MHz) for the first stepping,
-the ECO revision (`mxu_seq_eco`) at 1.11 ns (900 MHz) for the second, and
-the 1 GHz bin (`mxu_seq_1ghz`) at 1.00 ns. The two faster levels are made
-by timing ECOs on the base's routed database.
+256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
+steppings and three levels. The first stepping is the base layout at
+1.15 ns (870 MHz, `mxu_seq`). The second stepping is one database, the
+base with 374 cells swapped to SLVT in place by a timing ECO on its routed
+database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and at 1.00 ns
+(1 GHz, `mxu_seq_1ghz`). The two steppings differ only in their SLVT and
+LVT implant masks.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
@@ -25,28 +27,18 @@ block in [the integration notes](doc/integration.rst).
 Status
 ------
 
-The base revision gives SIGNOFF PASS at 1.15 ns in its whole sign-off run
-(run 14 of [runs/](runs/README.rst)), and `make checks` passes. The 1 GHz
-level gives SIGNOFF PASS at 1.00 ns, its `frozen` check included, on the
-database that `make` rebuilds from the base and the committed ECO scripts
-(run 16), and `make eco-checks-mxu_seq_1ghz` passes. The ECO revision
-meets 1.11 ns in every mode and corner and passes every sign-off check but
-one, `frozen`, which stands open as a fault of the sign-off command
-(below), so its verdict is SIGNOFF OPEN. At every level the project's check
+The first stepping gives SIGNOFF PASS at 1.15 ns in its whole sign-off run
+(run 14 of [runs/](runs/README.rst)), and `make checks` passes. The second
+stepping, which `make` rebuilds from the base and the committed ECO
+scripts, gives SIGNOFF PASS at 1.11 ns as `mxu_seq_eco`, its `frozen` check
+included (run 17), and at 1.00 ns as `mxu_seq_1ghz` (runs 16 and 17), and
+`make eco-checks-LEVEL` passes at both. At every level the project's check
 of the Liberty views against flat timing fails on the two reset pins
 (below), so the design is not signed off as a whole while that miss
 stands.
 
-Release 1.1 is commit ffa3502 (later commits change documents only), and
-adds the 1 GHz level to release 1.0 (bd0a61f). On a clean clone of it,
-`make release` rebuilt all three levels to GDS with their views in 50
-minutes, byte for byte in their DEFs, netlists and committed views, and
-printed every figure of the table below again. Under the release bars,
-which take no pending row, the base and the 1 GHz level gave SIGNOFF PASS
-and the ECO revision SIGNOFF FAIL on `frozen` alone (29 other checks
-passed). `make checks` and `make eco-checks-LEVEL` passed at every level,
-and `make views-check` failed on the two reset pins at every level, so the
-run ended with a failure.
+Release 1.1 was commit ffa3502, with the 900 MHz revision as the base
+unchanged and the 1 GHz level as a database of its own.
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
@@ -72,12 +64,14 @@ Closed:
 * hold buffers classed by cause and cut from 6,187 to 2,308 (runs 12 to
   14), and the flow's estimates priced by the sign-off's extraction rules,
   so that its hold margin is the one the sign-off sees,
-* the timing ECOs as scripted rounds (`eco/`): the 900 MHz revision at
-  1.11 ns, which needs no change, and the 1 GHz level at 1.00 ns, where one
-  round swaps 374 cells to SLVT in place (1.28% of the base's instances),
-  each level with its own checks (instances touched, macro places, SLVT,
-  clock tree, slack and 6 ps of hold at FF, each seen to fail on a spoiled
-  input) and its configuration with its clock limits,
+* the timing ECO as scripted rounds (`eco/`): the second stepping, where
+  one round swaps 374 cells to SLVT in place (1.28% of the base's
+  instances) to close 1.00 ns with 10 ps of setup kept, signed off as it
+  stands at 1.11 ns and at 1.00 ns, each level with its own checks
+  (instances touched, macro places, SLVT, clock tree, slack and 6 ps of
+  hold at FF, each seen to fail on a spoiled input) and its configuration
+  with its clock limits, and the masks that differ from the first
+  stepping's listed (`make eco-masks-LEVEL`),
 * the hand-off views of all three levels (`make handoff`) and the
   integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
@@ -85,16 +79,6 @@ Closed:
 
 Open:
 
-* The ECO revision's `frozen` check (in `signoff/pending`). The base already
-  meets 1.11 ns with +11.1 ps of setup at SS and +8.2 ps of hold at FF, so
-  the ECO round touched no instance, and its final DEF is the base's byte
-  for byte. The sign-off's frozen check then stops with "frozen.start is
-  the final layout itself" (again with sign-off 1.6d in release 1.1's
-  run). `make eco-checks-mxu_seq_eco` stands in: 0 of 29,256
-  instances touched, 18 of 18 macros in place, the round's netlist proved
-  equal to the frozen base's. Where a round changes the layout, the same
-  check passes: on a trial at 1.07 ns (run 15), and on the 1 GHz level
-  (run 16).
 * `make views-check` compares each level's Liberty views with flat timing
   of its routed database at SS and FF, port by port, within 1 ps. Every
   data port agrees within 0.64 ps, but `rst_n` and `csr_aresetn` fail at
@@ -110,8 +94,8 @@ Open:
   equiv check proves equal to the synthesized netlist, which `make equiv`
   proves equal to the RTL (run 15).
 * Hold at FF has 8.2 ps left at every level against the 6 ps that we keep
-  for flat timing at the chip, and the 1 GHz level keeps 11.2 ps of setup
-  at SS. The chip's flat timing has not been run. 1,724 of the
+  for flat timing at the chip, and the second stepping keeps 11.2 ps of
+  setup at SS at 1.00 ns. The chip's flat timing has not been run. 1,724 of the
   2,308 hold buffers sit on input ports held against the specification's
   minimum external delay of 0 at the mean arrival.
 * The planned size of about 50,000 cells was corrected to about 20,000
@@ -139,19 +123,21 @@ Open:
 Targets and results
 -------------------
 
-Base revision: the whole sign-off run on the layout that `make signoff`
-rebuilds at 21d631b (run 14, figures recorded at 5dd6ad6). ECO revision:
-its whole sign-off run on the ECO database of that base (run 15, recorded
-at 2a03574). 1 GHz level: its whole sign-off run (run 16, recorded at
-4d13cc6). The `shift` setup and the port register skew are those of the
-whole runs of a clean checkout of 41c7e5b, which printed +4,186.9 ps and
-14.3 ps for both earlier levels (run 15 says where the +4,238 ps given
-before came from). Slack is in the `func` mode unless named.
+First stepping: the whole sign-off run on the layout that `make signoff`
+rebuilds at 21d631b (run 14, figures recorded at 5dd6ad6). Second stepping
+at 1.11 ns: the whole sign-off run of `mxu_seq_eco` on `build/stepping2`
+(run 17, recorded at b9ea8cd). Second stepping at 1.00 ns: the whole
+sign-off run of `mxu_seq_1ghz` on the same database (run 16, recorded at
+4d13cc6, and again with the same figures at 17f0bf2 in run 17). The
+`shift` setup and the port register skew of the first stepping are those
+of the whole runs of a clean checkout of 41c7e5b (run 15 says where the
++4,238 ps given before came from). Slack is in the `func` mode unless
+named.
 
-| target | limit | base, 1.15 ns (run 14) | ECO, 1.11 ns (run 15) | 1 GHz, 1.00 ns (run 16) | source |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | source |
 |---|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +11.1 ps, TNS 0 | +11.2 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +148.1, +209.3 ps | +116.0, +170.9 ps | sign-off slack |
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | sign-off slack |
 | hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | sign-off slack |
 | `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | sign-off slack |
 | `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | `make checks`, `make eco-checks-LEVEL` |
@@ -161,8 +147,8 @@ before came from). Slack is in the `func` mode unless named.
 | static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | sign-off ir |
 | utilization, routed | 52% | 52.93% | 52.93% | 52.93% | `make checks` |
 | die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 1.23% | 2.51% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 0 of 29,256 | 374 of 29,256 (1.28%) | `make eco-checks-LEVEL` |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | `make eco-checks-LEVEL` |
 | router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
 | `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `workload` |
 | `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `preload` |
@@ -171,7 +157,7 @@ before came from). Slack is in the `func` mode unless named.
 | line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | sign-off coverage |
 | mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | sign-off mutants |
 | cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW | 134.0 mW, 123.8 of it macros | sign-off power |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | sign-off power |
 
 Building and testing
 --------------------
@@ -200,8 +186,10 @@ Other targets:
 | `make checks` | the project's own checks: scan shift, four-state, clock tree, utilization, SLVT share |
 | `make doc-pictures` | the layout and clock tree pictures of `doc/`, from the final DEF |
 | `make worst-paths`, `make congestion-map`, `make hold-causes` | the worst paths of the whole sign-off run, the global-route overflow on the floorplan, the hold buffers by cause |
-| `make eco-mxu_seq_eco`, `make eco-mxu_seq_1ghz` | one ECO level's rounds on the base's routed database, into `build/eco/` and `build/eco-1ghz/` |
-| `make eco-classes-LEVEL` | the paths that miss setup at SS in a round of a level (round 0, the base, by default), by class |
+| `make eco-mxu_seq_eco`, `make eco-mxu_seq_1ghz` | the second stepping's round on the base's routed database, into `build/stepping2/` (built once for both), and its final database timed at the level's period |
+| `make eco-base-LEVEL` | the base itself timed at a level's period, with no round |
+| `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
+| `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
 | `make handoff` | the hand-off views of all three levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
@@ -215,9 +203,11 @@ Hand-off views
 --------------
 
 `make handoff` writes each level's views from its routed database into
-`build/handoff/LEVEL/`, for the base (`mxu_seq`, 1.15 ns), the ECO revision
-(`mxu_seq_eco`, 1.11 ns) and the 1 GHz level (`mxu_seq_1ghz`, 1.00 ns), in
-about two minutes for each. The abstract, the timing models and the SDCs are kept in
+`build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns) and the
+second stepping at 1.11 ns (`mxu_seq_eco`) and at 1.00 ns
+(`mxu_seq_1ghz`), in about two minutes for each. The two levels of the
+second stepping have the same database, GDS and abstract, and timing
+views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
 build. [The integration notes](doc/integration.rst) say how a chip uses them.
 
@@ -264,31 +254,34 @@ sides and layers, chains, routing layers) and `flow/place_checks.tcl`
 Timing ECO
 ----------
 
-The ECO levels are the base's routed database taken to a shorter period by
-scripted rounds (`make eco-LEVEL`, scripts in `eco/`, records in runs 15
-and 16). The functional SDC reads its period from `CLK_PERIOD_PS`, 1150 for
-the base, 1110 for the ECO revision and 1000 for the 1 GHz level, so every
-level times one set of constraints. `signoff/mxu_seq_eco.toml` and
-`signoff/mxu_seq_1ghz.toml` each hold their clock limits ahead of the
-locked ones, with a `[frozen]` table against the base's routed DEF (ports,
-pins, pin order, outline, logic and clock tree).
+The second stepping is the base's routed database taken to 1.00 ns by a
+scripted round (`make eco-LEVEL`, scripts in `eco/`, records in runs 16
+and 17), built once into `build/stepping2/`, and both `mxu_seq_eco` and
+`mxu_seq_1ghz` judge that one database. The functional SDC reads its period
+from `CLK_PERIOD_PS`, 1150 for the base, 1110 for `mxu_seq_eco` and 1000
+for `mxu_seq_1ghz`, so every level times one set of constraints.
+`signoff/mxu_seq_eco.toml` and `signoff/mxu_seq_1ghz.toml` each hold their
+clock limits ahead of the locked ones, with a `[frozen]` table against the
+base's routed DEF (ports, pins, pin order, outline, logic and clock tree).
 
 Round 0 extracts the base as the sign-off does and times both modes at SS,
-TT and FF. A `func` round repairs setup by size, Vt and buffers, then hold
-to 6 ps, with the clock tree kept out and every unchanged cell locked, and
-routes the touched nets again. A `vt` round swaps cells on the missing
-setup paths to SLVT in place, which the kit allows without a move or a new
-wire because it draws the three Vt flavours of a cell alike but for the
-implant layer. Every round proves its netlist equal to the frozen base's
-and lists the instances it touched, and the final views are timed in every
-mode and corner.
+TT and FF. A `vt` round swaps cells on the missing setup paths to SLVT in
+place, which the kit allows without a move or a new wire because it draws
+the three Vt flavours of a cell alike but for the implant layer. A `func`
+round (not used by any level now) repairs setup by size, Vt and buffers,
+then hold to 6 ps, with the clock tree kept out and every unchanged cell
+locked, and routes the touched nets again. Every round proves its netlist
+equal to the frozen base's and lists the instances it touched, and the
+final database is timed in every mode and corner at the level's period.
+The four ECO scripts read the design through `eco/read_design.tcl`.
 
-At 1.11 ns the one `func` round touched nothing, because the base meets
-1.11 ns (+11.1 ps of setup at SS). At 1.00 ns the base misses by 101.4 ps,
-almost all on the issue decision (349 of 358 missing endpoints), and one
-`vt` round with a 10 ps setup margin swapped 374 cells (run 16). Runs 15
-and 16 give WNS for both modes at SS, TT and FF from the sign-off, and TNS,
-which is 0 in every mode and corner, from the final views' own timing.
+At 1.00 ns the base misses by 101.4 ps, almost all on the issue decision
+(349 of 358 missing endpoints), and one `vt` round with a 10 ps setup
+margin swapped 374 cells (run 16). The same database meets 1.11 ns with
++60.7 ps of setup at SS, where the base alone had +11.1 ps (runs 15 and
+17). Runs 16 and 17 give WNS for both modes at SS, TT and FF from the
+sign-off, and TNS, which is 0 in every mode and corner, from the final
+database's own timing.
 
 `make eco-checks-LEVEL` holds a level to the specification: at most 2% of
 the base's instances touched over all rounds, every macro in its start
@@ -310,7 +303,8 @@ The project needs:
   each step,
 * OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD
   for pictures and extraction, ImageMagick's `convert` for the README's
-  pictures, Verilator 5, rumur, Python 3 with pytest, jq and GNU make.
+  pictures, Verilator 5, rumur, Python 3 with pytest (and with the klayout module for
+  `make eco-masks-LEVEL`), jq and GNU make.
 
 `.ci/run` installs the Debian and Python packages that CI needs.
 
