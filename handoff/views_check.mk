@@ -1,11 +1,11 @@
 # LIBERTY VIEWS AGAINST FLAT TIMING
 # Each level's committed views are timed at a one-instance top and compared
-# port by port with flat timing of the level's routed database, at SS and FF.
+# port by port with flat timing of the level's routed database, at SS, TT and FF.
 VIEWS_CHECK_DIR := build/views_check
-VIEWS_CHECK_CORNERS := SS FF
+VIEWS_CHECK_CORNERS := SS TT FF
 # A sixth of the 6 ps of hold that the block keeps for flat timing at the chip.
 # The output tables are read at 10 fF between their load points, which costs
-# up to about 0.7 ps of interpolation.
+# up to about 0.8 ps of interpolation.
 VIEWS_CHECK_TOLERANCE_PS ?= 1.0
 VIEWS_CHECK_PNR = $(PNR_EXE) -no_init -no_splash -threads 4 -exit
 VIEWS_CHECK_LEVELS :=
