@@ -297,7 +297,7 @@ written without the derate, while their setup and hold tables already hold
 it. Without the derate at the chip, outputs read 20 to 32 ps better than
 flat timing at SS.
 
-``make views-check`` holds each level's committed SS and FF views to flat
+``make views-check`` holds each level's committed SS, TT and FF views to flat
 timing of its routed database. Each view is timed at a one-instance top
 with that derate, and both sides get the same boundary: port delays of
 zero against ``clk``, 10 fF on every output and no clock uncertainty. Every
@@ -310,27 +310,29 @@ interpolation of the output tables at 10 fF between their load points.
 
 The three levels gave nearly the same differences, since the steppings
 share the layout and the second stepping's swaps lie inside the block
-(``make views-check`` at 8d61a74 on the committed views). The table gives
-the largest difference in slack of each port group, view against flat, in
-ps, for the first stepping. The second stepping's differ only in the
-``ub_`` outputs (-0.52 ps at SS and -0.36 ps at FF, at both of its
-periods) and the ``inst_`` outputs at FF (-0.17 ps).
+(``make views-check`` with the three corners, on the views committed at
+aaf257f). The table gives the largest difference in slack of each port
+group, view against flat, in ps, at SS, TT and FF, for the first stepping.
+The second stepping's differ, at both of its periods, only in the ``ub_``
+outputs (-0.52, -0.35 and -0.36 ps), the ``wt_`` and ``arr_`` outputs at
+TT (-0.38 and -0.77 ps) and the ``inst_`` outputs at FF (-0.17 ps).
 
-=================================  =============  ===============  =============  ===============
-ports                              inputs, SS     outputs, SS      inputs, FF     outputs, FF
-=================================  =============  ===============  =============  ===============
-``wt_``, ``wt_req_``               +0.01          -0.64            +0.01          -0.39
-``inst_``                          +0.01          -0.30            -0.01          -0.18
-``csr_`` AXI4-Lite, ``csr_irq``    -0.02          -0.46            -0.02          -0.29
-``csr_clk_phase``                  none           -0.34            none           -0.33
-``rst_n``, ``csr_aresetn``         +239.27        none             +159.63        none
-``ub_``                            -0.01          -0.56            0.00           -0.46
-``arr_``                           0.00           -0.60            -0.01          -0.37
-``scan_in``, ``scan_out``          0.00           -0.52            -0.01          -0.29
-=================================  =============  ===============  =============  ===============
+=================================  ======================  ======================
+ports                              inputs, SS, TT, FF      outputs, SS, TT, FF
+=================================  ======================  ======================
+``wt_``, ``wt_req_``               +0.01, +0.01, +0.01     -0.64, -0.46, -0.39
+``inst_``                          +0.01, -0.01, -0.01     -0.30, -0.19, -0.18
+``csr_`` AXI4-Lite, ``csr_irq``    -0.02, -0.05, -0.02     -0.46, -0.29, -0.29
+``csr_clk_phase``                  none                    -0.34, -0.33, -0.33
+``rst_n``, ``csr_aresetn``         +239.27, +187.96,       none
+                                   +159.63
+``ub_``                            -0.01, -0.01, 0.00      -0.56, -0.50, -0.46
+``arr_``                           0.00, 0.00, -0.01       -0.60, -0.80, -0.37
+``scan_in``, ``scan_out``          0.00, -0.01, -0.01      -0.52, -0.32, -0.29
+=================================  ======================  ======================
 
-Every setup and hold check of a data input agrees within 0.02 ps, the
-rounding of the tables. The outputs differ by -0.64 to +0.26 ps, mostly
+Every setup and hold check of a data input agrees within 0.05 ps, the
+rounding of the tables. The outputs differ by -0.80 to +0.26 ps, mostly
 with less slack in the view, because of the interpolation (at SS the
 median is -0.15 ps for the latest and -0.25 ps for the earliest
 clock-to-output). The AXI4-Lite ports, which the block times on
@@ -347,8 +349,8 @@ bound takes the place of the recovery check, and the assertion edge is
 timed on neither side. The views carry no such bound. They time the
 release as a recovery check against ``clk`` at the synchronizers, after
 the tree's insertion, so a chip timed with them gives ``rst_n`` 232 ps more
-than the block's bound at SS (149 ps at FF) and ``csr_aresetn`` 239 ps
-(160 ps). With the exception taken out, the flat recovery slack equals the
+than the block's bound at SS (179 ps at TT, 149 ps at FF) and
+``csr_aresetn`` 239 ps (188 and 160 ps). With the exception taken out, the flat recovery slack equals the
 view's (1,209.53 ps for ``rst_n`` at SS).
 
 Estimates
@@ -427,7 +429,7 @@ Open items
 * The Liberty views of every level miss the block's bound on the reset
   pins by up to 239 ps, so ``make views-check`` fails on ``rst_n`` and
   ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees
-  within 0.64 ps. The TT views and the clock pin's own arcs (clock-tree
+  within 0.80 ps. The clock pin's own arcs (clock-tree
   paths, minimum period and pulse width) are not compared.
 * The abstract was not tried in a chip's floorplan, and the flat timing
   with the chip's tree is not run.

@@ -81,17 +81,21 @@ Sign-off slack of ``mxu_seq_eco`` on the second stepping (whole run,
 ps. TNS is 0 in every mode and corner in the final database's own timing at
 1.11 ns (``build/stepping2/final-1110/timing.txt``, ``check-eco-slack``).
 
-======  ======  ===================  ==============  ==============
-mode    corner  setup               hold            base alone,
-                                                     setup (run 15)
-======  ======  ===================  ==============  ==============
-func    SS      +60.7                +25.4           +11.1
-func    TT      +162.2               +15.0           +148.1
-func    FF      +217.1               +8.2            +209.3
-shift   SS      +4,186.9             +25.3           +4,186.9
-shift   TT      +4,366.2             +15.0           +4,366.2
-shift   FF      +4,450.9             +8.3            +4,443.1
-======  ======  ===================  ==============  ==============
+======  ======  ==========  ==========  ==========  ==========  ==============
+mode    corner  setup WNS   setup TNS   hold WNS    hold TNS    base alone,
+                                                                setup (run 15)
+======  ======  ==========  ==========  ==========  ==========  ==============
+func    SS      +60.7       0           +25.4       0           +11.1
+func    TT      +162.2      0           +15.0       0           +148.1
+func    FF      +217.1      0           +8.2        0           +209.3
+shift   SS      +4,186.9    0           +25.3       0           +4,186.9
+shift   TT      +4,366.2    0           +15.0       0           +4,366.2
+shift   FF      +4,450.9    0           +8.3        0           +4,443.1
+======  ======  ==========  ==========  ==========  ==========  ==============
+
+A positive WNS is the worst slack. Each TNS is from the final database's
+own timing, which reads ``func`` setup at SS within 0.2 ps of the
+sign-off's (+60.5 ps) and hold at FF within 0.1 ps (+8.3 ps).
 
 The worst setup path at 1.11 ns is no longer the issue decision but
 ``wt_valid`` into the west lane's clock gate
@@ -164,9 +168,9 @@ The hand-off views of ``mxu_seq_eco`` are rebuilt from the second stepping
 at 1.11 ns and committed under ``views/mxu_seq_eco``. The abstract and the
 two SDCs are the same as the base's; the three Liberty views differ, since
 374 cells inside the block are faster. ``make views-check-mxu_seq_eco``
-agrees with flat timing within 0.64 ps on every data port and fails, as at
-every level, on ``rst_n`` and ``csr_aresetn`` (+232.38 and +239.27 ps at
-SS), whose bound the views cannot carry (the integration notes, *Timing at
+agrees with flat timing within 0.77 ps on every data port at SS, TT and
+FF, and fails, as at every level, on ``rst_n`` and ``csr_aresetn``
+(+232.38 and +239.27 ps at SS), whose bound the views cannot carry (the integration notes, *Timing at
 the chip*).
 
 Not run: no router ran, since the round moves nothing. The chip's flat

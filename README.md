@@ -80,8 +80,8 @@ Closed:
 Open:
 
 * `make views-check` compares each level's Liberty views with flat timing
-  of its routed database at SS and FF, port by port, within 1 ps. Every
-  data port agrees within 0.64 ps, but `rst_n` and `csr_aresetn` fail at
+  of its routed database at SS, TT and FF, port by port, within 1 ps.
+  Every data port agrees within 0.80 ps, but `rst_n` and `csr_aresetn` fail at
   every level (rows `views_LEVEL` in `signoff/pending`): the block bounds
   their release to one `clk` period from the pin, which the views cannot
   carry, and the views time it as a recovery check after the clock tree,
@@ -117,8 +117,9 @@ Open:
   specification and an assertion in `array_out`.
 * The DRC deck judges 116 of the die's 580 windows in a run, and the
   windows that no run drew are unchecked.
-* The TT views and the clock pin's own arcs are not compared with flat
-  timing, and the abstract has not been tried in a chip's floorplan.
+* The clock pin's own arcs (clock-tree paths, minimum period and pulse
+  width) are not compared with flat timing, and the abstract has not been
+  tried in a chip's floorplan.
 
 Targets and results
 -------------------
@@ -237,7 +238,7 @@ the target fails if any fails.
 | `check-clocks` | insertion delay and skew at SS over every register and macro clock pin, for `clk` and `csr_clk`, on extracted wires once routed | 350, 420 and 80 ps |
 | `check-utilization` | standard cells (taps, tree and hold buffers) plus macros over the core, on the routed design | 52%, within 49 to 55% |
 | `check-vt` | SLVT share of the standard cells | 28% |
-| `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
+| `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS, TT and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
 
 A check that misses keeps a row under its own key in `signoff/pending` with
 its figure, and a pass removes the row. `make checks-negative` runs each
