@@ -37,8 +37,25 @@ of the Liberty views against flat timing fails on the two reset pins
 (below), so the design is not signed off as a whole while that miss
 stands.
 
-Release 1.1 was commit ffa3502, with the 900 MHz revision as the base
-unchanged and the 1 GHz level as a database of its own.
+Release 1.2 is commit 71bc5d3 (later commits change documents only). It
+makes the 900 MHz revision and the 1 GHz grade one database, the second
+stepping, where release 1.1 (ffa3502) had the 900 MHz revision as the base
+unchanged and the 1 GHz level as a database of its own. On a clean clone
+of 71bc5d3, `make release` built the first stepping and, once, the second
+stepping to GDS with the views of all three levels in 38 minutes, byte for
+byte in their DEFs, netlists and committed views, and printed every figure
+of the table below again. Under the release bars, which take no pending
+row, all three levels gave SIGNOFF PASS: `mxu_seq` (29 passed),
+`mxu_seq_eco` (30 passed, `frozen` included) and `mxu_seq_1ghz` (30
+passed). `make checks` and `make eco-checks-LEVEL` passed at every level,
+and `make views-check` failed on the two reset pins at every level, so the
+run ended with a failure.
+
+| level | stepping | clock | closed | open |
+|---|---|---|---|---|
+| `mxu_seq` | first | 1.15 ns | SIGNOFF PASS, own checks | views against flat timing on `rst_n`, `csr_aresetn` |
+| `mxu_seq_eco` | second | 1.11 ns | SIGNOFF PASS (`frozen` included), own and ECO checks | the same |
+| `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
