@@ -16,7 +16,9 @@ finds it up to date), and the two levels judge it at their own periods:
 Both configurations name the same DEF and GDS (``eco_dir =
 "build/stepping2"``), so the DEF, the netlist and the GDS are the same file
 at both levels. The round was not retuned for 1.11 ns. Its final DEF is the
-one of run 16 byte for byte (md5 ``defbebbd``), and so is its netlist.
+one of run 16 byte for byte (md5 ``defbebbd``), and so is its netlist. Two
+builds of its GDS differ only in the dates that the stream writer puts in
+the library and structure records.
 
 The first stepping stays the base unchanged (``mxu_seq``, 1.15 ns). Run 15
 keeps what the base gives at 1.11 ns with no round (+11.1 ps of setup at

@@ -43,8 +43,9 @@ stepping, where release 1.1 (ffa3502) had the 900 MHz revision as the base
 unchanged and the 1 GHz level as a database of its own. On a clean clone
 of 71bc5d3, `make release` built the first stepping and, once, the second
 stepping to GDS with the views of all three levels in 38 minutes, byte for
-byte in their DEFs, netlists and committed views, and printed every figure
-of the table below again. Under the release bars, which take no pending
+byte in their DEFs, netlists and committed views, with GDS files that
+differ from the working build's only in the dates of their library and
+structure records, and printed every figure of the table below again. Under the release bars, which take no pending
 row, all three levels gave SIGNOFF PASS: `mxu_seq` (29 passed),
 `mxu_seq_eco` (30 passed, `frozen` included) and `mxu_seq_1ghz` (30
 passed). `make checks` and `make eco-checks-LEVEL` passed at every level,
