@@ -75,6 +75,17 @@ first with new SLVT and LVT implant masks. The 316 RVT cells that became
 SLVT add SLVT implant where there was none (RVT draws no implant of its
 own), and the 58 LVT cells move from one implant to the other.
 
+The flow's DRC deck, which the sign-off runs, has one rule on these
+layers: VT.AUX.2, no overlap of the LVT, SLVT and SRAM Vt layers. Every L
+and SL cell of the kit draws its implant exactly on its boundary (layer
+100/0), never beyond it (all 212 cells of each library read), so with no
+cell moved no two implant shapes can overlap. The whole run's DRC passed
+on its draw of 116 of the die's 580 windows of 10 um, and three more draws
+(``signoff run signoff/mxu_seq_eco.toml --only drc --seed N`` with N = 2,
+3 and 4, each its own ``--out``) passed too. Together the four draws judge
+at most 464 windows; how far they overlap was not counted, so some
+windows may still be unchecked.
+
 Results at 1.11 ns
 ------------------
 
