@@ -3,8 +3,12 @@ SCOREBOARD_ENTRIES ?= 32
 SYNTH_DIR ?= build/synth
 SYNTH_LIB_DIR := build/synth/lib
 SYNTH_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_MACRO_LIBS := $(SYNTH_NLDM)/fakeram_256x128.lib $(SYNTH_NLDM)/fakeregfile_128x64.lib
-SYNTH_SOURCES := $(if $(wildcard design.json),$(shell jq -r '.files[]' design.json),$(wildcard rtl/*.sv))
+# The design description names the RTL files and the macros; the derivative
+# passes its own (DESIGN_JSON=design_w256.json).
+DESIGN_JSON ?= design.json
+SYNTH_MACROS := $(shell jq -r '.macros[]' $(DESIGN_JSON))
+SYNTH_MACRO_LIBS := $(SYNTH_MACROS:%=$(SYNTH_NLDM)/%.lib)
+SYNTH_SOURCES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 
 SYNTH_LIB_NAMES := $(foreach vt,LVT RVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
     asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
@@ -26,7 +30,7 @@ $(SYNTH_LIB_DIR)/%.lib: $(SYNTH_NLDM)/%.lib
 $(SYNTH_DIR)/mxu_seq.v: tools/synth.tcl constraints/mxu_seq_func.sdc $(SYNTH_SOURCES) $(SYNTH_LIBS)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SCOREBOARD_ENTRIES) constraints/mxu_seq_func.sdc \
+	SYNTH_MACROS="$(SYNTH_MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SCOREBOARD_ENTRIES) constraints/mxu_seq_func.sdc \
 	    $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_count.txt

@@ -10,16 +10,16 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
     }
 }
+# The macros are the design description's, passed by the make include.
 set platform $::env(FLOW_HOME)/platforms/asap7
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+set macros $::env(SYNTH_MACROS)
+foreach macro $macros { read_liberty $platform/lib/NLDM/$macro.lib }
 
 # LAYOUT ESTIMATE
 # Wires of the kit's layers, with the platform's correlated RC values.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $macros { read_lef $platform/lef/$macro.lef }
 flow_source $platform/setRC.tcl
 
 # Paths between registers get a 5% derate on top of the constraints' own, as a margin for placement.
