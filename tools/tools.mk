@@ -10,7 +10,8 @@ FLOW_WORK     ?= $(LAYOUT_ROOT)/build/flow
 FLOW_THREADS  ?= 8
 FLOW_RESULTS  := $(FLOW_WORK)/results
 FLOW_SCRIPTS  := $(LAYOUT_ROOT)/flow
-FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl slices.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+# A layout of its own names its own floorplan script and inputs in FLOORPLAN_EXTRA.
+FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl slices.tcl scan_swap.tcl tapcell.tcl pdn.tcl) $(FLOORPLAN_EXTRA)
 PLACE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,first_place.tcl slice_cells.tcl scan_stitch.tcl release_slices.tcl parasitics.tcl) \
                    $(LAYOUT_ROOT)/tools/extraction_rules.tcl
 ROUTE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_post.tcl scan_restitch.tcl cts_htree_balance.tcl report_clock_tree.tcl shift_hold.tcl)
