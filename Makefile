@@ -11,10 +11,10 @@ include handoff/handoff.mk
 include handoff/views_check.mk
 
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-RTL := $(shell jq -r '.files[]' design.json)
-BENCH := $(shell jq -r '.bench.files[]' design.json)
-BENCH_TESTS := $(shell jq -r '.bench.plusargs[]' design.json | sed 's/+test=//')
-PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' design.json)
+RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
+BENCH := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+BENCH_TESTS := $(shell jq -r '.bench.plusargs[]' $(DESIGN_JSON) | sed 's/+test=//')
+PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 
 .PHONY: help lint bench cases model-test signoff-ci early ci signoff signoff-base release place-checks
 
@@ -32,7 +32,7 @@ build/sim/asap7_seq_lvt.v: scripts/kit_alias.py $(KIT_SEQ_MODEL)
 
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
 	--timescale 1ns/1ps
-SIM_MODELS := macros/fakeram_256x128.v macros/fakeregfile_128x64.v build/sim/asap7_seq_lvt.v -v $(KIT_SEQ_MODEL)
+SIM_MODELS := $(SYNTH_MACROS:%=macros/%.v) build/sim/asap7_seq_lvt.v -v $(KIT_SEQ_MODEL)
 
 lint: build/sim/asap7_seq_lvt.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
@@ -40,16 +40,18 @@ lint: build/sim/asap7_seq_lvt.v
 
 # BENCH
 # The same twelve runs as the sign-off bench check, built once in Verilator.
-build/bench/obj/Vmxu_seq_tb: $(RTL) $(BENCH) $(SIM_MODELS:-v=) build/sim/asap7_seq_lvt.v
-	mkdir -p build/bench
-	verilator $(VERILATOR_FLAGS) --top-module mxu_seq_tb -Mdir build/bench/obj $(RTL) $(BENCH) $(SIM_MODELS) \
-	  > build/bench/build.log 2>&1 || { tail -30 build/bench/build.log; exit 1; }
+BENCH_DIR ?= build/bench
 
-bench: build/bench/obj/Vmxu_seq_tb
+$(BENCH_DIR)/obj/Vmxu_seq_tb: $(RTL) $(BENCH) $(SIM_MODELS:-v=) build/sim/asap7_seq_lvt.v
+	mkdir -p $(BENCH_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module mxu_seq_tb -Mdir $(BENCH_DIR)/obj $(RTL) $(BENCH) $(SIM_MODELS) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/obj/Vmxu_seq_tb
 	@failed=0; for test in $(BENCH_TESTS); do \
-	  build/bench/obj/Vmxu_seq_tb +test=$$test +period_ns=$(PERIOD_NS) > build/bench/$$test.log 2>&1; \
-	  last=$$(grep -v "^- " build/bench/$$test.log | tail -1); echo "$$test: $$last"; \
-	  grep -h '^FIGURE' build/bench/$$test.log | sed 's/^/  /'; \
+	  $(BENCH_DIR)/obj/Vmxu_seq_tb +test=$$test +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+	  last=$$(grep -v "^- " $(BENCH_DIR)/$$test.log | tail -1); echo "$$test: $$last"; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$test.log | sed 's/^/  /'; \
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
@@ -64,6 +66,10 @@ model-test:
 # SIGN-OFF
 signoff-ci:
 	signoff run signoff/mxu_seq.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+
+.PHONY: signoff-ci-w256
+signoff-ci-w256:
+	signoff run signoff/mxu_seq_w256.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-w256
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
@@ -83,6 +89,16 @@ signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 # The release bars of every level: every check passes and nothing is open.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+# DERIVATIVE WITH WIDE WEIGHT MACROS
+# Any target of the make includes, for mxu_seq_w256: make w256-flow-place and
+# so on. Its floorplan reads the first stepping's routed DEF for the pins.
+W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=build/w256/bench FLOW_WORK=$(CURDIR)/build/w256/flow \
+	FLOW_CONFIG=$(CURDIR)/flow/w256/config.mk \
+	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def"
+
+w256-%:
+	$(MAKE) --no-print-directory $* $(W256_VARS)
 
 # LAYOUT REPORTS
 # The worst paths of the whole sign-off run, and the global router's overflow
@@ -107,7 +123,7 @@ doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
 	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 doc/layout.png
 	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 doc/clock_tree.png
 
-ci: model-test cases signoff-ci synth flow-place flow-check place-checks equiv-place early
+ci: model-test cases signoff-ci signoff-ci-w256 synth flow-place flow-check place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE
 # Each hold buffer of a routed database, with the hold path that it pads at

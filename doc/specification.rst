@@ -1113,3 +1113,73 @@ What the models decided
 * The east channel of the messages model needs five places. A tile's rows,
   its fresh multiply and the next tile's rows can all be in flight at
   once, as they are in the block from S+128 to S+131.
+
+Derivative with wide weight macros
+----------------------------------
+
+``mxu_seq_w256`` is the same block with its weight FIFO in eight
+``fakeram7_256x256`` macros in place of sixteen ``fakeram_256x128``. It is a
+drop-in for the first stepping, so everything that the sections above and
+the ports note fix holds for it too. Only the weight slices, their macro
+wrapper (``sram_sp_256x256``) and the slice instances in ``weight_fifo``
+differ, and the fill, shift and request control is the base's.
+
+Memories
+~~~~~~~~
+
+==================  ========================  =====  ============  ==========  ======
+level               macro                     count  words x bits  area (um2)  access
+==================  ========================  =====  ============  ==========  ======
+``mxu_seq``         ``fakeram_256x128``       16     256 x 128     22,472      218 ps
+``mxu_seq_w256``    ``fakeram7_256x256``      8      256 x 256     22,344      218 ps
+both                ``fakeregfile_128x64``    2      128 x 64      562         218 ps
+==================  ========================  =====  ============  ==========  ======
+
+The area column is the count times one macro's area. A 256x256 macro is
+33.25 x 84.0 um and a 256x128 is 16.72 x 84.0 um, so the macros take
+22,906 um2 in the derivative against 23,034 um2 in the base. The weight
+macros are single port and the queue macros two-port, and each has one
+Liberty view, as in the base.
+
+Weight banks
+~~~~~~~~~~~~
+
+The tile slots and their addresses are the base's. Group A (A0 to A3) holds
+slots 0 and 2, group B (B0 to B3) holds slots 1 and 3, and row r of slot s
+sits at address ``(s/2)*128 + r`` of group ``s%2``. The four macros of a
+group stand side by side in bits, and macro k holds row bits
+``[256k+255:256k]``. One address therefore reads a whole 1,024-bit row from
+the four macros of one group, and slice k drives bits 256k to 256k+255 of
+the row.
+
+A 512-bit beat writes two macros of the filling group. Slices 0 and 1 take
+the low beat (row bits [511:0]) and slices 2 and 3 the high beat (row bits
+[1023:512]), so slice k writes beat bits ``[256(k%2)+255:256(k%2)]``. A row
+still takes two cycles to fill and a tile 256.
+
+``weight_slice_w256`` has four copies, each with macros A_k and B_k and the
+registers of ``weight_slice`` at 256 bits: the slice write register, the
+local copy of the shift address and enables, the group select and the
+capture register. Four slices in place of eight drop four copies of the
+22 slice control flops (local address and enables, write valid, group and
+address, read pending and group select). After synthesis the derivative
+has 7,090 registers and 18,962 cells, against the base's 7,178 and 19,284.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+* The ports, the instruction format, the registers and the outcome of
+  requests that meet.
+* The pipeline depths. A shift runs through the stages of *Weight path*,
+  with the four macros of one group read at S+2, so ``SHIFT_LATENCY`` is 4
+  and the first row reaches the east port 4 cycles after issue, within the
+  limit of 8. Array commands keep the same delay line.
+* Fill and shift arbitration at the single-port macros. A fill write that
+  finds its group being read waits in its slice write register and holds
+  the fill pipeline, and the shift keeps its latency.
+* Tiles alternate between the groups, so one tile shifts out of one group
+  while the next fills the other.
+* The bench figures. The locked testbench runs on the derivative unchanged
+  and measures ``stream_busy_pct`` and ``preload_busy_pct`` of 100.00,
+  ``tile_load_cycles`` of 128 and ``shift_latency_cycles`` of 4, as on the
+  base.

@@ -8,9 +8,11 @@ PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
 # LIBRARIES
 export CORNER       = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+export WEIGHT_MACRO  = fakeram_256x128
+export WEIGHT_SLICES = 8
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(WEIGHT_MACRO).lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(WEIGHT_MACRO).lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 

@@ -9,20 +9,33 @@ set core [$block getCoreArea]
 # SLOTS, TIERS AND STRIPS
 # Slice columns and tiers are read off the weight macros. Column c spans the
 # pair from A_k's west edge to B_k's east edge, and its tap stands in the
-# channel between them. The centre slot takes the middle column and tier.
+# channel between them. With two tiers of macros, as in the wide-macro
+# derivative, the band between them is the middle tier. A middle-tier slot
+# without a slice takes a tap in each quarter.
 set macros [weight_macros $block]
 set columns {}
 set tiers {}
-for {set k 0} {$k < 8} {incr k} {
+set slice_slots {}
+for {set k 0} {$k < $::env(WEIGHT_SLICES)} {incr k} {
   set box_a [[dict get $macros [list $k a]] getBBox]
   set box_b [[dict get $macros [list $k b]] getBBox]
   lappend columns [list [$box_a xMin] [$box_b xMax] [expr { ([$box_a xMax] + [$box_b xMin]) / 2 }]]
   lappend tiers [list [$box_a yMin] [$box_a yMax]]
+  lappend slice_slots [list [$box_a xMin] [$box_a yMin]]
 }
 set columns [lsort -integer -index 0 -unique $columns]
 set tiers [lsort -integer -index 0 -decreasing -unique $tiers]
-if { [llength $columns] != 3 || [llength $tiers] != 3 } {
-  utl::error FLW 960 "found [llength $columns] slice columns and [llength $tiers] tiers, expected 3 of each"
+if { [llength $tiers] == 2 } {
+  set tiers [list [lindex $tiers 0] [list [lindex $tiers 1 1] [lindex $tiers 0 0]] [lindex $tiers 1]]
+}
+if { [llength $columns] < 2 || [llength $columns] > 3 || [llength $tiers] != 3 } {
+  utl::error FLW 960 "found [llength $columns] slice columns and [llength $tiers] tiers, expected 2 or 3 columns and 3 tiers"
+}
+set quartered {}
+for {set column 0} {$column < [llength $columns]} {incr column} {
+  if { [lsearch -exact $slice_slots [list [lindex $columns $column 0] [lindex $tiers 1 0]]] < 0 } {
+    lappend quartered $column
+  }
 }
 
 proc tier_centre { tier } {
@@ -37,30 +50,34 @@ set ::htree_columns $columns
 
 # Tap points: one per slot, one per tier band in the west and east strips,
 # and one per slice column in the north and south strips.
+set column_count [llength $columns]
 lassign [lindex $columns 0] west_x0
-lassign [lindex $columns 2] east_x0 east_x1
+lassign [lindex $columns end] east_x0 east_x1
 lassign [lindex $tiers 0] north_y0 north_y1
 lassign [lindex $tiers 2] south_y0
 set taps [dict create]
 for {set tier 0} {$tier < 3} {incr tier} {
   set y [tier_centre $tier]
-  for {set column 0} {$column < 3} {incr column} {
+  for {set column 0} {$column < $column_count} {incr column} {
     dict set taps slot_${tier}_$column [list [channel_x $column] $y $tier]
   }
   dict set taps west_$tier [list [expr { ([$core xMin] + $west_x0) / 2 }] $y $tier]
   dict set taps east_$tier [list [expr { ($east_x1 + [$core xMax]) / 2 }] $y $tier]
 }
-# The centre slot holds about an eighth of the registers. One tap there drove
-# a net across the whole slot, whose far ends came late at FF against the
-# chains that balanced them, so the slot gets a tap in each quarter instead.
-lassign [lindex $columns 1] centre_x0 centre_x1
+# The first stepping's centre slot holds about an eighth of the registers.
+# One tap there drove a net across the whole slot, whose far ends came late at
+# FF against the chains that balanced them, so a slot without a slice gets a
+# tap in each quarter instead.
 lassign [lindex $tiers 1] centre_y0 centre_y1
-dict unset taps slot_1_1
-foreach {quarter x_share y_share} {sw 0.25 0.25 se 0.75 0.25 nw 0.25 0.75 ne 0.75 0.75} {
-  dict set taps slot_1_1_$quarter [list [expr { round($centre_x0 + $x_share * ($centre_x1 - $centre_x0)) }] \
-    [expr { round($centre_y0 + $y_share * ($centre_y1 - $centre_y0)) }] 1]
+foreach column $quartered {
+  lassign [lindex $columns $column] slot_x0 slot_x1
+  dict unset taps slot_1_$column
+  foreach {quarter x_share y_share} {sw 0.25 0.25 se 0.75 0.25 nw 0.25 0.75 ne 0.75 0.75} {
+    dict set taps slot_1_${column}_$quarter [list [expr { round($slot_x0 + $x_share * ($slot_x1 - $slot_x0)) }] \
+      [expr { round($centre_y0 + $y_share * ($centre_y1 - $centre_y0)) }] 1]
+  }
 }
-for {set column 0} {$column < 3} {incr column} {
+for {set column 0} {$column < $column_count} {incr column} {
   dict set taps north_$column [list [channel_x $column] [expr { ($north_y1 + [$core yMax]) / 2 }] 0]
   dict set taps south_$column [list [channel_x $column] [expr { ([$core yMin] + $south_y0) / 2 }] 2]
 }
@@ -68,13 +85,17 @@ for {set column 0} {$column < 3} {incr column} {
 # Region of a sink: strips first, then the slot by tier and column. The
 # boundaries between tiers and between columns lie halfway across the gaps.
 proc sink_tap { x y } {
-  lassign [lindex $::htree_columns 0] c0_x0 c0_x1
-  lassign [lindex $::htree_columns 1] c1_x0 c1_x1
-  lassign [lindex $::htree_columns 2] c2_x0 c2_x1
+  set column 0
+  for {set next 1} {$next < [llength $::htree_columns]} {incr next} {
+    if { $x >= ([lindex $::htree_columns [expr { $next - 1 }] 1] + [lindex $::htree_columns $next 0]) / 2 } {
+      set column $next
+    }
+  }
+  lassign [lindex $::htree_columns 0] c0_x0
+  lassign [lindex $::htree_columns end] cn_x0 cn_x1
   lassign [lindex $::htree_tiers 0] t0_y0 t0_y1
   lassign [lindex $::htree_tiers 1] t1_y0 t1_y1
   lassign [lindex $::htree_tiers 2] t2_y0 t2_y1
-  set column [expr { $x < ($c0_x1 + $c1_x0) / 2 ? 0 : ($x < ($c1_x1 + $c2_x0) / 2 ? 1 : 2) }]
   if { $y >= $t0_y1 } {
     return north_$column
   }
@@ -85,7 +106,7 @@ proc sink_tap { x y } {
   if { $x < $c0_x0 } {
     return west_$tier
   }
-  if { $x >= $c2_x1 } {
+  if { $x >= $cn_x1 } {
     return east_$tier
   }
   return slot_${tier}_$column
@@ -121,8 +142,28 @@ foreach iterm [$port_net getITerms] {
 }
 set pin_box [$clock_port getBBox]
 set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
-set centre_x [channel_x 1]
+# The spine stands on the middle column's channel, or between the two
+# columns. A tree buffer whose point falls on a macro moves off it, to the
+# macro's edge that faces the middle of the block.
+if { $column_count % 2 } {
+  set centre_x [channel_x [expr { $column_count / 2 }]]
+} else {
+  set centre_x [expr { ([lindex $columns [expr { $column_count / 2 - 1 }] 1] + [lindex $columns [expr { $column_count / 2 }] 0]) / 2 }]
+}
 set centre_y [tier_centre 1]
+set ::htree_centre_y $centre_y
+proc clear_y { x y } {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [[$inst getMaster] isBlock] && $x >= [$box xMin] - $row_height && $x <= [$box xMax] + $row_height \
+         && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return [expr { $y > $::htree_centre_y ? [$box yMin] - 4 * $row_height : [$box yMax] + 4 * $row_height }]
+    }
+  }
+  return $y
+}
 
 set trunk [add_buffer BUFx24_ASAP7_75t_L clk_trunk [expr { [$core xMin] + 2 * $dbu }] $pin_y $port_net]
 set spine_nets {}
@@ -131,7 +172,7 @@ for {set tier 0} {$tier < 3} {incr tier} {
   set spine [add_buffer BUFx24_ASAP7_75t_L clk_spine_$tier $centre_x $centre_y $trunk]
   lappend spine_nets $spine
   foreach side {west east} {
-    set bar($tier,$side) [add_buffer BUFx24_ASAP7_75t_L clk_bar_${tier}_$side $centre_x [tier_centre $tier] $spine]
+    set bar($tier,$side) [add_buffer BUFx24_ASAP7_75t_L clk_bar_${tier}_$side $centre_x [clear_y $centre_x [tier_centre $tier]] $spine]
     lappend bar_nets $bar($tier,$side)
   }
 }
@@ -139,7 +180,7 @@ set tap_nets [dict create]
 dict for {tap point} $taps {
   lassign $point x y tier
   set side [expr { $x <= $centre_x ? "west" : "east" }]
-  dict set tap_nets $tap [add_buffer BUFx16f_ASAP7_75t_L clk_tap_$tap $x $y $bar($tier,$side)]
+  dict set tap_nets $tap [add_buffer BUFx16f_ASAP7_75t_L clk_tap_$tap $x [clear_y $x $y] $bar($tier,$side)]
 }
 
 # H-TREE PLACES
@@ -219,17 +260,18 @@ proc pin_tap { iterm } {
   return [sink_tap [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# Tap that drives a cluster root at a pin: the region's, or in the centre
+# Tap that drives a cluster root at a pin: the region's, or in a quartered
 # slot the quarter's
+set ::htree_quartered $quartered
 proc leaf_tap { iterm } {
   set tap [pin_tap $iterm]
-  if { $tap ne "slot_1_1" } {
+  if { ![regexp {^slot_1_(\d+)$} $tap -> column] || [lsearch -exact $::htree_quartered $column] < 0 } {
     return $tap
   }
   set box [$iterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  return slot_1_1_[expr { $y < [tier_centre 1] ? "s" : "n" }][expr { $x < [channel_x 1] ? "w" : "e" }]
+  return ${tap}_[expr { $y < [tier_centre 1] ? "s" : "n" }][expr { $x < [channel_x $column] ? "w" : "e" }]
 }
 
 proc gate_output { gate } {
@@ -411,8 +453,8 @@ dict for {name iterms} $macro_pins {
   dict set macro_done $name $tap
   dict lappend counts $tap macro
 }
-if { [dict size $macro_done] != 18 } {
-  utl::error FLW 968 "found [dict size $macro_done] macros on clk, expected 18"
+if { [dict size $macro_done] != 2 * $::env(WEIGHT_SLICES) + 2 } {
+  utl::error FLW 968 "found [dict size $macro_done] macros on clk, expected [expr { 2 * $::env(WEIGHT_SLICES) + 2 }]"
 }
 dict for {tap net} $tap_nets {
   if { ![dict exists $counts $tap] } {

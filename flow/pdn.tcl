@@ -24,6 +24,6 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $::env(WEIGHT_MACRO) fakeregfile_128x64] \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -109,7 +109,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 set placed 0
-for {set k 0} {$k < 8} {incr k} {
+for {set k 0} {$k < $::env(WEIGHT_SLICES)} {incr k} {
   lassign [slice_channel $macros $k] x0 y0 x1 y1
   set free [dict create]
   set blocked {}

@@ -18,7 +18,7 @@ proc slice_of_name { name } {
 proc weight_macros { block } {
   set macros [dict create]
   foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getName] ne "fakeram_256x128" } {
+    if { [[$inst getMaster] getName] ne $::env(WEIGHT_MACRO) } {
       continue
     }
     set found [weight_macro_slice [$inst getName]]
@@ -30,8 +30,8 @@ proc weight_macros { block } {
     }
     dict set macros $found $inst
   }
-  if { [dict size $macros] != 16 } {
-    utl::error FLW 903 "found [dict size $macros] weight macros, expected 16"
+  if { [dict size $macros] != 2 * $::env(WEIGHT_SLICES) } {
+    utl::error FLW 903 "found [dict size $macros] weight macros, expected [expr { 2 * $::env(WEIGHT_SLICES) }]"
   }
   return $macros
 }

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set macros [weight_macros $block]
 set channel_rows 0
-for {set k 0} {$k < 8} {incr k} {
+for {set k 0} {$k < $::env(WEIGHT_SLICES)} {incr k} {
   lassign [slice_channel $macros $k] x0 y0 x1 y1
   set taps {}
   foreach inst [$block getInsts] {
