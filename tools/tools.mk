@@ -10,10 +10,10 @@ FLOW_WORK     ?= $(LAYOUT_ROOT)/build/flow
 FLOW_THREADS  ?= 8
 FLOW_RESULTS  := $(FLOW_WORK)/results
 FLOW_SCRIPTS  := $(LAYOUT_ROOT)/flow
-# A layout of its own names its own floorplan script and inputs in FLOORPLAN_EXTRA.
+# A layout of its own names its own scripts and inputs in FLOORPLAN_EXTRA and PLACE_EXTRA.
 FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl slices.tcl scan_swap.tcl tapcell.tcl pdn.tcl) $(FLOORPLAN_EXTRA)
 PLACE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,first_place.tcl slice_cells.tcl scan_stitch.tcl release_slices.tcl parasitics.tcl) \
-                   $(LAYOUT_ROOT)/tools/extraction_rules.tcl
+                   $(LAYOUT_ROOT)/tools/extraction_rules.tcl $(PLACE_EXTRA)
 ROUTE_HOOKS     := $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl grt_post.tcl scan_restitch.tcl cts_htree_balance.tcl report_clock_tree.tcl shift_hold.tcl)
 CTS_HOOKS       := $(addprefix $(FLOW_SCRIPTS)/,cts_macros_off.tcl cts_htree.tcl cts_htree_balance.tcl cts_macros_on.tcl cts_post.tcl parasitics.tcl) \
                    $(LAYOUT_ROOT)/tools/net_layers.tcl $(LAYOUT_ROOT)/tools/extraction_rules.tcl
