@@ -79,12 +79,20 @@ early: $(FLOW_RESULTS)/3_place.def
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	for level in $(ECO_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
+	for level in $(ECO_LEVELS) mxu_seq_w256; do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 	status=0; signoff run signoff/mxu_seq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views-check-mxu_seq || status=1; exit $$status
+
+# The wide-macro derivative's layout is made by its own make call.
+.PHONY: signoff-mxu_seq_w256
+signoff-mxu_seq_w256: w256-flow-final
+	$(MAKE) --no-print-directory handoff-mxu_seq_w256
+	status=0; signoff run signoff/mxu_seq_w256.toml $(SIGNOFF_FLAGS) --out build/signoff/full-w256 || status=1; \
+	$(MAKE) --no-print-directory checks-mxu_seq_w256 || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq_w256 || status=1; exit $$status
 
 # The release bars of every level: every check passes and nothing is open.
 release:
@@ -93,9 +101,11 @@ release:
 # DERIVATIVE WITH WIDE WEIGHT MACROS
 # Any target of the make includes, for mxu_seq_w256: make w256-flow-place and
 # so on. Its floorplan reads the first stepping's routed DEF for the pins.
-W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=build/w256/bench FLOW_WORK=$(CURDIR)/build/w256/flow \
+W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=build/w256/bench CHECKS_LEVEL=mxu_seq_w256 \
+	FLOW_WORK=$(CURDIR)/build/w256/flow \
 	FLOW_CONFIG=$(CURDIR)/flow/w256/config.mk \
-	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def"
+	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def" \
+	PLACE_EXTRA=$(CURDIR)/flow/w256/release_slices.tcl
 
 w256-%:
 	$(MAKE) --no-print-directory $* $(W256_VARS)
@@ -105,11 +115,11 @@ w256-%:
 # placed on the floorplan, for the run records.
 SIGNOFF_TIMING ?= build/signoff/full/timing
 CONGESTION_REPORT ?= $(FLOW_WORK)/reports/congestion_post_repair.rpt
-MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+MACRO_LEFS := $(SYNTH_MACROS:%=$(FLOW_HOME)/platforms/asap7/lef/%.lef)
 
 .PHONY: worst-paths congestion-map
 worst-paths:
-	python3 scripts/path_excerpt.py $(SIGNOFF_TIMING)
+	python3 scripts/path_excerpt.py --design $(DESIGN_JSON) $(SIGNOFF_TIMING)
 
 congestion-map: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/congestion_map.py --def $< --report $(CONGESTION_REPORT) $(MACRO_LEFS:%=--lef %) \

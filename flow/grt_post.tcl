@@ -55,6 +55,32 @@ repair_timing_helper
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# PORT BUFFERS
+# Setup repair on the tree may remove an input port's buffer where the port
+# feeds one gate, and the sign-off fails a port that meets logic directly. Such
+# a port gets a buffer again, beside its pin. A buffer or inverter counts.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered && [llength [$net getITerms]] > 0 } {
+    set box [$bterm getBBox]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_$name -net_name port_$name \
+      -location [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+    utl::info FLW 995 "port [$bterm getName] had no buffer and gets one"
+  }
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
