@@ -1,7 +1,7 @@
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The kit's cell libraries of one corner in every Vt, then the SRAM macros,
-# whose only view is typical and serves every corner.
+# The kit's cell libraries of one corner in every Vt, then the level's SRAM
+# macros (HANDOFF_MACROS), whose only view is typical and serves every corner.
 proc read_corner_libraries { corner args } {
   global nldm
   foreach vt {LVT RVT SLVT} {
@@ -10,7 +10,10 @@ proc read_corner_libraries { corner args } {
     }
     read_liberty {*}$args $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  if { ![info exists ::env(HANDOFF_MACROS)] || [llength $::env(HANDOFF_MACROS)] == 0 } {
+    error "HANDOFF_MACROS names no macro"
+  }
+  foreach macro $::env(HANDOFF_MACROS) {
     read_liberty {*}$args $nldm/$macro.lib
   }
 }

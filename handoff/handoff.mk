@@ -20,6 +20,12 @@ GHZ_HANDOFF_GDS    ?= $(STEPPING2_GDS)
 GHZ_HANDOFF_PERIOD ?= 1000
 GHZ_HANDOFF_DIR    ?= build/handoff/mxu_seq_1ghz
 
+# The wide-macro derivative is laid out by a make call of its own.
+W256_HANDOFF_DB     ?= build/w256/flow/results/6_final.odb
+W256_HANDOFF_GDS    ?= build/w256/flow/results/6_final.gds
+W256_HANDOFF_PERIOD ?= 1150
+W256_HANDOFF_DIR    ?= build/handoff/mxu_seq_w256
+
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
 HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
@@ -28,8 +34,13 @@ HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
-LAYOUT_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
-	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+# The macros of each layout are those of its design description, and the base's
+# LEFs serve the ECO builds too.
+BASE_MACROS := $(shell jq -r '.macros[]' design.json)
+W256_MACROS := $(shell jq -r '.macros[]' design_w256.json)
+CELL_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+LAYOUT_LEFS := $(CELL_LEFS) $(BASE_MACROS:%=$(HANDOFF_PLATFORM)/lef/%.lef)
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
 RC_RULES_SS ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
 RC_RULES_TT ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
@@ -39,13 +50,14 @@ EXTRACT_EXE ?= openroad
 HANDOFF_SCRIPTS := handoff/common.tcl
 HANDOFF_PNR = $(PNR_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# One level: name, database, GDS, period and folder. Only the final
+# One level: name, database, GDS, period, folder and macros. Only the final
 # database and GDS are prerequisites, and the layout's own rules decide
 # whether they are stale.
 define handoff_level
 $(1)_LOGS := $(5)/logs
+$(1)_MACROS := $(6)
 $(1)_ENV := FLOW_HOME=$(FLOW_HOME) HANDOFF_LEVEL=$(1) HANDOFF_DIR=$(5) HANDOFF_DB=$(2) HANDOFF_CELL=$(HANDOFF_CELL) \
-	HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(4)"
+	HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(4)" HANDOFF_MACROS="$(6)"
 $(1)_SMALL_VIEWS := $(5)/$(1).lef $(HANDOFF_CORNERS:%=$(5)/$(1)_%.lib) $(HANDOFF_MODES:%=$(5)/$(1)_%.sdc)
 
 .PHONY: handoff-$(1) handoff-views-$(1)
@@ -74,8 +86,8 @@ $(5)/$(1).def $(5)/$(1).lef $(5)/$(1).v $(5)/$(1).pg.v &: $(2) handoff/layout_vi
 # cleared, so that a rebuild gives the same file.
 $(5)/$(1)_%.spef: $(5)/$(1).def flow/extract.tcl
 	mkdir -p $$($(1)_LOGS)
-	EXTRACT_LEFS="$(LAYOUT_LEFS)" EXTRACT_DEF=$$< EXTRACT_CORNER=$$* EXTRACT_RULES=$$(RC_RULES_$$*) \
-	  EXTRACT_SPEF=$$@.tmp $(EXTRACT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
+	EXTRACT_LEFS="$(CELL_LEFS) $(6:%=$(HANDOFF_PLATFORM)/lef/%.lef)" EXTRACT_DEF=$$< EXTRACT_CORNER=$$* \
+	  EXTRACT_RULES=$$(RC_RULES_$$*) EXTRACT_SPEF=$$@.tmp $(EXTRACT_EXE) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/extract.tcl \
 	  > $$($(1)_LOGS)/extract_$$*.log 2>&1 || { tail -20 $$($(1)_LOGS)/extract_$$*.log; exit 1; }
 	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@.tmp
 	mv $$@.tmp $$@
@@ -112,9 +124,15 @@ handoff-views-$(1): $$($(1)_SMALL_VIEWS)
 	cp $$^ views/$(1)/
 endef
 
-$(eval $(call handoff_level,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR)))
-$(eval $(call handoff_level,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR)))
-$(eval $(call handoff_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DB),$(GHZ_HANDOFF_GDS),$(GHZ_HANDOFF_PERIOD),$(GHZ_HANDOFF_DIR)))
+$(eval $(call handoff_level,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BASE_HANDOFF_PERIOD),$(BASE_HANDOFF_DIR),$(BASE_MACROS)))
+$(eval $(call handoff_level,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR),$(BASE_MACROS)))
+$(eval $(call handoff_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DB),$(GHZ_HANDOFF_GDS),$(GHZ_HANDOFF_PERIOD),$(GHZ_HANDOFF_DIR),$(BASE_MACROS)))
+$(eval $(call handoff_level,mxu_seq_w256,$(W256_HANDOFF_DB),$(W256_HANDOFF_GDS),$(W256_HANDOFF_PERIOD),$(W256_HANDOFF_DIR),$(W256_MACROS)))
+
+# The derivative's layout comes from its own make call, which decides whether
+# its database is stale.
+$(W256_HANDOFF_GDS):
+	$(MAKE) --no-print-directory w256-flow-final
 
 .PHONY: handoff
-handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz
+handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256

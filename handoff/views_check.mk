@@ -30,7 +30,8 @@ views-check-$(1): $$($(1)_VIEWS_TABLES)
 $$($(1)_VIEWS_CHECK)/flat_%.tsv: $(2)/$(1).odb $(2)/$(1)_%.spef $(2)/model/func.sdc handoff/compare_views.tcl \
 		handoff/common.tcl
 	mkdir -p $$(@D)
-	FLOW_HOME=$(FLOW_HOME) HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(3)" VIEWS_SIDE=flat VIEWS_CORNER=$$* \
+	FLOW_HOME=$(FLOW_HOME) HANDOFF_SDC_VARS="$(HANDOFF_PERIOD_VAR)=$(3)" HANDOFF_MACROS="$$($(1)_MACROS)" \
+	  VIEWS_SIDE=flat VIEWS_CORNER=$$* \
 	  VIEWS_DB=$(2)/$(1).odb VIEWS_SPEF=$(2)/$(1)_$$*.spef VIEWS_SDC=$(2)/model/func.sdc VIEWS_TABLE=$$@.tmp \
 	  $$(VIEWS_CHECK_PNR) handoff/compare_views.tcl > $$(@D)/flat_$$*.log 2>&1 || \
 	  { tail -20 $$(@D)/flat_$$*.log; exit 1; }
@@ -57,6 +58,7 @@ endef
 $(eval $(call views_check_level,mxu_seq,$(BASE_HANDOFF_DIR),$(BASE_HANDOFF_PERIOD)))
 $(eval $(call views_check_level,mxu_seq_eco,$(ECO_HANDOFF_DIR),$(ECO_HANDOFF_PERIOD)))
 $(eval $(call views_check_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DIR),$(GHZ_HANDOFF_PERIOD)))
+$(eval $(call views_check_level,mxu_seq_w256,$(W256_HANDOFF_DIR),$(W256_HANDOFF_PERIOD)))
 
 # Every level runs, and the target fails if any fails.
 .PHONY: views-check views-check-negative

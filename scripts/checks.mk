@@ -3,7 +3,21 @@ CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 
 include tools/simulator.mk
 
-CHECKS_DIR := build/checks
+# LEVEL
+# The base's checks keep their logs in build/checks and their pending rows
+# under bare names. Another level, named by CHECKS_LEVEL (mxu_seq_w256), has a
+# folder of its own and its level at the end of each row name, so that a pass
+# at one level never takes out another level's row.
+CHECKS_LEVEL ?=
+CHECKS_SUFFIX := $(if $(CHECKS_LEVEL),_$(CHECKS_LEVEL))
+CHECKS_DIR := build/checks$(if $(CHECKS_LEVEL),-$(CHECKS_LEVEL:mxu_seq_%=%))
+
+# A design description other than the base's, judged without its level, would
+# write the base's logs and rows, so its checks refuse to run.
+CHECKS_REFUSED := $(if $(and $(filter-out design.json,$(DESIGN_JSON)),$(if $(CHECKS_LEVEL),,none)),$(strip \
+	$(DESIGN_JSON) judged without CHECKS_LEVEL))
+REFUSE = $(if $(CHECKS_REFUSED),echo "FAIL  cannot run: $(CHECKS_REFUSED)"; exit 1;)
+
 FLOW_RESULTS ?= build/flow/results
 PENDING ?= signoff/pending
 CHECKS := scan four-state-rtl four-state-netlist clocks utilization vt
@@ -25,7 +39,7 @@ CLOCK_SDC ?= constraints/mxu_seq_func.sdc
 CLOCK_REPORT = timeout 300 $(PNR_EXE) -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
 
 layout-views:
-	@mkdir -p $(LAYOUT_VIEWS)
+	@$(REFUSE) mkdir -p $(LAYOUT_VIEWS)
 	@if [ ! -f $(LAYOUT_DB) ]; then \
 	  echo "no layout database $(LAYOUT_DB)"; rm -f $(LAYOUT_NETLIST) $(LAYOUT_DEF); \
 	elif [ ! $(LAYOUT_NETLIST) -nt $(LAYOUT_DB) ] || [ ! $(LAYOUT_DEF) -nt $(LAYOUT_DB) ]; then \
@@ -38,10 +52,11 @@ layout-views:
 
 # CELL MODELS
 # The kit models RVT cells only. The LVT and SLVT cells get alias modules.
+# The macros are those of the design description.
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_MODELS := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
 CELL_ALIASES := $(patsubst $(KIT_CELL_DIR)/%,$(CHECKS_DIR)/cells/%,$(KIT_CELL_MODELS))
-CELL_MODELS := $(KIT_CELL_MODELS) $(CELL_ALIASES) macros/fakeram_256x128.v macros/fakeregfile_128x64.v
+CELL_MODELS := $(KIT_CELL_MODELS) $(CELL_ALIASES) $(SYNTH_MACROS:%=macros/%.v)
 MODEL_ARGS := $(CELL_MODELS:%=--model %)
 
 $(CHECKS_DIR)/cells/%.v: $(KIT_CELL_DIR)/%.v scripts/kit_alias.py
@@ -54,7 +69,7 @@ $(CHECKS_DIR)/cells/%.v: $(KIT_CELL_DIR)/%.v scripts/kit_alias.py
 # A check that misses keeps one row under its own key in the pending list,
 # with the figure from its last verdict line. A pass takes the row out.
 define run_check
-@mkdir -p $(CHECKS_DIR); \
+@$(REFUSE) mkdir -p $(CHECKS_DIR); \
 log=$(CHECKS_DIR)/$(1).log; \
 $(2) > $$log 2>&1; status=$$?; \
 grep -E '^(PASS|FAIL)  |^  ' $$log; \
@@ -73,7 +88,7 @@ endef
 # Every target of a list runs on one database, and the list fails if any of
 # them fails.
 define run_all
-@failed=""; \
+@$(REFUSE) failed=""; \
 for target in $(1); do \
   echo "== $$target"; \
   $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(CHECKS_MK) LAYOUT_DB=$(LAYOUT_DB) $$target || \
@@ -89,29 +104,30 @@ checks:
 
 # SCAN SHIFT
 check-scan: $(CELL_ALIASES) layout-views
-	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(LAYOUT_NETLIST) --simulator "$(CHECK_SIMULATOR)" \
-	  $(MODEL_ARGS) --work $(CHECKS_DIR)/scan)
+	$(call run_check,scan_shift$(CHECKS_SUFFIX),python3 scripts/scan_shift.py $(LAYOUT_NETLIST) \
+	  --simulator "$(CHECK_SIMULATOR)" $(MODEL_ARGS) --work $(CHECKS_DIR)/scan)
 
 # FOUR-STATE POWER-UP
 check-four-state-rtl: $(CELL_ALIASES)
-	$(call run_check,four_state_rtl,python3 scripts/four_state.py design.json --simulator "$(CHECK_SIMULATOR)" \
-	  $(MODEL_ARGS) --work $(CHECKS_DIR)/four_state_rtl)
+	$(call run_check,four_state_rtl$(CHECKS_SUFFIX),python3 scripts/four_state.py $(DESIGN_JSON) \
+	  --simulator "$(CHECK_SIMULATOR)" $(MODEL_ARGS) --work $(CHECKS_DIR)/four_state_rtl)
 
 check-four-state-netlist: $(CELL_ALIASES) layout-views
-	$(call run_check,four_state_netlist,python3 scripts/four_state.py $(LAYOUT_NETLIST) \
+	$(call run_check,four_state_netlist$(CHECKS_SUFFIX),python3 scripts/four_state.py $(LAYOUT_NETLIST) \
 	  --simulator "$(CHECK_SIMULATOR)" $(MODEL_ARGS) --work $(CHECKS_DIR)/four_state_netlist)
 
 # CLOCK TREE
 check-clocks:
-	$(call run_check,clock_tree,CLOCK_DB=$(LAYOUT_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(LAYOUT_SPEF) $(CLOCK_REPORT))
+	$(call run_check,clock_tree$(CHECKS_SUFFIX),CLOCK_DB=$(LAYOUT_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(LAYOUT_SPEF) \
+	  $(CLOCK_REPORT))
 
 # UTILIZATION
 check-utilization: layout-views
-	$(call run_check,utilization,python3 scripts/utilization.py --routed $(LAYOUT_DEF))
+	$(call run_check,utilization$(CHECKS_SUFFIX),python3 scripts/utilization.py --routed $(LAYOUT_DEF))
 
 # SLVT SHARE
 check-vt: layout-views
-	$(call run_check,slvt_share,python3 scripts/vt_share.py $(LAYOUT_NETLIST))
+	$(call run_check,slvt_share$(CHECKS_SUFFIX),python3 scripts/vt_share.py $(LAYOUT_NETLIST))
 
 # NEGATIVE CASES
 # Each check on a spoiled copy of its input must fail, and fail for that
@@ -120,7 +136,7 @@ check-vt: layout-views
 NEGATIVE_DIR := $(CHECKS_DIR)/negative
 
 define expect_failure
-@$(3) > $(NEGATIVE_DIR)/$(1).out 2>&1; status=$$?; \
+@$(REFUSE) $(3) > $(NEGATIVE_DIR)/$(1).out 2>&1; status=$$?; \
 line=$$(grep -E '^FAIL  .*$(2)' $(NEGATIVE_DIR)/$(1).out | head -1); \
 if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
 else echo "NOT CAUGHT, exit $$status, see $(NEGATIVE_DIR)/$(1).out"; exit 1; fi
@@ -174,5 +190,15 @@ negative-wide-core: layout-views | $(NEGATIVE_DIR)
 # SLVT limit lowered to 0%
 negative-slvt-limit: layout-views | $(NEGATIVE_DIR)
 	$(call expect_failure,slvt_limit,limit 0%,python3 scripts/vt_share.py --limit-pct 0 $(LAYOUT_NETLIST))
+
+# WIDE-MACRO DERIVATIVE
+# Its own layout, design description and macros, with the derivative's
+# variables of the make rules.
+.PHONY: checks-mxu_seq_w256 checks-negative-mxu_seq_w256
+checks-mxu_seq_w256:
+	$(MAKE) --no-print-directory checks $(W256_VARS) CHECKS_LEVEL=mxu_seq_w256
+
+checks-negative-mxu_seq_w256:
+	$(MAKE) --no-print-directory checks-negative $(W256_VARS) CHECKS_LEVEL=mxu_seq_w256
 
 endif

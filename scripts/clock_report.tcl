@@ -24,14 +24,27 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $library
   }
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
 
 # DESIGN
 if { [catch { read_db $::env(CLOCK_DB) } message] } {
   cannot_run $message
 }
+
+# MACRO LIBRARIES
+# Those of the macros that the database holds, read once it is loaded.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros [[$inst getMaster] getName]
+  }
+}
+foreach macro [lsort -unique $macros] {
+  if { [catch { read_liberty $platform/lib/NLDM/$macro.lib } message] } {
+    cannot_run $message
+  }
+}
+
+# CONSTRAINTS AND WIRES
 if { [catch { read_sdc $::env(CLOCK_SDC) } message] } {
   cannot_run $message
 }

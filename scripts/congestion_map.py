@@ -8,15 +8,16 @@ from collections import Counter
 SCALE = 3  # pixels per micron
 
 
-def read_def(path):
+def read_def(path, sizes):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     macros = []
-    pattern = r"- (\S+) (fake\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+) ;"
+    pattern = r"- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (\d+) (\d+) \) (\w+) ;"
     for name, master, x, y, orient in re.findall(pattern, components):
-        macros.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+        if master in sizes:
+            macros.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
     return die, macros
 
 
@@ -120,12 +121,13 @@ def main():
     parser = argparse.ArgumentParser(description="Place the global router's overflow on the floorplan.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--report", required=True, help="congestion report of the global router")
-    parser.add_argument("--lef", action="append", required=True, help="macro LEF, repeated")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of each macro, repeated")
     parser.add_argument("--png")
     args = parser.parse_args()
 
-    die, placed = read_def(args.def_path)
-    macros = macro_boxes(placed, read_sizes(args.lef))
+    sizes = read_sizes(args.lef)
+    die, placed = read_def(args.def_path, sizes)
+    macros = macro_boxes(placed, sizes)
     edges = read_overflow(args.report)
 
     places = Counter()

@@ -27,14 +27,27 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $found 0]
   }
 }
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
 
 # DESIGN
 if { [catch { read_db $::env(HOLD_DB) } message] } {
   cannot_run $message
 }
+
+# MACRO LIBRARIES
+# Those of the macros that the database holds, read once it is loaded.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros [[$inst getMaster] getName]
+  }
+}
+foreach macro [lsort -unique $macros] {
+  if { [catch { read_liberty $platform/lib/NLDM/$macro.lib } message] } {
+    cannot_run $message
+  }
+}
+
+# WIRES
 source $platform/setRC.tcl
 if { [info exists ::env(HOLD_SPEF)] && $::env(HOLD_SPEF) ne "" } {
   read_spef $::env(HOLD_SPEF)

@@ -1,9 +1,8 @@
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
-
-MACRO_CELLS = ("fakeram_256x128", "fakeregfile_128x64")
 
 
 def read_paths(report):
@@ -33,11 +32,11 @@ def unit(name):
     return name.split(".")[0].split("/")[0]
 
 
-def classify(path):
+def classify(path, macro_cells):
     start_port = "port" in path["start_kind"]
     end_port = "port" in path["end_kind"]
-    macro = any(cell in MACRO_CELLS for cell in path["cells"]) or any(
-        cell in path["start_kind"] + path["end_kind"] for cell in MACRO_CELLS)
+    macro = any(cell in macro_cells for cell in path["cells"]) or any(
+        cell in path["start_kind"] + path["end_kind"] for cell in macro_cells)
     if path["group"] in ("path delay", "asynchronous") or "recovery" in path["end_kind"]:
         return "reset release"
     if path["end_pin"].endswith("/SI"):
@@ -57,7 +56,9 @@ def main():
     parser = argparse.ArgumentParser(description="The worst paths of each mode and corner, one line each.")
     parser.add_argument("timing_dir", help="the sign-off run's timing folder")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--design", default="design.json", help="design description, which names the macros")
     args = parser.parse_args()
+    macro_cells = json.load(open(args.design))["macros"]
 
     checks = [("setup", "SS"), ("hold", "FF"), ("hold", "SS")]
     root = Path(args.timing_dir)
@@ -72,7 +73,8 @@ def main():
             paths = sorted(read_paths(report), key=lambda path: path["slack_ps"])[:args.count]
             print("%s %s %s" % (mode, check, corner))
             for path in paths:
-                print("  %7.1f  %-44s %-52s %s" % (path["slack_ps"], path["start"], path["end"], classify(path)))
+                print("  %7.1f  %-44s %-52s %s"
+                      % (path["slack_ps"], path["start"], path["end"], classify(path, macro_cells)))
 
 
 if __name__ == "__main__":

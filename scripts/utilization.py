@@ -25,16 +25,34 @@ def main():
         description="Utilization of a DEF: standard cells (taps, tree and hold buffers included, fill and decap "
                     "left out) plus macros, over the core that the rows cover.")
     parser.add_argument("def_file")
-    parser.add_argument("--lef", action="append", help="LEF with the cell, macro and site sizes")
+    parser.add_argument("--lef", action="append",
+                        help="LEF with the cell, macro and site sizes, in place of the kit's cell LEFs and those of "
+                             "the DEF's macros")
     parser.add_argument("--routed", action="store_true", help="fail unless the DEF is routed")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
-    lefs = args.lef or [os.path.join(platform, name) for name in (
-        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef", "fakeregfile_128x64.lef")]
     try:
-        masters = read_lef(lefs)
         text = open(args.def_file).read()
+        section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+        if not section:
+            raise ValueError("no COMPONENTS section")
+        entries = [entry.split() for entry in section.group(2).split(";") if entry.strip()]
+        if len(entries) != int(section.group(1)) or any(len(e) < 3 or e[0] != "-" for e in entries):
+            raise ValueError(f"{len(entries)} parsed components against {section.group(1)} declared")
+
+        # LEF SIZES
+        # A master that no cell library holds is a macro, with a LEF of its
+        # own in the kit.
+        if args.lef:
+            masters = read_lef(args.lef)
+        else:
+            masters = read_lef([os.path.join(platform, name) for name in (
+                "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                "asap7sc7p5t_28_SL_1x_220121a.lef")])
+            macros = sorted({words[2] for words in entries if ("MACRO", words[2]) not in masters})
+            masters.update(read_lef([path for path in (os.path.join(platform, f"{name}.lef") for name in macros)
+                                     if os.path.isfile(path)]))
+
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
         if not units:
             raise ValueError("no UNITS line")
@@ -53,13 +71,7 @@ def main():
         core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-        # COMPONENTS
-        section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
-        if not section:
-            raise ValueError("no COMPONENTS section")
-        entries = [entry.split() for entry in section.group(2).split(";") if entry.strip()]
-        if len(entries) != int(section.group(1)) or any(len(e) < 3 or e[0] != "-" for e in entries):
-            raise ValueError(f"{len(entries)} parsed components against {section.group(1)} declared")
+        # AREA BY KIND
         area = {"cells": 0.0, "macros": 0.0, "fill": 0.0}
         for words in entries:
             if ("MACRO", words[2]) not in masters:
