@@ -41,7 +41,7 @@ synth-timing: $(SYNTH_DIR)/timing/func/setup_end.txt $(SYNTH_DIR)/timing/shift/s
 
 $(SYNTH_DIR)/timing/%/setup_end.txt: $(SYNTH_DIR)/mxu_seq.v constraints/mxu_seq_%.sdc tools/synth_timing.tcl
 	mkdir -p $(@D)
-	SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_NETLIST=$< SYNTH_SDC=constraints/mxu_seq_$*.sdc SYNTH_TIMING_OUT=$(@D) \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_LIB_DIR=$(SYNTH_LIB_DIR) SYNTH_NETLIST=$< SYNTH_SDC=constraints/mxu_seq_$*.sdc SYNTH_TIMING_OUT=$(@D) \
 	    sta -no_init -no_splash -exit tools/synth_timing.tcl > $(@D)/sta.log 2>&1
 	! grep -E "^Error|^Warning [0-9]+: constraints/" $(@D)/sta.log
 	grep -E "^(worst|tns)" $(@D)/sta.log

@@ -2,8 +2,9 @@
 foreach vt {LVT RVT SLVT} {
     foreach lib [lsort [glob $::env(SYNTH_LIB_DIR)/asap7sc7p5t_*_${vt}_SS_nldm_*.lib]] { read_liberty $lib }
 }
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+}
 
 # DESIGN
 # No parasitics and no wire load model are read, so wires take no time.
