@@ -110,6 +110,14 @@ W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=b
 w256-%:
 	$(MAKE) --no-print-directory $* $(W256_VARS)
 
+# The derivative's routed database timed at 1.11 ns with no ECO round, as the
+# ECO levels time the first stepping (make eco-base-LEVEL).
+.PHONY: w256-timing-1110
+w256-timing-1110:
+	$(MAKE) --no-print-directory build/eco-base/mxu_seq_w256-1110/round0/timing.txt \
+	  ECO_DIR=build/eco-base/mxu_seq_w256-1110 ECO_PERIOD_PS=1110 ECO_ROUNDS= $(W256_VARS)
+	cat build/eco-base/mxu_seq_w256-1110/round0/timing.txt
+
 # LAYOUT REPORTS
 # The worst paths of the whole sign-off run, and the global router's overflow
 # placed on the floorplan, for the run records.

@@ -38,6 +38,7 @@ eco_dep = $(if $(filter 0,$(1)),$(ECO_START_DEF),$(ECO_DIR)/round$(1)/eco.odb)
 eco_script = eco/$(if $(filter vt,$(1)),vt_swap,round).tcl
 eco_mode = $(if $(filter vt,$(1)),func,$(1))
 ECO_READ      := eco/read_design.tcl
+export ECO_MACROS := $(SYNTH_MACROS)
 
 .PHONY: eco eco-checks eco-checks-negative eco-clean \
 	check-eco-touched check-eco-macros check-eco-vt check-eco-clocks check-eco-slack

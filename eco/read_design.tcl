@@ -11,8 +11,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES
 # The kit has two releases of the fast SIMPLE library; sign-off reads the
-# first, as the glob here does. The SRAM macros have a typical view only,
-# which every corner reads.
+# first, as the glob here does. The SRAM macros, those of the design
+# description that the make call names, have a typical view only, which every
+# corner reads.
 proc eco_read_libraries { corner args } {
   global platform
   foreach vt {RVT LVT SLVT} {
@@ -21,7 +22,7 @@ proc eco_read_libraries { corner args } {
       read_liberty {*}$args [glob $platform/lib/NLDM/asap7sc7p5t_[format $group ${vt}_$corner].lib*]
     }
   }
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  foreach macro $::env(ECO_MACROS) {
     read_liberty {*}$args $platform/lib/NLDM/$macro.lib
   }
 }

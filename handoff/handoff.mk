@@ -40,7 +40,8 @@ BASE_MACROS := $(shell jq -r '.macros[]' design.json)
 W256_MACROS := $(shell jq -r '.macros[]' design_w256.json)
 CELL_LEFS := $(addprefix $(HANDOFF_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
-LAYOUT_LEFS := $(CELL_LEFS) $(BASE_MACROS:%=$(HANDOFF_PLATFORM)/lef/%.lef)
+# The layout of the make call, whose design description DESIGN_JSON names.
+LAYOUT_LEFS := $(CELL_LEFS) $(SYNTH_MACROS:%=$(HANDOFF_PLATFORM)/lef/%.lef)
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
 RC_RULES_SS ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
 RC_RULES_TT ?= $(HANDOFF_PLATFORM)/rcx_patterns.rules
