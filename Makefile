@@ -88,7 +88,7 @@ signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 
 # The wide-macro derivative's layout is made by its own make call.
 .PHONY: signoff-mxu_seq_w256
-signoff-mxu_seq_w256: w256-flow-final
+signoff-mxu_seq_w256: w256-flow-final build/w256/frozen_start.def
 	$(MAKE) --no-print-directory handoff-mxu_seq_w256
 	status=0; signoff run signoff/mxu_seq_w256.toml $(SIGNOFF_FLAGS) --out build/signoff/full-w256 || status=1; \
 	$(MAKE) --no-print-directory checks-mxu_seq_w256 || status=1; \
@@ -102,6 +102,7 @@ release:
 # Any target of the make includes, for mxu_seq_w256: make w256-flow-place and
 # so on. Its floorplan reads the first stepping's routed DEF for the pins.
 W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=build/w256/bench CHECKS_LEVEL=mxu_seq_w256 \
+	TIMING_LAYOUT=mxu_seq_w256 LAYOUT_PICTURE=doc/layout_w256.png CLOCK_PICTURE=doc/clock_tree_w256.png \
 	FLOW_WORK=$(CURDIR)/build/w256/flow \
 	FLOW_CONFIG=$(CURDIR)/flow/w256/config.mk \
 	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def" \
@@ -110,13 +111,24 @@ W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=b
 w256-%:
 	$(MAKE) --no-print-directory $* $(W256_VARS)
 
-# The derivative's routed database timed at 1.11 ns with no ECO round, as the
-# ECO levels time the first stepping (make eco-base-LEVEL).
-.PHONY: w256-timing-1110
-w256-timing-1110:
-	$(MAKE) --no-print-directory build/eco-base/mxu_seq_w256-1110/round0/timing.txt \
-	  ECO_DIR=build/eco-base/mxu_seq_w256-1110 ECO_PERIOD_PS=1110 ECO_ROUNDS= $(W256_VARS)
-	cat build/eco-base/mxu_seq_w256-1110/round0/timing.txt
+# The start of the derivative's frozen check: the first stepping's routed DEF
+# without its weight macros, which the check cannot read with the
+# derivative's.
+build/w256/frozen_start.def: build/flow/results/6_final.def scripts/drop_macros_def.py
+	mkdir -p $(@D)
+	python3 scripts/drop_macros_def.py $< $@ --drop-master fakeram_256x128
+
+.PHONY: w256-frozen-start
+w256-frozen-start: build/w256/frozen_start.def
+
+# A routed database timed in every mode and at every corner at a period in
+# ps with no ECO round, TNS included, as make eco-base-LEVEL times the first
+# stepping: make timing-at-1150, make w256-timing-at-1110.
+TIMING_LAYOUT ?= mxu_seq
+timing-at-%:
+	$(MAKE) --no-print-directory build/eco-base/$(TIMING_LAYOUT)-$*/round0/timing.txt \
+	  ECO_DIR=build/eco-base/$(TIMING_LAYOUT)-$* ECO_PERIOD_PS=$* ECO_ROUNDS=
+	cat build/eco-base/$(TIMING_LAYOUT)-$*/round0/timing.txt
 
 # LAYOUT REPORTS
 # The worst paths of the whole sign-off run, and the global router's overflow
@@ -137,9 +149,12 @@ congestion-map: $(FLOW_RESULTS)/6_final.def
 # The routed layout and its clock nets, scaled down for the README and the
 # specification.
 .PHONY: doc-pictures
+LAYOUT_PICTURE ?= doc/layout.png
+CLOCK_PICTURE ?= doc/clock_tree.png
+
 doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
-	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 doc/layout.png
-	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 doc/clock_tree.png
+	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 $(LAYOUT_PICTURE)
+	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 $(CLOCK_PICTURE)
 
 ci: model-test cases signoff-ci signoff-ci-w256 synth flow-place flow-check place-checks equiv-place early
 

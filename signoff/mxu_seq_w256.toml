@@ -13,8 +13,11 @@ gds = "$flow_dir/results/6_final.gds"
 
 # A drop-in for the first stepping: the pins are placed from its routed DEF,
 # and this check proves ports, pins, their order and the outline unchanged.
+# The check reads the start with this level's macros, which cannot read the
+# first stepping's weight macros, so the start is its routed DEF with those
+# sixteen instances and their connections left out (make w256-frozen-start).
 [frozen]
-start = "build/flow/results/6_final.def"
+start = "build/w256/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES

@@ -11,3 +11,10 @@ export BASE_PINS_DEF ?= $(PROJECT_DIR)/build/flow/results/6_final.def
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/w256/release_slices.tcl
+
+# CLOCK TREE
+# The csr_clk registers stand behind the divider's gate, and in shift mode
+# their inputs from the north pins came out 11 ps under the global-route
+# estimate at sign-off (5.2 ps of hold at FF with the base's 16, run 18), so
+# the derivative pads hold 3 ps further.
+export HOLD_SLACK_MARGIN = 19

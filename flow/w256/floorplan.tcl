@@ -108,8 +108,10 @@ for {set k 0} {$k < $::env(WEIGHT_SLICES)} {incr k} {
 }
 
 # PINS
-# Every signal pin takes the shape, layer and status that it has in the first
+# Every signal pin takes the shape and layer that it has in the first
 # stepping's routed DEF, so that the derivative drops into the same place.
+# The pins are fixed, or the placement stage's pin placer would place them
+# again.
 set def [open $::env(BASE_PINS_DEF)]
 set in_pins 0
 set pins 0
@@ -129,7 +131,7 @@ while { [gets $def line] >= 0 } {
     set pending [list $name]
   } elseif { $pending ne {} && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1] } {
     lappend pending $layer $x0 $y0 $x1 $y1
-  } elseif { $pending ne {} && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y] } {
+  } elseif { $pending ne {} && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> x y] } {
     lassign $pending name layer x0 y0 x1 y1
     set bterm [$block findBTerm $name]
     if { $bterm eq "NULL" } {
@@ -138,7 +140,7 @@ while { [gets $def line] >= 0 } {
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr { $x + $x0 }] [expr { $y + $y0 }] \
       [expr { $x + $x1 }] [expr { $y + $y1 }]
-    $bpin setPlacementStatus [expr { $status eq "FIXED" ? "FIRM" : "PLACED" }]
+    $bpin setPlacementStatus FIRM
     set pending {}
     incr pins
   } elseif { $pending ne {} && [regexp {;\s*$} $line] } {
