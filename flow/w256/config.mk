@@ -8,6 +8,9 @@ export WEIGHT_SLICES = 4
 # The first stepping's routed DEF gives every pin its place.
 export FOOTPRINT_TCL = $(LAYOUT_DIR)/w256/floorplan.tcl
 export BASE_PINS_DEF ?= $(PROJECT_DIR)/build/flow/results/6_final.def
+# PIN_EDGE_ON_M5 = 0 leaves the weight macros on the site grid, as the first
+# stepping's are, for a trial of their pin access.
+export PIN_EDGE_ON_M5 ?= 1
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/w256/release_slices.tcl

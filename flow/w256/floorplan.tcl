@@ -63,8 +63,12 @@ dict for {k slot} $slice_slots {
   set y [expr { $tier eq "north" ? $north_y : $south_y }]
   set y [expr { $core_y0 + [snap [expr { $y - $core_y0 }] $row_height] }]
   set x [expr { $core_x0 + [snap [expr { $west_strip + $column * $pair_width }] $site_width] }]
-  set x_b [on_m5_track [expr { $x + $b_offset }] west]
-  set x_a [expr { [on_m5_track [expr { $x + $ram_width }] east] - $ram_width }]
+  set x_b [expr { $x + $b_offset }]
+  set x_a $x
+  if { $::env(PIN_EDGE_ON_M5) } {
+    set x_b [on_m5_track $x_b west]
+    set x_a [expr { [on_m5_track [expr { $x_a + $ram_width }] east] - $ram_width }]
+  }
   place_macro -macro_name [[dict get $macros [list $k a]] getName] -location [list $x_a $y] -orientation MY
   place_macro -macro_name [[dict get $macros [list $k b]] getName] -location [list $x_b $y] -orientation R0
 }
