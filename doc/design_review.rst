@@ -6,7 +6,9 @@ it: normal programs, limits, errors, resets and mode changes, and the
 budgets recomputed by hand. R1 to R10 are the faults found in the first
 plan. R11 to R14 were found in a second pass over the issue timing and the
 CSR sampling. R15 to R19 were found in a review of the signed-off base
-layout (run 08) before netlist freeze. Each fault below has a failing case, and the fix is now part
+layout (run 08) before netlist freeze. D1 to D5 were found in the plan of
+the derivative with wide weight macros (``mxu_seq_w256``), computed by hand
+before it was synthesized or laid out. Each fault below has a failing case, and the fix is now part
 of the specification and of *Josselin-SEQ ports and registers*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
@@ -220,6 +222,62 @@ in ``runs/``.
        R17, the re-order and the smaller repair, 38 tracks on 36 edges
        remain, scattered along the macro edges. Detailed routing is clean.
      - runs 13 and 14
+   * - D1
+     - The derivative's locked limits make the ``lock`` check of every
+       level fail until the project holds the same file, and a lock failure
+       cannot be listed as open. Including the base's limits as well would
+       add ``fakeram_256x128 = 4.0``, a macro that the derivative does not
+       have.
+     - high
+     - The derivative's limits file was copied in before any other change,
+       and ``signoff/mxu_seq_w256.toml`` includes it alone.
+     - ``lock`` at all four levels and in CI (``make ci`` runs the
+       derivative's lock, design, bench, coverage and mutants)
+   * - D2
+     - Three columns of wide slice pairs need 3 x 80.6 = 242 um of a
+       187 um core, and the H-tree script read three columns and three
+       tiers.
+     - high
+     - Two pair columns in the north and south tiers, the queue macros and
+       control in the middle band (``flow/w256/floorplan.tcl``). The H-tree
+       script reads two or three columns, takes the band between two macro
+       tiers as the middle tier, gives every middle slot without a slice a
+       tap in each quarter, and moves a tree buffer off any macro.
+     - run 18 (placement, global route and the congestion map: 56 tracks on
+       55 edges, none over the real capacity)
+   * - D3
+     - The pin placer picks its own order in each edge region, so a
+       derivative laid out like the base is no drop-in, and 256 row bits
+       leave the wide macros in another tier band than their pins.
+     - high
+     - Every pin is copied from the first stepping's routed DEF and fixed,
+       because the placement stage places unfixed pins again. The
+       ``[frozen]`` table keeps ports, pins, pin order and outline against
+       that DEF, without its 256x128 macros, which the check cannot read
+       with the derivative's. The router turns the row bits into the middle
+       band near the east edge.
+     - ``frozen`` of ``mxu_seq_w256``, which found 1,891 pins moved while the
+       pins were left unfixed (run 18), and passes now
+   * - D4
+     - The wide macro's pins sit three M4 tracks apart between supply
+       stripes, as the queue macros' do, which took about 400 spacing
+       faults until their pin edge was moved onto the M5 grid. Global
+       route does not model pin access.
+     - high
+     - Every weight macro's pin edge stands 20 nm inside an M5 track, as
+       the queue macros' do, and detailed routing was tried on the first
+       floorplan before any tuning.
+     - run 18 (clean at the first detailed route; a trial with the macros
+       on the site grid, ``PIN_EDGE_ON_M5 = 0``, ended with two M4 spacing
+       faults), sign-off ``routing`` and ``drc``
+   * - D5
+     - Four slices drop 88 slice-control flops, so the chains come out
+       near 885 flops and their table differs from the base's.
+     - medium
+     - The derivative has its own chain table in the integration notes,
+       and no flop is added.
+     - ``make checks-mxu_seq_w256`` (eight chains of 885 and 886 flops
+       shift)
 
 Points taken without a failing case:
 

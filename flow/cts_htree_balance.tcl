@@ -169,6 +169,9 @@ for {set round 0} {$round < 4} {incr round} {
   # Later rounds look only near the last targets, because the error is flat
   # over a wide range and a far jump would rebuild most chains.
   if { $round == 0 } {
+    set latest [lindex [lsort -real -decreasing -index 2 $clusters] 0]
+    utl::info FLW 974 [format "latest cluster %s at %.1f ps at SS and %.1f ps at FF without its chain" \
+      [[lindex $latest 0] getName] [lindex $latest 2] [lindex $latest 3]]
     set slow_centre [expr { [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 2 }]] + 15 }]
     set fast_centre [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 3 }]]
     set slow_reach 25
