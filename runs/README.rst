@@ -174,3 +174,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - as run 14
      - 0
      - 27,874 (52.93%)
+   * - `18 <18-derivative-wide-macros.rst>`_
+     - 5b92021
+     - ``mxu_seq_w256``: GDS, the whole sign-off (PASS, ``frozen`` included, recorded) and its own checks
+     - 0 (worst +56.3)
+     - 0
+     - +8.0 (FF)
+     - 35 over the adjusted capacity
+     - 0
+     - 27,523 (52.26%)
