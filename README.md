@@ -7,16 +7,23 @@ takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
 256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
-steppings and three levels. The first stepping is the base layout at
-1.15 ns (870 MHz, `mxu_seq`). The second stepping is one database, the
-base with 374 cells swapped to SLVT in place by a timing ECO on its routed
-database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and at 1.00 ns
-(1 GHz, `mxu_seq_1ghz`). The two steppings differ only in their SLVT and
-LVT implant masks.
+steppings and a derivative, four levels in all. The first stepping is the
+base layout at 1.15 ns (870 MHz, `mxu_seq`). The second stepping is one
+database, the base with 374 cells swapped to SLVT in place by a timing ECO
+on its routed database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and
+at 1.00 ns (1 GHz, `mxu_seq_1ghz`). The two steppings differ only in their
+SLVT and LVT implant masks. The derivative (`mxu_seq_w256`, 1.15 ns) holds
+the weight FIFO in eight 256x256 macros in place of the sixteen 256x128,
+as a layout of its own that drops into the first stepping's place: the
+same outline and every pin where the first stepping has it.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
 *The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make doc-pictures`.*
+
+![The routed derivative of run 18: eight wide weight macros in two pair columns in the north and south tiers, the queue macros and control in the middle band](doc/layout_w256.png)
+
+*The routed derivative `mxu_seq_w256` of run 18 (commit 5b92021), drawn from its DEF with `make w256-doc-pictures`.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
 and register in [the ports and registers note](doc/interface.rst), the
@@ -32,10 +39,12 @@ The first stepping gives SIGNOFF PASS at 1.15 ns in its whole sign-off run
 stepping, which `make` rebuilds from the base and the committed ECO
 scripts, gives SIGNOFF PASS at 1.11 ns as `mxu_seq_eco`, its `frozen` check
 included (run 17), and at 1.00 ns as `mxu_seq_1ghz` (runs 16 and 17), and
-`make eco-checks-LEVEL` passes at both. At every level the project's check
-of the Liberty views against flat timing fails on the two reset pins
-(below), so the design is not signed off as a whole while that miss
-stands.
+`make eco-checks-LEVEL` passes at both. The derivative gives SIGNOFF PASS
+at 1.15 ns as `mxu_seq_w256`, its `frozen` check against the first
+stepping's pins and outline included (run 18), and
+`make checks-mxu_seq_w256` passes. At every level the project's check of
+the Liberty views against flat timing fails on the two reset pins (below),
+so the design is not signed off as a whole while that miss stands.
 
 Release 1.2 is commit 71bc5d3 (later commits change documents only). It
 makes the 900 MHz revision and the 1 GHz grade one database, the second
@@ -57,6 +66,7 @@ run ended with a failure.
 | `mxu_seq` | first | 1.15 ns | SIGNOFF PASS, own checks | views against flat timing on `rst_n`, `csr_aresetn` |
 | `mxu_seq_eco` | second | 1.11 ns | SIGNOFF PASS (`frozen` included), own and ECO checks | the same |
 | `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
+| `mxu_seq_w256` | derivative | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks | the same |
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
@@ -65,6 +75,11 @@ frozen, and the routed database that `make signoff` rebuilds at that commit
 of the timing ECOs. A later change to any of these needs a reason from a
 report, a review or a failing test, named in its commit message. RTL freeze
 was declared at 4690fdc (the RTL files are unchanged since 408304e).
+
+The derivative's RTL freeze is commit e3dd357, which added its three RTL
+files and its macro model (unchanged since), and its netlist freeze is
+commit 5b92021, whose routed database `make signoff` rebuilds (run 18).
+Neither touches the first stepping's RTL, netlist or layout.
 
 Closed:
 
@@ -90,10 +105,18 @@ Closed:
   hold at FF, each seen to fail on a spoiled input) and its configuration
   with its clock limits, and the masks that differ from the first
   stepping's listed (`make eco-masks-LEVEL`),
-* the hand-off views of all three levels (`make handoff`) and the
+* the hand-off views of all four levels (`make handoff`) and the
   integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
-  insertion and skew, utilization and SLVT share.
+  insertion and skew, utilization and SLVT share,
+* the derivative `mxu_seq_w256`: its RTL file set (four wide slices, their
+  macro wrapper and our model of `fakeram7_256x256`) with every bench run,
+  100% line and branch coverage, every drawn mutant caught (17 of the 50 in
+  its own files) and `make equiv`; its floorplan of two pair columns with
+  every pin copied from the first stepping's routed DEF and fixed, proved
+  by the `frozen` check; its H-tree (296.5 ps of insertion, 57.4 ps of
+  skew); eight chains of 885 and 886 flops; its hand-off views and its own
+  checks (run 18).
 
 Open:
 
@@ -138,6 +161,18 @@ Open:
 * The clock pin's own arcs (clock-tree paths, minimum period and pulse
   width) are not compared with flat timing, and the abstract has not been
   tried in a chip's floorplan.
+* The derivative's `frozen` check cannot read the first stepping's routed
+  DEF with the derivative's macros, so its start is that DEF without the
+  sixteen 256x128 macros and their connections (`make w256-frozen-start`).
+  Ports, pins, pin order and outline are compared in full.
+* The derivative keeps 8.0 ps of hold at FF with a hold margin of 19 ps
+  (16 in the steppings), its skew over all sinks is 57.4 ps (45.5 in the
+  first stepping) and its port registers spread 24.3 ps around the mean
+  (14.3). Its weight FIFO repeats the base's control line for line, because
+  the base's RTL is not edited after its freeze.
+* The channels' soft blockages stay in the first stepping's database after
+  placement, and later legalization moves cells out of them (run 18). The
+  derivative removes them; the frozen steppings keep them.
 
 Targets and results
 -------------------
@@ -148,35 +183,38 @@ at 1.11 ns: the whole sign-off run of `mxu_seq_eco` on `build/stepping2`
 (run 17, recorded at b9ea8cd). Second stepping at 1.00 ns: the whole
 sign-off run of `mxu_seq_1ghz` on the same database (run 16, recorded at
 4d13cc6, and again with the same figures at 17f0bf2 in run 17). The
+derivative: the whole sign-off run of `mxu_seq_w256` on the layout that
+`make signoff` rebuilds at 5b92021 (run 18, recorded there), with its own
+checks from `make checks-mxu_seq_w256`. The
 `shift` setup and the port register skew of the first stepping are those
 of the whole runs of a clean checkout of 41c7e5b (run 15 says where the
 +4,238 ps given before came from). Slack is in the `func` mode unless
 named.
 
-| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | source |
-|---|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | `make checks`, `make eco-checks-LEVEL` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | same |
-| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | sign-off clocks |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | `make eco-checks-LEVEL` |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | sign-off power |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 18) | source |
+|---|---|---|---|---|---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +56.3 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +227.9, +267.8 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +26.1, +17.4, +8.0 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,217.6 ps, +8.0 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.5 ps | `make checks`, `make eco-checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.7 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 57.4 ps (`clk`), 6.3 ps (`csr_clk`) | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 24.3 ps | sign-off clocks |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.26% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 4.02% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | `make eco-checks-LEVEL` |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,424 routed without taps and fill | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
 
 Building and testing
 --------------------
@@ -187,7 +225,8 @@ The test command, which continuous integration runs through `.ci/run`, is
 
 It runs the reference model's tests, regenerates the bench cases and checks
 that they are unchanged, runs the sign-off command on the lock, the design
-description, the bench and the mutants, synthesizes the RTL, runs the flow
+description, the bench, the coverage and the mutants of the first stepping
+and of the derivative, synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
@@ -210,10 +249,14 @@ Other targets:
 | `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
 | `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of all three levels, into `build/handoff/` |
+| `make handoff` | the hand-off views of all four levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
-| `make signoff-base`, `make signoff-LEVEL` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
-| `make signoff` | all three levels from a clean checkout, as the targets above |
+| `make w256-TARGET` | any target above for the derivative, into `build/w256/` (`make w256-flow-final`, `make w256-bench`, `make w256-synth`, `make w256-equiv`, `make w256-hold-causes`, `make w256-congestion-map`, `make w256-doc-pictures`) |
+| `make checks-mxu_seq_w256`, `make checks-negative-mxu_seq_w256` | the derivative's own checks, and each on a spoiled input |
+| `make w256-frozen-start` | the start of the derivative's `frozen` check: the first stepping's routed DEF without its weight macros |
+| `make timing-at-PERIOD`, `make w256-timing-at-PERIOD` | a routed database timed in every mode and corner at PERIOD ps with no ECO round, TNS included |
+| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
+| `make signoff` | all four levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
@@ -222,9 +265,10 @@ Hand-off views
 --------------
 
 `make handoff` writes each level's views from its routed database into
-`build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns) and the
+`build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns), the
 second stepping at 1.11 ns (`mxu_seq_eco`) and at 1.00 ns
-(`mxu_seq_1ghz`), in about two minutes for each. The two levels of the
+(`mxu_seq_1ghz`), and the derivative (`mxu_seq_w256`, 1.15 ns), in about
+a minute for each. The two levels of the
 second stepping have the same database, GDS and abstract, and timing
 views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
@@ -247,7 +291,10 @@ Own checks
 
 `make checks` runs the project's own checks on the newest layout database
 in `build/flow/results`, with logs in `build/checks/`. Every check runs, and
-the target fails if any fails.
+the target fails if any fails. `make checks-mxu_seq_w256` runs the same
+checks on the derivative's database, with its own macros and design
+description, logs in `build/checks-w256/` and pending rows of its own
+(`NAME_mxu_seq_w256`).
 
 | target | judges | limit |
 |---|---|---|
@@ -332,13 +379,14 @@ Repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the SystemVerilog RTL, one module a file |
-| `macros/` | simulation models of the two SRAM macros |
+| `rtl/` | the SystemVerilog RTL, one module a file; `rtl/w256/` holds the derivative's weight FIFO, wide slice and macro wrapper |
+| `macros/` | simulation models of the three SRAM macros |
+| `design.json`, `design_w256.json` | the design descriptions of the steppings and of the derivative |
 | `tb/` | the self-checking testbench and its neighbour models |
 | `model/` | the Python reference model, the bench case generator and the Murphi models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, scan, clock tree and routing scripts and the flow settings |
+| `flow/` | floorplan, scan, clock tree and routing scripts and the flow settings; `flow/w256/` the derivative's settings, floorplan and placement hook |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each that decided something |
