@@ -11,8 +11,9 @@ and *Clocks and timing* sections of *Josselin-SEQ specification*.
 
 Figures marked (run 14) come from the base layout at netlist freeze, run 14
 in the runs table, as rebuilt by ``make signoff``, those marked (run 17)
-from the second stepping at 1.11 ns and those marked (run 16) from the same
-database at 1.00 ns.
+from the second stepping at 1.11 ns, those marked (run 16) from the same
+database at 1.00 ns, and those marked (run 18) from the derivative with
+wide weight macros at its netlist freeze (commit 5b92021).
 
 Revisions
 ---------
@@ -39,6 +40,9 @@ level             ``clk``       stepping  database as built           masks
                                           no wire changed (run 17)    implant masks
 ``mxu_seq_1ghz``  1.00 ns       second    the same database, byte     the same as
                   (1 GHz)                 for byte (runs 16 and 17)   ``mxu_seq_eco``
+``mxu_seq_w256``  1.15 ns       deriv-    a layout of its own with    its own, on
+                  (870 MHz)     ative     eight 256x256 weight        every layer
+                                          macros (run 18)
 ================  ============  ========  ==========================  ==============
 
 ``mxu_seq_eco`` and ``mxu_seq_1ghz`` are two speed grades of one silicon:
@@ -49,7 +53,10 @@ Run 15 keeps what the first stepping alone gives at 1.11 ns (+11.1 ps of
 setup at SS with no instance touched), as a record; the first stepping is
 signed off at 1.15 ns only.
 
-``csr_clk`` runs at half the rate of ``clk`` in every level.
+``csr_clk`` runs at half the rate of ``clk`` in every level. The
+derivative is a different silicon with the same outline, pins and
+function, so the chip's floorplan and its pin access serve it unchanged
+(see *Derivative with wide weight macros*).
 
 Pins
 ----
@@ -353,6 +360,66 @@ than the block's bound at SS (179 ps at TT, 149 ps at FF) and
 ``csr_aresetn`` 239 ps (188 and 160 ps). With the exception taken out, the flat recovery slack equals the
 view's (1,209.53 ps for ``rst_n`` at SS).
 
+Derivative with wide weight macros
+----------------------------------
+
+``mxu_seq_w256`` holds the weight FIFO in eight ``fakeram7_256x256``
+macros, two groups of four side by side in bits, in place of sixteen
+``fakeram_256x128``. Its ports, registers, pipeline and bench figures are
+the first stepping's (specification, *Derivative with wide weight
+macros*), and it is signed off at 1.15 ns with the same limits.
+
+It drops into the first stepping's place. The die (190.296 x 285.39 um),
+the core and every signal pin, with its layer, shape and order on its
+edge, are the first stepping's, and so are the supply pins on M9. The
+sign-off's ``frozen`` check compares ports, pins, pin order and outline
+with the first stepping's routed DEF, and passes. The tables of *Pins* and
+*Port budgets* hold for it, and the row bits of slices 1 and 2 that leave
+in the middle band are turned there near the east edge.
+
+=====================================  =========  =========  =========
+figure (run 18)                        SS         TT         FF
+=====================================  =========  =========  =========
+mean ``clk`` arrival at the port       247.0 ps   193.7 ps   163.3 ps
+registers
+mean ``csr_clk`` arrival at the port   257.6 ps   205.8 ps   176.0 ps
+registers
+setup slack, ``func``                  +56.3 ps   +227.9 ps  +267.8 ps
+hold slack, ``func`` and ``shift``     +26.1 ps   +17.4 ps   +8.0 ps
+=====================================  =========  =========  =========
+
+At SS ``clk`` has 296.5 ps of insertion and 57.4 ps of skew over its 6,849
+sinks, macros included, and ``csr_clk`` 279.7 ps and 6.3 ps over 253
+(``make checks-mxu_seq_w256``). The port registers of ``clk`` sit within
+24.3 ps of the mean arrival, against 14.3 ps in the steppings. The mean
+``clk`` arrivals are 6 to 14 ps earlier than the first stepping's, so a
+chip that swaps the derivative in must balance its neighbors' port
+registers to them again. It draws 104.4 mW on the sign-off workload at TT, 96.6 mW of it in
+the macros, and its static drop is 1.26% on VDD (8.8 mV) and 1.27% on VSS
+(8.9 mV), with 8 mW for each weight macro and 1.5 mW for each queue macro
+(run 18).
+
+Its scan chains are shorter than the first stepping's, since four slices
+drop four copies of the 22 slice control flops. The ports and their use
+are those of *Scan*.
+
+=====  =======  =====================  ================
+chain  flops    shifted data           first stepping
+=====  =======  =====================  ================
+0-3    886      not inverted           897, inverted
+4-7    885      inverted               896, not inverted
+=====  =======  =====================  ================
+
+That gives 7,084 scan flops, and a pattern shifted through all eight chains
+of the routed netlist came out bit for bit (``make
+checks-mxu_seq_w256``). Shift closed with +4,217.6 ps of setup at SS and
++8.0 ps of hold at FF.
+
+Its views are in ``views/mxu_seq_w256/``. ``make views-check`` finds every
+data port within 0.69 ps of flat timing at SS, TT and FF, and the reset
+pins off by up to 235.2 ps at SS (185.5 ps at TT, 158.9 ps at FF), for the
+reason given in *Timing at the chip*.
+
 Estimates
 ---------
 
@@ -437,3 +504,7 @@ Open items
   of the die's 580 windows in each sign-off run.
 * The AXI4-Lite ports need the two-cycle exceptions above at the chip.
   Nothing in the views enforces them.
+* The derivative's clock arrivals at its ports differ from the first
+  stepping's, so swapping one for the other needs the chip's tree checked
+  again, and its abstract, like the steppings', has not been tried in a
+  chip's floorplan.
