@@ -46,20 +46,21 @@ stepping's pins and outline included (run 18), and
 the Liberty views against flat timing fails on the two reset pins (below),
 so the design is not signed off as a whole while that miss stands.
 
-Release 1.2 is commit 71bc5d3 (later commits change documents only). It
-makes the 900 MHz revision and the 1 GHz grade one database, the second
-stepping, where release 1.1 (ffa3502) had the 900 MHz revision as the base
-unchanged and the 1 GHz level as a database of its own. On a clean clone
-of 71bc5d3, `make release` built the first stepping and, once, the second
-stepping to GDS with the views of all three levels in 38 minutes, byte for
-byte in their DEFs, netlists and committed views, with GDS files that
-differ from the working build's only in the dates of their library and
-structure records, and printed every figure of the table below again. Under the release bars, which take no pending
-row, all three levels gave SIGNOFF PASS: `mxu_seq` (29 passed),
-`mxu_seq_eco` (30 passed, `frozen` included) and `mxu_seq_1ghz` (30
-passed). `make checks` and `make eco-checks-LEVEL` passed at every level,
-and `make views-check` failed on the two reset pins at every level, so the
-run ended with a failure.
+Release 1.3 is commit 62c9242 (later commits change documents only). It
+adds the derivative `mxu_seq_w256` to the two steppings of release 1.2
+(71bc5d3), whose databases it leaves byte for byte as they were. On a
+clean clone of 62c9242 with an empty HOME, `make release` built the first
+stepping, the second stepping once and the derivative to GDS with the views
+of all four levels in 43 minutes. Their synthesized netlists, DEFs and
+routed netlists and all 24 committed view files came out byte for byte as
+in the working build, and the GDS files differ from it only in the dates
+of their library and structure records. It printed every figure of the
+table below again. Under the release bars, which take no pending row, all
+four levels gave SIGNOFF PASS: `mxu_seq` (29 passed), `mxu_seq_eco` (30,
+`frozen` included), `mxu_seq_1ghz` (30) and `mxu_seq_w256` (30, `frozen`
+included). `make checks`, `make eco-checks-LEVEL` and
+`make checks-mxu_seq_w256` passed, and `make views-check` failed on the
+two reset pins at every level, so the run ended with a failure (exit 2).
 
 | level | stepping | clock | closed | open |
 |---|---|---|---|---|
