@@ -69,6 +69,16 @@ two reset pins at every level, so the run ended with a failure (exit 2).
 | `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
 | `mxu_seq_w256` | derivative | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks | the same |
 
+The derivative is its own routed database (`build/w256/flow`, DEF md5
+9baaf244...) and its own mask set on every layer, with the first
+stepping's outline and pins. Its scan chains (run 18, commit 5b92021,
+`make checks-mxu_seq_w256`):
+
+| chains | flops each | shifted data | first stepping |
+|---|---|---|---|
+| 0 to 3 | 886 | not inverted | 897, inverted |
+| 4 to 7 | 885 | inverted | 896, not inverted |
+
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
 frozen, and the routed database that `make signoff` rebuilds at that commit
