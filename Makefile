@@ -106,7 +106,7 @@ W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=b
 	FLOW_WORK=$(CURDIR)/build/w256/flow \
 	FLOW_CONFIG=$(CURDIR)/flow/w256/config.mk \
 	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def" \
-	PLACE_EXTRA=$(CURDIR)/flow/w256/release_slices.tcl
+	PLACE_EXTRA="$(CURDIR)/flow/w256/release_slices.tcl $(CURDIR)/flow/w256/spares.tcl"
 
 w256-%:
 	$(MAKE) --no-print-directory $* $(W256_VARS)

@@ -36,3 +36,5 @@ foreach inst $csr_registers {
   }
 }
 utl::info FLW 950 "moved $moved CSR registers back to the unit's median"
+
+source [file join [file dirname [info script]] spares.tcl]
