@@ -7,6 +7,7 @@ include tools/tools.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/revision.mk
 include handoff/handoff.mk
 include handoff/views_check.mk
 
