@@ -14,6 +14,18 @@ set delay_cell BUFx2_ASAP7_75t_L
 # at little cost to the skew over all sinks.
 set macro_lead 15.0
 
+# OWN TARGETS
+# A layout may aim each cluster at targets of its own, in place of the common
+# pair that the rounds search for. CLOCK_TARGETS_TCL then names a script that
+# defines cluster_targets, which takes a cluster root's input pin and returns
+# the cluster's targets at SS and at FF.
+if { [info exists ::env(CLOCK_TARGETS_TCL)] && $::env(CLOCK_TARGETS_TCL) ne "" } {
+  source $::env(CLOCK_TARGETS_TCL)
+}
+proc own_targets {} {
+  return [expr { [info procs ::cluster_targets] ne "" }]
+}
+
 proc cluster_registers { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -165,51 +177,63 @@ for {set round 0} {$round < 4} {incr round} {
     set fast_step [expr { [tcl::mathop::+ {*}$fast_steps] / [llength $fast_steps] }]
   }
 
-  # Targets within reach of the latest natural arrivals, in steps of 1 ps.
-  # Later rounds look only near the last targets, because the error is flat
-  # over a wide range and a far jump would rebuild most chains.
-  if { $round == 0 } {
-    set latest [lindex [lsort -real -decreasing -index 2 $clusters] 0]
-    utl::info FLW 974 [format "latest cluster %s at %.1f ps at SS and %.1f ps at FF without its chain" \
-      [[lindex $latest 0] getName] [lindex $latest 2] [lindex $latest 3]]
-    set slow_centre [expr { [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 2 }]] + 15 }]
-    set fast_centre [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 3 }]]
-    set slow_reach 25
-    set fast_reach 20
+  if { [own_targets] } {
+    set worst 0.0
+    foreach cluster $clusters {
+      set error [lindex [best_count $cluster $slow_step $fast_step {*}[cluster_targets [lindex $cluster 0]]] 1]
+      set worst [expr { max($worst, $error) }]
+    }
   } else {
-    set slow_centre $target
-    set fast_centre $fast_target
-    set slow_reach 6
-    set fast_reach 4
-  }
-  set best {1e9 0 0}
-  for {set slow_offset -$slow_reach} {$slow_offset <= $slow_reach} {incr slow_offset} {
-    set slow_target [expr { $slow_centre + $slow_offset }]
-    for {set fast_offset -$fast_reach} {$fast_offset <= $fast_reach} {incr fast_offset} {
-      set fast_target [expr { $fast_centre + $fast_offset }]
-      set worst 0.0
-      foreach cluster $clusters {
-        set error [lindex [best_count $cluster $slow_step $fast_step $slow_target $fast_target] 1]
-        if { $error > $worst } {
-          set worst $error
-          if { $worst >= [lindex $best 0] } {
-            break
+    # Targets within reach of the latest natural arrivals, in steps of 1 ps.
+    # Later rounds look only near the last targets, because the error is flat
+    # over a wide range and a far jump would rebuild most chains.
+    if { $round == 0 } {
+      set latest [lindex [lsort -real -decreasing -index 2 $clusters] 0]
+      utl::info FLW 974 [format "latest cluster %s at %.1f ps at SS and %.1f ps at FF without its chain" \
+        [[lindex $latest 0] getName] [lindex $latest 2] [lindex $latest 3]]
+      set slow_centre [expr { [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 2 }]] + 15 }]
+      set fast_centre [tcl::mathfunc::max {*}[lmap cluster $clusters { lindex $cluster 3 }]]
+      set slow_reach 25
+      set fast_reach 20
+    } else {
+      set slow_centre $target
+      set fast_centre $fast_target
+      set slow_reach 6
+      set fast_reach 4
+    }
+    set best {1e9 0 0}
+    for {set slow_offset -$slow_reach} {$slow_offset <= $slow_reach} {incr slow_offset} {
+      set slow_target [expr { $slow_centre + $slow_offset }]
+      for {set fast_offset -$fast_reach} {$fast_offset <= $fast_reach} {incr fast_offset} {
+        set fast_target [expr { $fast_centre + $fast_offset }]
+        set worst 0.0
+        foreach cluster $clusters {
+          set error [lindex [best_count $cluster $slow_step $fast_step $slow_target $fast_target] 1]
+          if { $error > $worst } {
+            set worst $error
+            if { $worst >= [lindex $best 0] } {
+              break
+            }
           }
         }
-      }
-      if { $worst + 0.5 < [lindex $best 0] } {
-        set best [list $worst $slow_target $fast_target]
+        if { $worst + 0.5 < [lindex $best 0] } {
+          set best [list $worst $slow_target $fast_target]
+        }
       }
     }
+    lassign $best worst target fast_target
   }
-  lassign $best worst target fast_target
 
   set added 0
   set removed {}
   eval $balance_begin
   foreach cluster $clusters {
     lassign $cluster root buffers
-    set wanted [lindex [best_count $cluster $slow_step $fast_step $target $fast_target] 0]
+    if { [own_targets] } {
+      set wanted [lindex [best_count $cluster $slow_step $fast_step {*}[cluster_targets $root]] 0]
+    } else {
+      set wanted [lindex [best_count $cluster $slow_step $fast_step $target $fast_target] 0]
+    }
     if { $wanted == [llength $buffers] } {
       continue
     }
@@ -233,8 +257,13 @@ for {set round 0} {$round < 4} {incr round} {
     remove_buffers {*}$removed
   }
   eval $balance_end
-  utl::info FLW 970 [format "balance round %d: clusters aimed at %.1f ps at SS and %.1f ps at FF, worst error %.1f ps, %.1f and %.1f ps a delay buffer, %d added, %d removed" \
-    $round $target $fast_target $worst $slow_step $fast_step $added [llength $removed]]
+  if { [own_targets] } {
+    utl::info FLW 975 [format "balance round %d: clusters aimed at their own targets, worst error %.1f ps, %.1f and %.1f ps a delay buffer, %d added, %d removed" \
+      $round $worst $slow_step $fast_step $added [llength $removed]]
+  } else {
+    utl::info FLW 970 [format "balance round %d: clusters aimed at %.1f ps at SS and %.1f ps at FF, worst error %.1f ps, %.1f and %.1f ps a delay buffer, %d added, %d removed" \
+      $round $target $fast_target $worst $slow_step $fast_step $added [llength $removed]]
+  }
   if { $added == 0 && [llength $removed] == 0 } {
     break
   }
@@ -254,6 +283,9 @@ foreach chain [cluster_chains $block] {
   }
   set last [get_cells [[lindex $buffers end] getName]]
   set lead [cluster_lead $root $macro_lead]
+  if { [own_targets] } {
+    lassign [cluster_targets $root] target fast_target
+  }
   set best {1e9 {}}
   foreach cell $sizes {
     replace_cell $last $cell
