@@ -54,16 +54,16 @@ mxu_seq_w256,bench_preload_busy_pct,100
 mxu_seq_w256,bench_shift_latency_cycles,4
 mxu_seq_w256,bench_stream_busy_pct,100
 mxu_seq_w256,bench_tile_load_cycles,128
-mxu_seq_w256,cell_area_um2,4391.7
+mxu_seq_w256,cell_area_um2,4443.88
 mxu_seq_w256,core_area_um2,52666.9
 mxu_seq_w256,die_area_um2,54308.6
 mxu_seq_w256,excepted_endpoints,12
 mxu_seq_w256,exceptions,6
-mxu_seq_w256,hold_slack_ns,0.007996
+mxu_seq_w256,hold_slack_ns,0.008255
 mxu_seq_w256,max_delays_ns,1.15
 mxu_seq_w256,period_ns,1.15
-mxu_seq_w256,power_mw,104.38
-mxu_seq_w256,setup_slack_ns,0.056265
+mxu_seq_w256,power_mw,104.444
+mxu_seq_w256,setup_slack_ns,0.099338
 mxu_seq_w256,synth_cells,18952
-mxu_seq_w256,timed_endpoints,35497
-mxu_seq_w256,wire_length_um,567300
+mxu_seq_w256,timed_endpoints,35499
+mxu_seq_w256,wire_length_um,560719
