@@ -23,6 +23,7 @@ PERIOD_NS := $(shell jq -r '.clocks[0].period_ns' $(DESIGN_JSON))
 help:
 	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
 	@echo "make eco-LEVEL | eco-checks-LEVEL | handoff | signoff-base | signoff-LEVEL | release"
+	@echo "make w256-TARGET | checks-mxu_seq_w256 | port-arrivals | m1-rtl | m1-synth | metal-fix | checks-mxu_seq_w256_m1"
 	@echo "  ECO levels: $(ECO_LEVELS)"
 
 # SIMULATION MODELS
@@ -81,7 +82,9 @@ early: $(FLOW_RESULTS)/3_place.def
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	for level in $(ECO_LEVELS) mxu_seq_w256; do $(MAKE) --no-print-directory signoff-$$level || status=1; done; exit $$status
+	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1; do \
+	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	done; exit $$status
 
 signoff-base: $(FLOW_RESULTS)/6_final.gds handoff-mxu_seq
 	status=0; signoff run signoff/mxu_seq.toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
@@ -94,7 +97,30 @@ signoff-mxu_seq_w256: w256-flow-final build/w256/frozen_start.def
 	$(MAKE) --no-print-directory handoff-mxu_seq_w256
 	status=0; signoff run signoff/mxu_seq_w256.toml $(SIGNOFF_FLAGS) --out build/signoff/full-w256 || status=1; \
 	$(MAKE) --no-print-directory checks-mxu_seq_w256 || status=1; \
+	$(MAKE) --no-print-directory port-arrivals || status=1; \
 	$(MAKE) --no-print-directory views-check-mxu_seq_w256 || status=1; exit $$status
+
+# The metal fix of the derivative is made from the derivative's routed
+# database, and its sign-off reads the patched RTL's synthesized netlist.
+.PHONY: signoff-mxu_seq_w256_m1 checks-mxu_seq_w256_m1 checks-negative-mxu_seq_w256_m1
+signoff-mxu_seq_w256_m1: m1-rtl
+	$(MAKE) --no-print-directory w256-flow-final
+	$(MAKE) --no-print-directory metal-fix m1-synth
+	$(MAKE) --no-print-directory handoff-mxu_seq_w256_m1
+	status=0; signoff run signoff/mxu_seq_w256_m1.toml $(SIGNOFF_FLAGS) --out build/signoff/full-w256_m1 || status=1; \
+	$(MAKE) --no-print-directory checks-mxu_seq_w256_m1 || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq_w256_m1 || status=1; exit $$status
+
+M1_LAYOUT := LAYOUT_DB=build/w256_m1/results/6_final.odb
+
+checks-mxu_seq_w256_m1: m1-rtl
+	status=0; $(MAKE) --no-print-directory checks $(M1_VARS) $(M1_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory m1-revision-netlists || status=1; \
+	$(MAKE) --no-print-directory port-arrivals ARRIVALS_DB=build/w256_m1/results/6_final.odb \
+	  ARRIVALS_NAME=mxu_seq_w256_m1 || status=1; exit $$status
+
+checks-negative-mxu_seq_w256_m1: m1-rtl
+	$(MAKE) --no-print-directory checks-negative $(M1_VARS) $(M1_LAYOUT)
 
 # The release bars of every level: every check passes and nothing is open.
 release:
@@ -158,7 +184,21 @@ doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
 	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 $(LAYOUT_PICTURE)
 	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 $(CLOCK_PICTURE)
 
-ci: model-test cases signoff-ci signoff-ci-w256 synth flow-place flow-check place-checks equiv-place early
+# SPARE MAP
+# The derivative's spare groups circled on a routed layout's picture, red
+# where every cell is free and yellow where a fix uses one. SPARE_MAP_AREA
+# (x0 y0 x1 y1 in um) gives a close-up.
+SPARE_MAP_DEF   ?= build/w256/flow/results/6_final.def
+SPARE_MAP_IMAGE ?= build/w256/flow/final.png
+SPARE_MAP       ?= doc/spares_w256.png
+SPARE_MAP_AREA  ?=
+
+.PHONY: spare-map
+spare-map: $(SPARE_MAP_IMAGE)
+	python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --image $(SPARE_MAP_IMAGE) --out $(SPARE_MAP) \
+	  $(if $(SPARE_MAP_AREA),--area $(SPARE_MAP_AREA))
+
+ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 synth flow-place flow-check place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE
 # Each hold buffer of a routed database, with the hold path that it pads at

@@ -26,6 +26,13 @@ W256_HANDOFF_GDS    ?= build/w256/flow/results/6_final.gds
 W256_HANDOFF_PERIOD ?= 1150
 W256_HANDOFF_DIR    ?= build/handoff/mxu_seq_w256
 
+# The derivative's metal fix is made from its routed database by the rules of
+# eco/metal_fix.mk.
+M1_HANDOFF_DB     ?= build/w256_m1/results/6_final.odb
+M1_HANDOFF_GDS    ?= build/w256_m1/results/6_final.gds
+M1_HANDOFF_PERIOD ?= 1150
+M1_HANDOFF_DIR    ?= build/handoff/mxu_seq_w256_m1
+
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
 HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
@@ -129,6 +136,7 @@ $(eval $(call handoff_level,mxu_seq,$(BASE_HANDOFF_DB),$(BASE_HANDOFF_GDS),$(BAS
 $(eval $(call handoff_level,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_PERIOD),$(ECO_HANDOFF_DIR),$(BASE_MACROS)))
 $(eval $(call handoff_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DB),$(GHZ_HANDOFF_GDS),$(GHZ_HANDOFF_PERIOD),$(GHZ_HANDOFF_DIR),$(BASE_MACROS)))
 $(eval $(call handoff_level,mxu_seq_w256,$(W256_HANDOFF_DB),$(W256_HANDOFF_GDS),$(W256_HANDOFF_PERIOD),$(W256_HANDOFF_DIR),$(W256_MACROS)))
+$(eval $(call handoff_level,mxu_seq_w256_m1,$(M1_HANDOFF_DB),$(M1_HANDOFF_GDS),$(M1_HANDOFF_PERIOD),$(M1_HANDOFF_DIR),$(W256_MACROS)))
 
 # The derivative's layout comes from its own make call, which decides whether
 # its database is stale.
@@ -136,4 +144,4 @@ $(W256_HANDOFF_GDS):
 	$(MAKE) --no-print-directory w256-flow-final
 
 .PHONY: handoff
-handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256
+handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256 handoff-mxu_seq_w256_m1
