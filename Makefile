@@ -8,6 +8,7 @@ include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 include eco/revision.mk
+include eco/metal_fix.mk
 include scripts/arrivals.mk
 include handoff/handoff.mk
 include handoff/views_check.mk

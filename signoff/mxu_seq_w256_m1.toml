@@ -16,6 +16,30 @@ gds = "build/w256_m1/results/6_final.gds"
 [frozen]
 start = "build/w256/flow/results/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+# Every metal and via layer is held to the start, so that a wire that the
+# router moved outside the fix fails. The exceptions are the fix's nets as
+# make metal-fix-except lists them: the new gates' outputs, the register
+# outputs, decoder terms and D nets that the spares now load, and the tie
+# nets of the groups whose spares were taken.
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8",
+  "M9", "V9", "Pad"]
+except = [
+  "_06807_", "_06808_", "_06809_", "_06810_", "_06811_", "_06812_", "_06815_", "_06816_", "_06817_",
+  "_06818_", "_06820_", "_06821_", "_06822_", "_06966_", "_11477_", "_13087_", "_13091_", "_13096_",
+  "_13104_", "_13486_", "_13493_", "_13498_", "_13503_", "_13508_", "_13513_", "_13521_", "_13523_",
+  "_13528_", "_13557_", "_19353_", "m1_read_data_0", "m1_read_data_0_inverted", "m1_read_data_1",
+  "m1_read_data_16", "m1_read_data_1_inverted", "m1_read_data_2", "m1_read_data_2_inverted",
+  "m1_read_data_3", "m1_read_data_4", "m1_read_data_4_inverted", "m1_read_data_4_unbuffered",
+  "m1_read_data_5", "m1_read_data_5_inverted", "m1_read_data_5_unbuffered", "m1_read_data_6",
+  "m1_read_data_7", "m1_read_data_8", "m1_read_data_8_inverted", "m1_read_decode_0",
+  "m1_read_decode_1", "m1_read_decode_2", "m1_read_decode_3", "m1_read_decode_4", "m1_read_decode_5",
+  "m1_read_match", "m1_read_response_1", "m1_read_response_1_inverted", "m1_read_select",
+  "m1_write_decode_0", "m1_write_decode_1", "m1_write_decode_2", "m1_write_decode_3",
+  "m1_write_decode_4", "m1_write_decode_5", "m1_write_decode_6", "m1_write_decode_7",
+  "m1_write_response_1", "m1_write_select", "spare_g00_low", "spare_g01_low", "spare_g02_low",
+  "spare_g03_low", "spare_g13_low",
+]
+reason = "the metal fix reconnects spare gates and ties on these nets and routes them again, while every other net keeps its wires"
 
 # MODES
 
