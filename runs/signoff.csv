@@ -67,3 +67,20 @@ mxu_seq_w256,setup_slack_ns,0.099338
 mxu_seq_w256,synth_cells,18952
 mxu_seq_w256,timed_endpoints,35499
 mxu_seq_w256,wire_length_um,560719
+mxu_seq_w256_m1,bench_preload_busy_pct,100
+mxu_seq_w256_m1,bench_shift_latency_cycles,4
+mxu_seq_w256_m1,bench_stream_busy_pct,100
+mxu_seq_w256_m1,bench_tile_load_cycles,128
+mxu_seq_w256_m1,cell_area_um2,4443.88
+mxu_seq_w256_m1,core_area_um2,52666.9
+mxu_seq_w256_m1,die_area_um2,54308.6
+mxu_seq_w256_m1,excepted_endpoints,12
+mxu_seq_w256_m1,exceptions,6
+mxu_seq_w256_m1,hold_slack_ns,0.008139
+mxu_seq_w256_m1,max_delays_ns,1.15
+mxu_seq_w256_m1,period_ns,1.15
+mxu_seq_w256_m1,power_mw,104.444
+mxu_seq_w256_m1,setup_slack_ns,0.099338
+mxu_seq_w256_m1,synth_cells,19075
+mxu_seq_w256_m1,timed_endpoints,35499
+mxu_seq_w256_m1,wire_length_um,563082
