@@ -8,7 +8,9 @@ plan. R11 to R14 were found in a second pass over the issue timing and the
 CSR sampling. R15 to R19 were found in a review of the signed-off base
 layout (run 08) before netlist freeze. D1 to D5 were found in the plan of
 the derivative with wide weight macros (``mxu_seq_w256``), computed by hand
-before it was synthesized or laid out. Each fault below has a failing case, and the fix is now part
+before it was synthesized or laid out. M1 to M3 were found in the plan of
+the derivative's spare cells and its first metal fix (``mxu_seq_w256_m1``),
+before the spares were placed. Each fault below has a failing case, and the fix is now part
 of the specification and of *Josselin-SEQ ports and registers*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
@@ -278,6 +280,51 @@ in ``runs/``.
        and no flop is added.
      - ``make checks-mxu_seq_w256`` (eight chains of 885 and 886 flops
        shift)
+   * - M1
+     - On a routed database the router also moves neighbouring wires and
+       the clock trunks, whatever their wire type, and an ECO route that
+       stops on an untouched net is cured by destroying that net's wires
+       too. ``clock_tree`` compares cells, places and sinks, and
+       ``base_layers`` cells and places, so a fix that rerouted the
+       H-tree's trunk on M6 and M7 would still pass, and the drop-in clock
+       arrival would never be measured again.
+     - high
+     - The fix's nets are routed alone in a scratch session read from the
+       DEF, with all 31,522 other nets held as special wiring, and their
+       wiring is spliced into the patched DEF. The stage stops on any
+       change to a net outside the fix's list. ``[frozen]`` holds every
+       metal and via layer with the fix's 73 nets under ``except``, and
+       the port-register arrivals are measured again on the fix.
+     - ``frozen`` of ``mxu_seq_w256_m1`` (cells added, removed, resized and
+       moved 0), ``make metal-fix-negative``, ``make port-arrivals`` on the
+       fix (run 19)
+   * - M2
+     - ``bench`` and ``gatesim`` run only the design description's bench,
+       which must stay the locked testbench for the power workload and the
+       bench goals, and which never reads 0x040. An extra bench counts only
+       for coverage and mutants on the RTL and is dropped at a release, so
+       no netlist simulation would read ``REVISION``.
+     - medium
+     - The ``REVISION`` bench is an extra bench of the fix's sign-off, and
+       ``make m1-revision-netlists`` runs it on the fix's synthesized and
+       final netlists. A ``[[fault]]`` that empties the patch sees that
+       script fail.
+     - ``faults`` of ``mxu_seq_w256_m1``, ``make checks-mxu_seq_w256_m1``
+       (the bench passes on both netlists and fails on the derivative's)
+   * - M3
+     - Comparing a 10-bit word address with 0x010 takes about nine 2-input
+       gates, so the two decodes, the three ORs, the two error gates and
+       the tie-driven field bits need 30 to 40 spares, not 15. Every
+       endpoint of the fix is a ``csr_`` port register in the north strip,
+       which the plan kept spare-free, and the north tier is macros and
+       channels, so the nearest spare was at least 84 um away.
+     - medium
+     - Spare groups in every standard-cell region, the port strips
+       included: four in the north strip, one in each tier band of the
+       east and west strips, twelve in the middle band. The fix takes 38
+       spares, the nearest group 4 um from the registers it serves and the
+       farthest 93 um.
+     - the spare map in the specification, the fix's spare table in run 19
 
 Points taken without a failing case:
 

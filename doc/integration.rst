@@ -12,8 +12,9 @@ and *Clocks and timing* sections of *Josselin-SEQ specification*.
 Figures marked (run 14) come from the base layout at netlist freeze, run 14
 in the runs table, as rebuilt by ``make signoff``, those marked (run 17)
 from the second stepping at 1.11 ns, those marked (run 16) from the same
-database at 1.00 ns, and those marked (run 18) from the derivative with
-wide weight macros at its netlist freeze (commit 5b92021).
+database at 1.00 ns, those marked (run 18) from the derivative with wide
+weight macros as released in 1.3 (commit 5b92021), and those marked
+(run 19) from the spared derivative and its first metal fix.
 
 Revisions
 ---------
@@ -42,8 +43,23 @@ level             ``clk``       stepping  database as built           masks
                   (1 GHz)                 for byte (runs 16 and 17)   ``mxu_seq_eco``
 ``mxu_seq_w256``  1.15 ns       deriv-    a layout of its own with    its own, on
                   (870 MHz)     ative     eight 256x256 weight        every layer
-                                          macros (run 18)
+                                          macros and 28 spare groups
+                                          (run 19)
+``mxu_seq_w256_`` 1.15 ns       deriv-    the derivative with 38      the derivative's
+``m1``            (870 MHz)     ative,    spares and their ties       base layers,
+                                first     connected and 73 nets       with new M2 to
+                                metal     routed again, no cell       M7 and V1 to V6
+                                fix       added, moved or resized     masks
+                                          (run 19)
 ================  ============  ========  ==========================  ==============
+
+The first and second steppings carry no spare cells, so a functional fix
+to them needs new base layers. The derivative carries 28 spare groups, and
+its first metal fix, ``mxu_seq_w256_m1``, adds the read-only ``REVISION``
+register at 0x040 (0x00010101) in metal alone. Software tells the levels
+apart by reading 0x040: the steppings and the derivative without the fix
+answer SLVERR, and the fix answers OKAY with its variant (1), base layers
+(1) and metal fix (1).
 
 ``mxu_seq_eco`` and ``mxu_seq_1ghz`` are two speed grades of one silicon:
 the same DEF, netlist and GDS, judged at two periods, each with its own
@@ -377,27 +393,44 @@ with the first stepping's routed DEF, and passes. The tables of *Pins* and
 *Port budgets* hold for it, and the row bits of slices 1 and 2 that leave
 in the middle band are turned there near the east edge.
 
+Its base layers carry 28 groups of spare cells for metal fixes
+(specification, *Spare cells and metal fixes*), and its clock clusters are
+aimed at the first stepping's arrivals at each edge's port registers, so
+that the chip's tree serves both without rebalancing (run 19). ``make
+port-arrivals`` extracts both routed DEFs as the sign-off does and
+compares the mean arrival at each edge's port registers within 5 ps:
+
+=====  =========  ==========================  ==========================
+edge   clock      first stepping SS/TT/FF     derivative, difference
+=====  =========  ==========================  ==========================
+west   ``clk``    262.7 / 205.2 / 171.9 ps    -1.7 / -2.1 / -1.9 ps
+north  ``clk``    262.3 / 204.6 / 171.3 ps    +0.6 / -0.8 / -1.3 ps
+north  csr_clk    257.3 / 203.2 / 172.1 ps    +0.9 / +3.0 / +4.2 ps
+south  ``clk``    258.6 / 199.3 / 165.5 ps    -1.1 / 0.0 / +0.6 ps
+east   ``clk``    264.1 / 207.4 / 174.6 ps    -0.5 / +0.3 / +1.0 ps
+=====  =========  ==========================  ==========================
+
+At release 1.3 (run 18) the same rows were 7 to 23 ps early on ``clk``.
+
 =====================================  =========  =========  =========
-figure (run 18)                        SS         TT         FF
+figure (run 19)                        SS         TT         FF
 =====================================  =========  =========  =========
-mean ``clk`` arrival at the port       247.0 ps   193.7 ps   163.3 ps
+mean ``clk`` arrival at the port       260.2 ps   203.1 ps   170.3 ps
 registers
-mean ``csr_clk`` arrival at the port   257.6 ps   205.8 ps   176.0 ps
+mean ``csr_clk`` arrival at the port   258.1 ps   206.1 ps   176.2 ps
 registers
-setup slack, ``func``                  +56.3 ps   +227.9 ps  +267.8 ps
-hold slack, ``func`` and ``shift``     +26.1 ps   +17.4 ps   +8.0 ps
+setup slack, ``func``                  +99.3 ps   +231.2 ps  +277.7 ps
+hold slack, ``func``                   +28.0 ps   +14.0 ps   +8.3 ps
+hold slack, ``shift``                  +27.9 ps   +14.4 ps   +9.0 ps
 =====================================  =========  =========  =========
 
-At SS ``clk`` has 296.5 ps of insertion and 57.4 ps of skew over its 6,849
-sinks, macros included, and ``csr_clk`` 279.7 ps and 6.3 ps over 253
+At SS ``clk`` has 296.2 ps of insertion and 38.3 ps of skew over its 6,849
+sinks, macros included, and ``csr_clk`` 279.8 ps and 2.0 ps over 253
 (``make checks-mxu_seq_w256``). The port registers of ``clk`` sit within
-24.3 ps of the mean arrival, against 14.3 ps in the steppings. The mean
-``clk`` arrivals are 6 to 14 ps earlier than the first stepping's, so a
-chip that swaps the derivative in must balance its neighbors' port
-registers to them again. It draws 104.4 mW on the sign-off workload at TT, 96.6 mW of it in
-the macros, and its static drop is 1.26% on VDD (8.8 mV) and 1.27% on VSS
-(8.9 mV), with 8 mW for each weight macro and 1.5 mW for each queue macro
-(run 18).
+17.5 ps of the mean arrival. It draws 104.4 mW on the sign-off workload at
+TT, 96.6 mW of it in the macros, and its static drop is 1.26% on VDD
+(8.8 mV) and 1.27% on VSS (8.9 mV), with 8 mW for each weight macro and
+1.5 mW for each queue macro (run 19).
 
 Its scan chains are shorter than the first stepping's, since four slices
 drop four copies of the 22 slice control flops. The ports and their use
@@ -412,13 +445,46 @@ chain  flops    shifted data           first stepping
 
 That gives 7,084 scan flops, and a pattern shifted through all eight chains
 of the routed netlist came out bit for bit (``make
-checks-mxu_seq_w256``). Shift closed with +4,217.6 ps of setup at SS and
-+8.0 ps of hold at FF.
+checks-mxu_seq_w256``). Shift closed with +4,204.6 ps of setup at SS and
++9.0 ps of hold at FF (run 19).
 
 Its views are in ``views/mxu_seq_w256/``. ``make views-check`` finds every
-data port within 0.69 ps of flat timing at SS, TT and FF, and the reset
-pins off by up to 235.2 ps at SS (185.5 ps at TT, 158.9 ps at FF), for the
-reason given in *Timing at the chip*.
+data port within 0.91 ps of flat timing at SS, TT and FF, and the reset
+pins off by up to 246.0 ps at SS (190.9 ps at TT, 163.4 ps at FF), for the
+reason given in *Timing at the chip* (run 19).
+
+First metal fix of the derivative
+---------------------------------
+
+``mxu_seq_w256_m1`` is the spared derivative's routed database with the
+``REVISION`` register made from spares (specification, *Spare cells and
+metal fixes*). It keeps the derivative's ports, pins, outline, cells,
+places and clock tree, and every wire outside the fix's 73 nets, which the
+sign-off's ``frozen`` check compares with the spared derivative's routed
+DEF on every metal and via layer. The GDS differs from the derivative's on
+M2 to M7 and V1 to V6 alone (``make metal-fix-masks``), so the chip needs
+new masks for those twelve layers and none for the base layers or for M1,
+V0, V7 to V9 and M8 to M9.
+
+The fix's paths run from ``csr_clk`` registers to ``csr_clk`` registers in
+the north strip, with 1,253 ps of setup at SS and 44.6 ps of hold at FF at
+their worst. Every other figure of the derivative holds:
+
+=====================================  =========  =========  =========
+figure (run 19)                        SS         TT         FF
+=====================================  =========  =========  =========
+setup slack, ``func``                  +99.3 ps   +231.2 ps  +277.7 ps
+hold slack, ``func``                   +28.0 ps   +14.0 ps   +8.1 ps
+hold slack, ``shift``                  +27.9 ps   +14.4 ps   +8.5 ps
+=====================================  =========  =========  =========
+
+The mean arrivals at the port registers move by 0.5 ps at most against the
+derivative's (``csr_clk`` +0.3 to +0.5 ps, ``clk`` unchanged), and every
+edge stays within 4.5 ps of the first stepping's (``make
+checks-mxu_seq_w256_m1``). The chip's floorplan, tree, power and scan need
+nothing new. Its views are in ``views/mxu_seq_w256_m1/``: every data port
+agrees with flat timing within 0.91 ps, and the reset pins differ as at the
+other levels (up to 246.0 ps at SS).
 
 Estimates
 ---------
@@ -494,9 +560,9 @@ Open items
 ----------
 
 * The Liberty views of every level miss the block's bound on the reset
-  pins by up to 239 ps, so ``make views-check`` fails on ``rst_n`` and
+  pins by up to 246 ps, so ``make views-check`` fails on ``rst_n`` and
   ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees
-  within 0.80 ps. The clock pin's own arcs (clock-tree
+  within 0.91 ps. The clock pin's own arcs (clock-tree
   paths, minimum period and pulse width) are not compared.
 * The abstract was not tried in a chip's floorplan, and the flat timing
   with the chip's tree is not run.
@@ -504,7 +570,9 @@ Open items
   of the die's 580 windows in each sign-off run.
 * The AXI4-Lite ports need the two-cycle exceptions above at the chip.
   Nothing in the views enforces them.
-* The derivative's clock arrivals at its ports differ from the first
-  stepping's, so swapping one for the other needs the chip's tree checked
-  again, and its abstract, like the steppings', has not been tried in a
-  chip's floorplan.
+* The derivative's abstract, like the steppings', has not been tried in a
+  chip's floorplan, and a chip that swaps it in has not been timed flat
+  with the derivative's port-register arrivals.
+* The DRC deck's draw of 116 windows need not include the metal fix's
+  wires. The router's own check and the sign-off's ``routing`` check found
+  no fault on them.

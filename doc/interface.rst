@@ -338,7 +338,18 @@ offset   name             type  content
 0x028    ``STALLED``      RO    ``clk`` cycles in which the head
                                 instruction could not issue
 0x02C    ``TILES``        RO    tiles shifted into the array
+0x040    ``REVISION``     RO    0x00010101 in ``mxu_seq_w256_m1``: [7:0]
+                                metal fix, [15:8] base layers, [23:16]
+                                variant, [31:24] 0. Unmapped at the other
+                                levels.
 =======  ===============  ====  ===========================================
+
+``REVISION`` exists only in the derivative's first metal fix
+(``mxu_seq_w256_m1``). The first and second steppings and the derivative
+without the fix (``mxu_seq_w256``) answer a read or write of 0x040 with
+SLVERR, and a read returns 0. Software tells the levels apart by reading
+0x040: SLVERR means a level without the register, and OKAY gives the
+variant, base layers and metal fix that it runs on.
 
 ``csr_irq`` is high while any ``ERROR`` bit is set whose enable is set.
 

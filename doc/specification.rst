@@ -1183,3 +1183,140 @@ What stays the same
   and measures ``stream_busy_pct`` and ``preload_busy_pct`` of 100.00,
   ``tile_load_cycles`` of 128 and ``shift_latency_cycles`` of 4, as on the
   base.
+
+Spare cells and metal fixes
+---------------------------
+
+The derivative carries spare cells in its base layers, so that a small
+functional fix can be made after its masks are cut by changing metal and
+via layers alone. The first and second steppings carry no spares.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds eleven cells in the design's main Vt (RVT). A tie-low cell
+drives every input of the group, and the outputs are left open.
+
+==================  =====  ===============================================
+cell                count  use in a fix
+==================  =====  ===============================================
+``INVx1``           2      inverter
+``NAND2x1``         2      NAND2, or an inverter with its inputs joined
+``NOR2x1``          2      NOR2, or an inverter with its inputs joined
+``AOI22x1``         1      AND-OR-invert, or a NOR2 with its pins paired
+``OAI22x1``         1      OR-AND-invert, or a NAND2 with its pins paired
+``XOR2x1``          1      XOR2, or a conditional inverter
+``BUFx2``           1      buffer for a long net
+``TIELOx1``         1      logic 0 for the group's unused inputs
+==================  =====  ===============================================
+
+There are 28 groups, 308 cells or 1.07% of the 28,815 placed instances (taps,
+fill and decap left out). They are created after global placement with
+dont_touch set, fixed before the resizer and legalization run, and the other
+cells legalize around them. The rule that places them knows only the
+floorplan's regions:
+
+=======================  ======  ==========================================
+region                   groups  places (um)
+=======================  ======  ==========================================
+north strip              4       y 278.1, x 22.6, 69.8, 116.6 and 163.5
+south strip              4       y 7.0, the same x
+west strip               2       x 5.1, y 210.1 (north tier) and 75.1
+                                 (south tier)
+east strip               2       x 179.3, the same y
+slice channels           4       x 50.8 and 131.4, y 210.1 and 75.1
+middle band              12      four columns (x 23.0, 69.8, 116.6 and
+                                 163.5) in three rows (y 111.5, 142.6 and
+                                 173.6)
+=======================  ======  ==========================================
+
+The places are the lower left corners of the groups, and each group is one
+row 3.78 um long. The groups of the tier bands stand a quarter of the
+tier's height from its inner edge, and the middle band has no column on the
+centre line, because the H-tree's taps and spine buffers take those points.
+Two groups of the middle band's top row stand aside for the queue macros
+(x 74.7 and 107.7).
+
+.. figure:: spares_w256.png
+
+   The spared derivative of run 19 with its spare groups circled, drawn with
+   ``make spare-map``.
+
+What a metal fix may change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Only the wiring. A spare's input is taken off its group's tie-low net and
+  joined to a functional net, and its output drives the input of an
+  existing cell, which leaves its old net. No cell is added, removed, moved
+  or resized, so every base layer stays as it is.
+* Only combinational logic. There is no spare flip-flop, so a fix that
+  needs new state needs a base-layer change.
+* Every net that the fix does not touch keeps its wires exactly. The fix's
+  nets are routed alone around them, and the masks that change are metal
+  and via layers only.
+* The fix's paths are signed off like any other, at every corner in both
+  modes.
+
+The fix's own sign-off keeps ``base_layers``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order`` and ``outline`` against the spared derivative's
+routed database, and every metal and via layer apart from the fix's nets.
+
+The REVISION register
+~~~~~~~~~~~~~~~~~~~~~
+
+The first metal fix, ``mxu_seq_w256_m1``, adds the read-only ``REVISION``
+register at offset 0x040. It reads 0x00010101.
+
+=======  ===========  ========================================================
+bits     field        value
+=======  ===========  ========================================================
+[7:0]    metal fix    1 for the first metal fix, 0 for a layout without one
+[15:8]   base layers  1 for the spared derivative's base layers
+[23:16]  variant      1 for the wide-macro derivative
+[31:24]  reserved     0
+=======  ===========  ========================================================
+
+A write to ``REVISION`` is ignored and answers OKAY, as for the other
+read-only registers, and address bits [1:0] are ignored. The first and
+second steppings and the derivative without the fix answer SLVERR at
+0x040, with read data 0.
+
+The RTL change is ``eco/revision.patch``, applied by ``make m1-rtl`` to a
+copy of the derivative's RTL: a read-mux entry for ``REVISION`` and its
+address in the list of offsets that answer OKAY on a write. It adds no
+register. In the layout the fix is made from 38 spares of five groups:
+
+* the read select, word address 0x010 on ``read_address_q`` while
+  ``read_held`` is set, and the write select, the same address on
+  ``write_address_q`` while ``write_enable`` is set, each a tree of
+  2-input gates that reuses decode terms the layout already has,
+* bits 0, 8 and 16 of the read data register's input ORed with the read
+  select, which sets the three fields to 1,
+* bit 1 of ``rresp_q`` and of ``bresp_q`` cleared by their selects, so that
+  the offset answers OKAY,
+* one gate for each bit of the metal-fix field [7:0], each with a strap
+  input that holds the bit's value. A strap on the read select gives 1, and
+  a strap on its group's tie-low net gives 0.
+
+=====  =========================================  ==========================
+bit    gate                                       strap in the first fix
+=====  =========================================  ==========================
+0      ``spare_g01_nor1``, ``spare_g01_inv0``      ``nor1/B`` on the read
+                                                  select (1)
+1      ``spare_g00_nor1``, ``spare_g00_inv1``      ``nor1/B`` on tie-low (0)
+2      ``spare_g00_nor0``, ``spare_g00_inv0``      ``nor0/B`` on tie-low (0)
+3      ``spare_g03_xor2``                          ``B`` on tie-low (0)
+4      ``spare_g13_nor0``, ``spare_g13_inv0``,     ``nor0/B`` on tie-low (0)
+       ``spare_g13_buf``
+5      ``spare_g00_aoi22`` as a NOR2,              ``B1``, ``B2`` on tie-low
+       ``spare_g00_nand0`` as an inverter,         (0)
+       ``spare_g00_buf``
+6      ``spare_g13_xor2``                          ``B`` on tie-low (0)
+7      ``spare_g00_xor2``                          ``B`` on tie-low (0)
+=====  =========================================  ==========================
+
+The next metal fix sets [7:0] to 2 in metal alone: bit 1's strap moves to
+the read select and bit 0's to a tie-low net. Its own changes then use
+spares that this fix left free (242 of the 280). A new set of base layers
+gives [15:8] its next value and starts [7:0] again at 0, and a new variant
+gives [23:16] its own value.

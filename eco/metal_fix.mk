@@ -138,6 +138,16 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 	$(METAL_FLOW_MAKE) do-gds > $(METAL_WORK)/gds.log 2>&1 || { tail -20 $(METAL_WORK)/gds.log; exit 1; }
 	test $@ -nt $<
 
+# PICTURE
+# The fix's layout drawn as the flow draws its final one, for the close-up
+# of make spare-map.
+$(METAL_DIR)/final.png: $(METAL_RESULTS)/6_final.def flow/save_image.tcl
+	mkdir -p $(METAL_FLOW_WORK)/logs $(METAL_FLOW_WORK)/reports $(METAL_FLOW_WORK)/objects
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) \
+	  $(METAL_FLOW_MAKE) run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/save_image.tcl) RUN_LOG_NAME_STEM=6_image > $(METAL_WORK)/image.log 2>&1 || \
+	  { tail -20 $(METAL_WORK)/image.log; exit 1; }
+
 # TIMING
 # In both modes at SS and FF: the whole design's worst slack, on the start
 # and on the fix, and the fix's own paths, which all end at the registers
