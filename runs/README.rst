@@ -183,3 +183,21 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 35 over the adjusted capacity
      - 0
      - 27,523 (52.26%)
+   * - `19 <19-spares-and-metal-fix.rst>`_
+     - e2eb56e
+     - ``mxu_seq_w256`` with 28 spare groups and clusters aimed at the first stepping's port arrivals: GDS, the whole sign-off (PASS, ``frozen`` included, recorded), its own checks and ``port-arrivals``
+     - 0 (worst +99.3)
+     - 0
+     - +8.3 (FF)
+     - 46 over the adjusted capacity
+     - 0
+     - 27,575 (52.36%)
+   * - `19 <19-spares-and-metal-fix.rst>`_
+     - 277051e
+     - ``mxu_seq_w256_m1``: the metal fix on run 19's database, 38 spares, 73 nets routed alone; the whole sign-off (PASS, ``frozen`` on every metal and via layer, recorded) and its own checks
+     - 0 (worst +99.3)
+     - 0
+     - +8.1 (FF)
+     - n/a
+     - 0
+     - 27,575 (52.36%)
