@@ -7,7 +7,7 @@ takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
 256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
-steppings and a derivative, four levels in all. The first stepping is the
+steppings and a derivative with its first metal fix, five levels in all. The first stepping is the
 base layout at 1.15 ns (870 MHz, `mxu_seq`). The second stepping is one
 database, the base with 374 cells swapped to SLVT in place by a timing ECO
 on its routed database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and
@@ -15,15 +15,23 @@ at 1.00 ns (1 GHz, `mxu_seq_1ghz`). The two steppings differ only in their
 SLVT and LVT implant masks. The derivative (`mxu_seq_w256`, 1.15 ns) holds
 the weight FIFO in eight 256x256 macros in place of the sixteen 256x128,
 as a layout of its own that drops into the first stepping's place: the
-same outline and every pin where the first stepping has it.
+same outline, every pin where the first stepping has it and its port
+registers clocked within 5 ps of the first stepping's. It carries 28 groups
+of spare cells, and its first metal fix (`mxu_seq_w256_m1`, 1.15 ns) adds
+the read-only `REVISION` register (0x00010101 at 0x040) in metal and via
+layers alone. The steppings carry no spares.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
 *The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make doc-pictures`.*
 
-![The routed derivative of run 18: eight wide weight macros in two pair columns in the north and south tiers, the queue macros and control in the middle band](doc/layout_w256.png)
+![The routed derivative of run 19: eight wide weight macros in two pair columns in the north and south tiers, the queue macros and control in the middle band, 28 spare groups circled](doc/spares_w256.png)
 
-*The routed derivative `mxu_seq_w256` of run 18 (commit 5b92021), drawn from its DEF with `make w256-doc-pictures`.*
+*The routed derivative `mxu_seq_w256` of run 19 (commit e2eb56e) with its spare groups circled, drawn from its DEF with `make w256-doc-pictures` and `make spare-map`.*
+
+![Close-up of the north strip of the metal fix of run 19, the five spare groups that it uses circled in yellow](doc/metal_fix_w256_m1.png)
+
+*The north part of the metal fix `mxu_seq_w256_m1` of run 19 (commit 277051e): the groups whose spares it connects in yellow, drawn with `make spare-map` on the fix's DEF.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
 and register in [the ports and registers note](doc/interface.rst), the
@@ -39,10 +47,13 @@ The first stepping gives SIGNOFF PASS at 1.15 ns in its whole sign-off run
 stepping, which `make` rebuilds from the base and the committed ECO
 scripts, gives SIGNOFF PASS at 1.11 ns as `mxu_seq_eco`, its `frozen` check
 included (run 17), and at 1.00 ns as `mxu_seq_1ghz` (runs 16 and 17), and
-`make eco-checks-LEVEL` passes at both. The derivative gives SIGNOFF PASS
-at 1.15 ns as `mxu_seq_w256`, its `frozen` check against the first
-stepping's pins and outline included (run 18), and
-`make checks-mxu_seq_w256` passes. At every level the project's check of
+`make eco-checks-LEVEL` passes at both. The spared derivative gives SIGNOFF
+PASS at 1.15 ns as `mxu_seq_w256`, its `frozen` check against the first
+stepping's pins and outline included (run 19), and
+`make checks-mxu_seq_w256` and `make port-arrivals` pass. Its metal fix
+gives SIGNOFF PASS at 1.15 ns as `mxu_seq_w256_m1`, its `frozen` check
+against the spared derivative on every metal and via layer included
+(run 19), and `make checks-mxu_seq_w256_m1` passes. At every level the project's check of
 the Liberty views against flat timing fails on the two reset pins (below),
 so the design is not signed off as a whole while that miss stands.
 
@@ -67,12 +78,19 @@ two reset pins at every level, so the run ended with a failure (exit 2).
 | `mxu_seq` | first | 1.15 ns | SIGNOFF PASS, own checks | views against flat timing on `rst_n`, `csr_aresetn` |
 | `mxu_seq_eco` | second | 1.11 ns | SIGNOFF PASS (`frozen` included), own and ECO checks | the same |
 | `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
-| `mxu_seq_w256` | derivative | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks | the same |
+| `mxu_seq_w256` | derivative, spared | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks, port-register arrivals | the same |
+| `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists | the same |
 
 The derivative is its own routed database (`build/w256/flow`, DEF md5
-9baaf244...) and its own mask set on every layer, with the first
-stepping's outline and pins. Its scan chains (run 18, commit 5b92021,
-`make checks-mxu_seq_w256`):
+78d02244...) and its own mask set on every layer, with the first
+stepping's outline and pins, and 28 spare groups in its base layers. Its
+metal fix is that database with 38 spares and their ties connected and 73
+nets routed again (`build/w256_m1/results`, DEF md5 MD5M1...), with the
+derivative's base layers and new masks for M2 to M7 and V1 to V6 alone
+(`make metal-fix-masks`). Software tells the levels apart by reading
+0x040: every level but the fix answers SLVERR, and the fix answers
+0x00010101 (variant 1, base layers 1, metal fix 1). The scan chains of
+both (run 19, `make checks-mxu_seq_w256`):
 
 | chains | flops each | shifted data | first stepping |
 |---|---|---|---|
@@ -88,9 +106,16 @@ report, a review or a failing test, named in its commit message. RTL freeze
 was declared at 4690fdc (the RTL files are unchanged since 408304e).
 
 The derivative's RTL freeze is commit e3dd357, which added its three RTL
-files and its macro model (unchanged since), and its netlist freeze is
-commit 5b92021, whose routed database `make signoff` rebuilds (run 18).
-Neither touches the first stepping's RTL, netlist or layout.
+files and its macro model (unchanged since). Its netlist freeze is declared
+again at commit 26fa2cc, whose routed database `make signoff` rebuilds
+(run 19): the spare groups and the clock clusters aimed at the first
+stepping's port-register arrivals changed its netlist and layout after the
+freeze at 5b92021 (run 18), because a chip team needs a block that takes a
+metal fix and drops in without rebalancing its tree. Release 1.3's
+derivative is still rebuilt from 62c9242. The metal fix's RTL is the
+derivative's with `eco/revision.patch`, and its database is the frozen
+derivative's, changed by `make metal-fix` alone. None of these touches the
+first stepping's RTL, netlist or layout.
 
 Closed:
 
@@ -116,7 +141,7 @@ Closed:
   hold at FF, each seen to fail on a spoiled input) and its configuration
   with its clock limits, and the masks that differ from the first
   stepping's listed (`make eco-masks-LEVEL`),
-* the hand-off views of all four levels (`make handoff`) and the
+* the hand-off views of all five levels (`make handoff`) and the
   integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
   insertion and skew, utilization and SLVT share,
@@ -127,7 +152,19 @@ Closed:
   every pin copied from the first stepping's routed DEF and fixed, proved
   by the `frozen` check; its H-tree (296.5 ps of insertion, 57.4 ps of
   skew); eight chains of 885 and 886 flops; its hand-off views and its own
-  checks (run 18).
+  checks (run 18),
+* the derivative's spare cells and first metal fix (run 19): 28 groups of
+  eleven RVT cells on a grid over every standard-cell region, placed after
+  global placement and fixed before legalization; the clock clusters aimed
+  at the first stepping's arrivals, every edge's port registers within
+  4.5 ps of it at SS, TT and FF (`make port-arrivals`, seen to fail on a
+  tight tolerance and a cut database); the `REVISION` register as a patch
+  to a copy of the RTL with its own bench (on the RTL in the sign-off, on
+  both netlists in `make m1-revision-netlists`, and a `[[fault]]` without
+  the patch), and the fix made from 38 spares with its 73 nets routed
+  alone around every other wire and spliced into the DEF, proved by
+  `frozen` on every metal and via layer, `equiv` and `rtl`; its views and
+  own checks.
 
 Open:
 
@@ -168,7 +205,9 @@ Open:
   entries (two passed); the depth rests on the timing argument in the
   specification and an assertion in `array_out`.
 * The DRC deck judges 116 of the die's 580 windows in a run, and the
-  windows that no run drew are unchecked.
+  windows that no run drew are unchecked; they need not include the metal
+  fix's wires, which the router's check and the sign-off's `routing` check
+  found clean.
 * The clock pin's own arcs (clock-tree paths, minimum period and pulse
   width) are not compared with flat timing, and the abstract has not been
   tried in a chip's floorplan.
@@ -176,11 +215,19 @@ Open:
   DEF with the derivative's macros, so its start is that DEF without the
   sixteen 256x128 macros and their connections (`make w256-frozen-start`).
   Ports, pins, pin order and outline are compared in full.
-* The derivative keeps 8.0 ps of hold at FF with a hold margin of 19 ps
-  (16 in the steppings), its skew over all sinks is 57.4 ps (45.5 in the
-  first stepping) and its port registers spread 24.3 ps around the mean
-  (14.3). Its weight FIFO repeats the base's control line for line, because
-  the base's RTL is not edited after its freeze.
+* The derivative keeps 8.3 ps of hold at FF (8.1 ps in the fix) with a
+  hold margin of 19 ps (16 in the steppings), and its port registers spread
+  17.5 ps around the mean (14.3 in the steppings). Its `csr_clk` port
+  registers land 4.2 ps (4.5 ps in the fix) after the first stepping's at
+  FF, near the 5 ps bound, because the balance has no delay chain in front
+  of the divider's gate. Its weight FIFO repeats the base's control line
+  for line, because the base's RTL is not edited after its freeze.
+* The metal fix's farthest spares stand 93 um from the registers they
+  serve, because the north strip has four groups and the fix takes five
+  groups. A finer grid of groups in the north strip would keep a later fix
+  within about 50 um. The `[[fault]]` that leaves the patch out is judged
+  on the synthesized netlist alone, because a final netlist without the
+  patch would mean making the whole fix again.
 * The channels' soft blockages stay in the first stepping's database after
   placement, and later legalization moves cells out of them (run 18). The
   derivative removes them; the frozen steppings keep them.
@@ -194,38 +241,46 @@ at 1.11 ns: the whole sign-off run of `mxu_seq_eco` on `build/stepping2`
 (run 17, recorded at b9ea8cd). Second stepping at 1.00 ns: the whole
 sign-off run of `mxu_seq_1ghz` on the same database (run 16, recorded at
 4d13cc6, and again with the same figures at 17f0bf2 in run 17). The
-derivative: the whole sign-off run of `mxu_seq_w256` on the layout that
-`make signoff` rebuilds at 5b92021 (run 18, recorded there), with its own
-checks from `make checks-mxu_seq_w256`. The
-`shift` setup and the port register skew of the first stepping are those
-of the whole runs of a clean checkout of 41c7e5b (run 15 says where the
-+4,238 ps given before came from). Slack is in the `func` mode unless
-named.
+spared derivative: the whole sign-off run of `mxu_seq_w256` on the layout
+that `make signoff` rebuilds at 26fa2cc (run 19, recorded at e2eb56e),
+with its own checks from `make checks-mxu_seq_w256`. Its metal fix: the
+whole sign-off run of `mxu_seq_w256_m1` on the database that
+`make metal-fix` makes from it at 5e79e65 (run 19, recorded at 277051e),
+with its own checks from `make checks-mxu_seq_w256_m1`. The derivative of
+release 1.3 is run 18. The `shift` setup and the port register skew of the
+first stepping are those of the whole runs of a clean checkout of 41c7e5b
+(run 15 says where the +4,238 ps given before came from). Slack is in the
+`func` mode unless named.
 
-| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 18) | source |
-|---|---|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +56.3 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +227.9, +267.8 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +26.1, +17.4, +8.0 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,217.6 ps, +8.0 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.5 ps | `make checks`, `make eco-checks-LEVEL` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.7 ps | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 57.4 ps (`clk`), 6.3 ps (`csr_clk`) | same |
-| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 24.3 ps | sign-off clocks |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.26% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 4.02% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | `make eco-checks-LEVEL` |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,424 routed without taps and fill | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | source |
+|---|---|---|---|---|---|---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | sign-off clocks |
+| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | `make port-arrivals` |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | `make eco-checks-LEVEL`, sign-off frozen |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
+
+Run 18 gave the derivative of release 1.3 +56.3 ps of setup at SS, +8.0 ps
+of hold at FF, 57.4 ps of skew, 24.3 ps of port register skew and its port
+registers 7 to 23 ps earlier than the first stepping's.
 
 Building and testing
 --------------------
@@ -237,7 +292,8 @@ The test command, which continuous integration runs through `.ci/run`, is
 It runs the reference model's tests, regenerates the bench cases and checks
 that they are unchanged, runs the sign-off command on the lock, the design
 description, the bench, the coverage and the mutants of the first stepping
-and of the derivative, synthesizes the RTL, runs the flow
+and of the derivative, and on the lock, the design description and the
+bench of the metal fix (on its patched RTL), synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
@@ -260,14 +316,20 @@ Other targets:
 | `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
 | `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of all four levels, into `build/handoff/` |
+| `make handoff` | the hand-off views of all five levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
 | `make w256-TARGET` | any target above for the derivative, into `build/w256/` (`make w256-flow-final`, `make w256-bench`, `make w256-synth`, `make w256-equiv`, `make w256-hold-causes`, `make w256-congestion-map`, `make w256-doc-pictures`) |
 | `make checks-mxu_seq_w256`, `make checks-negative-mxu_seq_w256` | the derivative's own checks, and each on a spoiled input |
+| `make port-arrivals`, `make port-arrivals-negative` | the mean clock arrival at each edge's port registers of the derivative (or `ARRIVALS_DB`) against the first stepping's, at SS, TT and FF within 5 ps, and the check on a tight tolerance and a cut database |
+| `make spare-map` | the spare groups circled on a layout picture (`doc/spares_w256.png`; a close-up with `SPARE_MAP_AREA`) |
+| `make m1-rtl`, `make m1-synth`, `make m1-equiv`, `make m1-bench` | the metal fix's RTL (the derivative's copy with `eco/revision.patch`, in `build/w256_m1/rtl/`), its synthesis, its equivalence and the twelve bench runs on it |
+| `make m1-revision-bench`, `make m1-revision-netlists` | the `REVISION` bench on the patched RTL, and on the fix's synthesized and final netlists |
+| `make metal-fix`, `make metal-fix-timing`, `make metal-fix-masks`, `make metal-fix-except`, `make metal-fix-negative` | the metal fix on the derivative's routed database into `build/w256_m1/`, the new paths' slack, the GDS layers that changed, the `except` list of its `frozen` table, and each of its stops on a spoiled input |
+| `make checks-mxu_seq_w256_m1`, `make checks-negative-mxu_seq_w256_m1` | the fix's own checks (those of `make checks`, the `REVISION` bench on both netlists and the port-register arrivals), and each on a spoiled input |
 | `make w256-frozen-start` | the start of the derivative's `frozen` check: the first stepping's routed DEF without its weight macros |
 | `make timing-at-PERIOD`, `make w256-timing-at-PERIOD` | a routed database timed in every mode and corner at PERIOD ps with no ECO round, TNS included |
-| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
-| `make signoff` | all four levels from a clean checkout, as the targets above |
+| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
+| `make signoff` | all five levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
@@ -278,8 +340,8 @@ Hand-off views
 `make handoff` writes each level's views from its routed database into
 `build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns), the
 second stepping at 1.11 ns (`mxu_seq_eco`) and at 1.00 ns
-(`mxu_seq_1ghz`), and the derivative (`mxu_seq_w256`, 1.15 ns), in about
-a minute for each. The two levels of the
+(`mxu_seq_1ghz`), the derivative (`mxu_seq_w256`, 1.15 ns) and its metal
+fix (`mxu_seq_w256_m1`, 1.15 ns), in about a minute for each. The two levels of the
 second stepping have the same database, GDS and abstract, and timing
 views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
@@ -305,7 +367,10 @@ in `build/flow/results`, with logs in `build/checks/`. Every check runs, and
 the target fails if any fails. `make checks-mxu_seq_w256` runs the same
 checks on the derivative's database, with its own macros and design
 description, logs in `build/checks-w256/` and pending rows of its own
-(`NAME_mxu_seq_w256`).
+(`NAME_mxu_seq_w256`). `make checks-mxu_seq_w256_m1` runs them on the metal
+fix's database with the patched RTL (logs in `build/checks-w256_m1/`), and
+adds the `REVISION` bench on the fix's synthesized and final netlists and
+the port-register arrivals.
 
 | target | judges | limit |
 |---|---|---|
@@ -314,6 +379,8 @@ description, logs in `build/checks-w256/` and pending rows of its own
 | `check-clocks` | insertion delay and skew at SS over every register and macro clock pin, for `clk` and `csr_clk`, on extracted wires once routed | 350, 420 and 80 ps |
 | `check-utilization` | standard cells (taps, tree and hold buffers) plus macros over the core, on the routed design | 52%, within 49 to 55% |
 | `check-vt` | SLVT share of the standard cells | 28% |
+| `port-arrivals` | mean `clk` and `csr_clk` arrival at each edge's port registers against the first stepping's, both extracted as the sign-off extracts them, at SS, TT and FF | 5 ps |
+| `revision-netlists` | the `REVISION` bench (value and OKAY, a write ignored, byte offsets, neighbouring offsets SLVERR) on the fix's synthesized and final netlists | every check |
 | `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS, TT and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
 
 A check that misses keeps a row under its own key in `signoff/pending` with
@@ -381,7 +448,7 @@ The project needs:
 * OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD
   for pictures and extraction, ImageMagick's `convert` for the README's
   pictures, Verilator 5, rumur, Python 3 with pytest (and with the klayout module for
-  `make eco-masks-LEVEL`), jq and GNU make.
+  `make eco-masks-LEVEL` and `make metal-fix-masks`), jq, GNU patch and GNU make.
 
 `.ci/run` installs the Debian and Python packages that CI needs.
 
@@ -392,16 +459,17 @@ Repository
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module a file; `rtl/w256/` holds the derivative's weight FIFO, wide slice and macro wrapper |
 | `macros/` | simulation models of the three SRAM macros |
-| `design.json`, `design_w256.json` | the design descriptions of the steppings and of the derivative |
+| `design.json`, `design_w256.json`, `design_w256_m1.json` | the design descriptions of the steppings, of the derivative and of its metal fix (the patched copy in `build/w256_m1/rtl/`) |
 | `tb/` | the self-checking testbench and its neighbour models |
 | `model/` | the Python reference model, the bench case generator and the Murphi models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
+| `tests/revision/`, `tests/faults/` | the `REVISION` bench of the metal fix, and the patch of its `[[fault]]` |
 | `constraints/` | the SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, scan, clock tree and routing scripts and the flow settings; `flow/w256/` the derivative's settings, floorplan and placement hook |
+| `flow/` | floorplan, scan, clock tree and routing scripts and the flow settings; `flow/w256/` the derivative's settings, floorplan, placement hook, spare groups and clock targets |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each that decided something |
-| `eco/` | the timing ECO's rounds, its make rules and its own checks |
+| `eco/` | the timing ECO's rounds, its make rules and its own checks; the metal fix's RTL patch and its scripts (`revision.*`, `metal_*`) |
 | `handoff/` | the scripts and make rules of the hand-off views |
 | `views/` | the committed hand-off views: abstract, timing models and SDCs |
 | `tools/` | everything that names the team's tools |
