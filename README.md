@@ -85,7 +85,7 @@ The derivative is its own routed database (`build/w256/flow`, DEF md5
 78d02244...) and its own mask set on every layer, with the first
 stepping's outline and pins, and 28 spare groups in its base layers. Its
 metal fix is that database with 38 spares and their ties connected and 73
-nets routed again (`build/w256_m1/results`, DEF md5 MD5M1...), with the
+nets routed again (`build/w256_m1/results`, DEF md5 75aaff0d...), with the
 derivative's base layers and new masks for M2 to M7 and V1 to V6 alone
 (`make metal-fix-masks`). Software tells the levels apart by reading
 0x040: every level but the fix answers SLVERR, and the fix answers
