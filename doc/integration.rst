@@ -466,9 +466,9 @@ M2 to M7 and V1 to V6 alone (``make metal-fix-masks``), so the chip needs
 new masks for those twelve layers and none for the base layers or for M1,
 V0, V7 to V9 and M8 to M9.
 
-The fix's paths run from ``csr_clk`` registers to ``csr_clk`` registers in
-the north strip, with 1,253 ps of setup at SS and 44.6 ps of hold at FF at
-their worst. Every other figure of the derivative holds:
+The fix's paths run between ``csr_clk`` registers of the north strip,
+through spares up to 93 um from them, with 1,253 ps of setup at SS and
+44.6 ps of hold at FF at their worst. Every other figure of the derivative holds:
 
 =====================================  =========  =========  =========
 figure (run 19)                        SS         TT         FF
