@@ -57,21 +57,28 @@ against the spared derivative on every metal and via layer included
 the Liberty views against flat timing fails on the two reset pins (below),
 so the design is not signed off as a whole while that miss stands.
 
-Release 1.3 is commit 62c9242 (later commits change documents only). It
-adds the derivative `mxu_seq_w256` to the two steppings of release 1.2
-(71bc5d3), whose databases it leaves byte for byte as they were. On a
-clean clone of 62c9242 with an empty HOME, `make release` built the first
-stepping, the second stepping once and the derivative to GDS with the views
-of all four levels in 43 minutes. Their synthesized netlists, DEFs and
-routed netlists and all 24 committed view files came out byte for byte as
-in the working build, and the GDS files differ from it only in the dates
-of their library and structure records. It printed every figure of the
-table below again. Under the release bars, which take no pending row, all
-four levels gave SIGNOFF PASS: `mxu_seq` (29 passed), `mxu_seq_eco` (30,
-`frozen` included), `mxu_seq_1ghz` (30) and `mxu_seq_w256` (30, `frozen`
-included). `make checks`, `make eco-checks-LEVEL` and
-`make checks-mxu_seq_w256` passed, and `make views-check` failed on the
-two reset pins at every level, so the run ended with a failure (exit 2).
+Release 1.4 is commit efd7fcf (later commits change documents only). It
+adds the spared derivative and its first metal fix to the levels of
+release 1.3 (62c9242), whose steppings it leaves byte for byte as they
+were, and whose derivative is still rebuilt from 62c9242. On a clean clone
+of efd7fcf with an empty HOME, `make release` built the first stepping,
+the second stepping once, the spared derivative and its metal fix to GDS
+with the views of all five levels in 87 minutes, beside a DRC draw and a
+CI run. Their synthesized netlists, DEFs and routed netlists came out byte
+for byte as in the working build (first stepping 51b3fc5c, 6c0e08f7 and
+81c1c0e3, second stepping defbebbd and b2923b92, derivative 04aeb9e2,
+78d02244 and a302e7ac, metal fix 38938122, 75aaff0d and 04d61339), all 30
+committed view files equal the rebuilt ones, and the GDS files differ from
+the working build's only in the dates of their library and structure
+records. It printed every figure of the table below again. Under the
+release bars, which take no pending row, all five levels gave SIGNOFF
+PASS: `mxu_seq` (29 passed), `mxu_seq_eco` (30, `frozen` included),
+`mxu_seq_1ghz` (30), `mxu_seq_w256` (30, `frozen` included) and
+`mxu_seq_w256_m1` (31, `frozen` and `faults` included). `make checks`,
+`make eco-checks-LEVEL`, `make checks-mxu_seq_w256`, `make port-arrivals`
+and `make checks-mxu_seq_w256_m1` passed, and `make views-check` failed on
+the two reset pins at every level, so the run ended with a failure
+(exit 2).
 
 | level | stepping | clock | closed | open |
 |---|---|---|---|---|
@@ -273,7 +280,7 @@ first stepping are those of the whole runs of a clean checkout of 41c7e5b
 | `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
 | `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | bench |
 | `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) | sign-off coverage |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | sign-off coverage |
 | mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | sign-off mutants |
 | cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | sign-off size, `make checks` |
 | power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
