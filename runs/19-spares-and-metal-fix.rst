@@ -146,8 +146,9 @@ Not checked
 -----------
 
 * The DRC deck ran on 116 of the die's 580 windows in each run, which
-  need not include the fix's wires. The router's check and the sign-off's
-  ``routing`` check found no fault on them.
+  need not include the fix's wires. A second draw on the fix
+  (``--only drc --seed 2``) passed too. The router's check and the
+  sign-off's ``routing`` check found no fault on the fix's wires.
 * ``rtl`` rests on random cycles for 11 of its 24,885 compare points, all
   in the instruction decoder, which the fix does not touch.
 * The sign-off's DRC, power and IR figures rest on the macros' typical
