@@ -30,28 +30,28 @@ the first's on the SLVT and LVT implant layers (97/0 and 98/0) alone, and
 on no well, diffusion, gate, metal or via layer (run 17,
 ``make eco-masks-mxu_seq_eco``).
 
-================  ============  ========  ==========================  ==============
-level             ``clk``       stepping  database as built           masks
-================  ============  ========  ==========================  ==============
-``mxu_seq``       1.15 ns       first     the base layout at netlist  the first
-                  (870 MHz)               freeze (run 14)             stepping's
-``mxu_seq_eco``   1.11 ns       second    the base layout with 374    the first's,
-                  (900 MHz)               cells swapped to SLVT in    with new SLVT
-                                          place, no cell moved and    and LVT
-                                          no wire changed (run 17)    implant masks
-``mxu_seq_1ghz``  1.00 ns       second    the same database, byte     the same as
-                  (1 GHz)                 for byte (runs 16 and 17)   ``mxu_seq_eco``
-``mxu_seq_w256``  1.15 ns       deriv-    a layout of its own with    its own, on
-                  (870 MHz)     ative     eight 256x256 weight        every layer
-                                          macros and 28 spare groups
-                                          (run 19)
-``mxu_seq_w256_`` 1.15 ns       deriv-    the derivative with 38      the derivative's
-``m1``            (870 MHz)     ative,    spares and their ties       base layers,
-                                first     connected and 73 nets       with new M2 to
-                                metal     routed again, no cell       M7 and V1 to V6
-                                fix       added, moved or resized     masks
-                                          (run 19)
-================  ============  ========  ==========================  ==============
+====================  ============  ========  ==========================  ==============
+level                 ``clk``       stepping  database as built           masks
+====================  ============  ========  ==========================  ==============
+``mxu_seq``           1.15 ns       first     the base layout at netlist  the first
+                      (870 MHz)               freeze (run 14)             stepping's
+``mxu_seq_eco``       1.11 ns       second    the base layout with 374    the first's,
+                      (900 MHz)               cells swapped to SLVT in    with new SLVT
+                                              place, no cell moved and    and LVT
+                                              no wire changed (run 17)    implant masks
+``mxu_seq_1ghz``      1.00 ns       second    the same database, byte     the same as
+                      (1 GHz)                 for byte (runs 16 and 17)   ``mxu_seq_eco``
+``mxu_seq_w256``      1.15 ns       deriv-    a layout of its own with    its own, on
+                      (870 MHz)     ative     eight 256x256 weight        every layer
+                                              macros and 28 spare groups
+                                              (run 19)
+``mxu_seq_w256_m1``   1.15 ns       deriv-    the derivative with 38      the derivative's
+                      (870 MHz)     ative,    spares and their ties       base layers,
+                                    first     connected and 73 nets       with new M2 to
+                                    metal     routed again, no cell       M7 and V1 to V6
+                                    fix       added, moved or resized     masks
+                                              (run 19)
+====================  ============  ========  ==========================  ==============
 
 The first and second steppings carry no spare cells, so a functional fix
 to them needs new base layers. The derivative carries 28 spare groups, and

@@ -1301,18 +1301,18 @@ register. In the layout the fix is made from 38 spares of five groups:
 =====  =========================================  ==========================
 bit    gate                                       strap in the first fix
 =====  =========================================  ==========================
-0      ``spare_g01_nor1``, ``spare_g01_inv0``      ``nor1/B`` on the read
+0      ``spare_g01_nor1``, ``spare_g01_inv0``     ``nor1/B`` on the read
                                                   select (1)
-1      ``spare_g00_nor1``, ``spare_g00_inv1``      ``nor1/B`` on tie-low (0)
-2      ``spare_g00_nor0``, ``spare_g00_inv0``      ``nor0/B`` on tie-low (0)
-3      ``spare_g03_xor2``                          ``B`` on tie-low (0)
-4      ``spare_g13_nor0``, ``spare_g13_inv0``,     ``nor0/B`` on tie-low (0)
+1      ``spare_g00_nor1``, ``spare_g00_inv1``     ``nor1/B`` on tie-low (0)
+2      ``spare_g00_nor0``, ``spare_g00_inv0``     ``nor0/B`` on tie-low (0)
+3      ``spare_g03_xor2``                         ``B`` on tie-low (0)
+4      ``spare_g13_nor0``, ``spare_g13_inv0``,    ``nor0/B`` on tie-low (0)
        ``spare_g13_buf``
-5      ``spare_g00_aoi22`` as a NOR2,              ``B1``, ``B2`` on tie-low
-       ``spare_g00_nand0`` as an inverter,         (0)
+5      ``spare_g00_aoi22`` as a NOR2,             ``B1``, ``B2`` on tie-low
+       ``spare_g00_nand0`` as an inverter,        (0)
        ``spare_g00_buf``
-6      ``spare_g13_xor2``                          ``B`` on tie-low (0)
-7      ``spare_g00_xor2``                          ``B`` on tie-low (0)
+6      ``spare_g13_xor2``                         ``B`` on tie-low (0)
+7      ``spare_g00_xor2``                         ``B`` on tie-low (0)
 =====  =========================================  ==========================
 
 The next metal fix sets [7:0] to 2 in metal alone: bit 1's strap moves to

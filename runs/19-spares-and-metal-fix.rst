@@ -86,20 +86,20 @@ reuses decode terms that the layout already computes (each found by its
 cell and inputs, or the stage stops), which takes the read decode to seven
 gates and a buffer and the write decode to nine.
 
-==========  =====================================  ==============  ============
-group       use                                    spares          distance
-==========  =====================================  ==============  ============
-spare_g02   read select and its buffer, two write  10              4 to 7 um
-            decode gates, ``rresp_q[1]``,
-            ``bresp_q[1]``
-spare_g01   four read decode gates, ``rdata_q``     8               18 to 48 um
+==========  =====================================  ======  ============
+group       use                                    spares  distance
+==========  =====================================  ======  ============
+spare_g02   three read decode gates and the read   9       4 to 7 um
+            select's buffer, two write decode
+            gates, ``rresp_q[1]``, ``bresp_q[1]``
+spare_g01   four read decode gates, ``rdata_q``    9       18 to 48 um
             bits 0, 8 and 16
-spare_g03   six write decode gates,                 7               44 to 54 um
-            ``rdata_q[3]``
-spare_g00   ``rdata_q`` bits 1, 2, 5 and 7          9               87 to 90 um
-spare_g13   ``rdata_q`` bits 4 and 6, one write     4               80 to 93 um
+spare_g03   five write decode gates and the        7       44 to 54 um
+            write select, ``rdata_q[3]``
+spare_g00   ``rdata_q`` bits 1, 2, 5 and 7         8       87 to 90 um
+spare_g13   ``rdata_q`` bits 4 and 6, one write    5       80 to 93 um
             decode gate
-==========  =====================================  ==============  ============
+==========  =====================================  ======  ============
 
 A first version put an XOR2 at every changed register input, as planned.
 Each group has one, so the twelve took twelve groups up to 174 um away,
