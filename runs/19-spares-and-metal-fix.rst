@@ -142,6 +142,23 @@ them), ``equiv`` against the patched RTL's netlist and ``rtl`` against the
 patched RTL pass, setup +99.3 ps at SS, hold +8.1 ps (``func``) and
 +8.5 ps (``shift``) at FF, wire 563,082 um against 560,719 um.
 
+Lines of the fix's recorded sign-off run (277051e)::
+
+   PASS  electrical   13 of 13 items passed, 103 s
+   PASS  slack        45 of 45 items passed, 104 s
+   PASS  frozen       27 of 27 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  lvs          7 of 7 items passed, 205 s
+   PASS  routing      6 of 6 items passed, 403 s
+   PASS  drc          3 of 3 items passed, 817 s
+   PASS  faults       1 of 1 items passed, 11 s
+   SIGNOFF PASS mxu_seq_w256_m1: 31 passed; not applicable: antenna, levels, record
+
+``frozen`` gave 0 changes on ``base_layers``, ``clock_tree``, ``ports``,
+``pins``, ``pin_order``, ``outline`` and each of the 20 metal and via
+layers outside the 73 excepted nets, and found no excepted name without a
+change.
+
 Not checked
 -----------
 
