@@ -9,19 +9,27 @@ REVISION_SOURCES := $(shell jq -r '.files[]' design_w256.json)
 REVISION_RTL := $(REVISION_SOURCES:%=$(M1_DIR)/%)
 
 # Each call patches in a staging folder of its own, so that make calls side
-# by side never share one.
+# by side never share one. Arguments: the copy's folder and its patches, in
+# the order they apply.
+define patched_copy
+@mkdir -p $(1)
+@staging=$$(mktemp -d $(1)/patched.XXXXXX); status=0; \
+cp --parents $(REVISION_SOURCES) $$staging || status=1; \
+for patch in $(2); do \
+  [ $$status -eq 0 ] || break; \
+  patch -p1 -s -F0 --no-backup-if-mismatch -d $$staging < $$patch || status=1; \
+done; \
+for file in $(REVISION_SOURCES); do \
+  [ $$status -eq 0 ] || break; \
+  cmp -s $$staging/$$file $(1)/$$file && continue; \
+  echo "patched copy: $(1)/$$file changed"; \
+  install -D -m 644 $$staging/$$file $(1)/$$file || status=1; \
+done; \
+rm -rf $$staging; exit $$status
+endef
+
 $(REVISION_RTL) &: $(REVISION_PATCH) $(REVISION_SOURCES) revision-always
-	@mkdir -p $(M1_DIR)
-	@staging=$$(mktemp -d $(M1_DIR)/patched.XXXXXX); status=0; \
-	cp --parents $(REVISION_SOURCES) $$staging && \
-	  patch -p1 -s -F0 --no-backup-if-mismatch -d $$staging < $(REVISION_PATCH) || status=1; \
-	for file in $(REVISION_SOURCES); do \
-	  [ $$status -eq 0 ] || break; \
-	  cmp -s $$staging/$$file $(M1_DIR)/$$file && continue; \
-	  echo "patched copy: $(M1_DIR)/$$file changed"; \
-	  install -D -m 644 $$staging/$$file $(M1_DIR)/$$file || status=1; \
-	done; \
-	rm -rf $$staging; exit $$status
+	$(call patched_copy,$(M1_DIR),$(REVISION_PATCH))
 
 revision-always:
 
