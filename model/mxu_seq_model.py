@@ -1,4 +1,5 @@
 import copy
+from collections import deque
 from dataclasses import dataclass, field
 
 # OPCODES
@@ -166,7 +167,9 @@ class SequencerModel:
     model needs no cycle timing. Waits (hazards, tiles, array) change when a
     transaction happens, never whether or in which order. The one outcome that
     depends on waiting is err_prefetch, which is decided on the state that the
-    block settles in while the read-weights waits at the head.
+    block settles in while the read-weights waits at the head. ERROR_AT after
+    a decoder error depends on how far the instructions ahead of it have got,
+    so the model gives its lowest value as well (error_at_low to error_at).
     """
 
     def __init__(self, fifo_slots=FIFO_SLOTS, request_queue_entries=REQUEST_QUEUE_ENTRIES):
@@ -182,6 +185,14 @@ class SequencerModel:
         # registers
         self.errors = 0
         self.issued = 0
+        self.error_at = 0
+        self.error_at_low = 0
+
+        # Decoder occupancy for ERROR_AT: whether each of the last two
+        # instructions through the whole decoder issued, and whether the last
+        # one through its first stage was dropped there for its range.
+        self.decoded_issued = deque(maxlen=2)
+        self.stage_one_range = False
 
         # port lists in order
         self.activation_reads = []
@@ -239,6 +250,32 @@ class SequencerModel:
             return ERR_PREFETCH
         return None
 
+    # ERRORS AND ERROR_AT
+
+    def decoder_slack(self, error) -> int:
+        # An unknown opcode or a count of zero is dropped as the decoder takes
+        # it, while the two instructions ahead of it can still be in its first
+        # stage and record register. A range error is dropped from the first
+        # stage, with only the record register ahead. Those instructions have
+        # not issued yet, so ERROR_AT can read up to this many fewer.
+        window = 1 if error == ERR_RANGE or self.stage_one_range else 2
+        return sum(list(self.decoded_issued)[-window:])
+
+    def raise_error(self, error, slack=0):
+        if self.errors == 0:
+            self.error_at = self.issued
+            self.error_at_low = self.issued - slack
+        self.errors |= 1 << error
+
+    def clear_errors(self, mask):
+        self.errors &= ~mask
+
+    def csr_reset(self):
+        self.errors = 0
+        self.issued = 0
+        self.error_at = 0
+        self.error_at_low = 0
+
     def would_issue(self, instruction: Instruction) -> bool:
         trial = copy.deepcopy(self)
         return trial.execute(instruction).issued
@@ -248,11 +285,18 @@ class SequencerModel:
         self.outcomes.append(outcome)
 
         error = self.decode_error(instruction)
-        if error is None:
+        if error is not None:
+            self.raise_error(error, self.decoder_slack(error))
+            if error == ERR_RANGE:
+                self.stage_one_range = True
+        else:
             error = self.issue_error(instruction)
+            self.decoded_issued.append(error is None)
+            self.stage_one_range = False
+            if error is not None:
+                self.raise_error(error)
         if error is not None:
             outcome.error = error
-            self.errors |= 1 << error
             return outcome
 
         self.issued += 1

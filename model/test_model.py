@@ -7,12 +7,14 @@ import gen_cases
 from gen_cases import activate, multiply, read_host, read_weights, write_host
 from mxu_seq_model import (
     ACTIVATE,
+    ERR_ARRAY,
     ERR_COUNT,
     ERR_NO_TILE,
     ERR_OPCODE,
     ERR_PREFETCH,
     ERR_RANGE,
     ERR_REUSE,
+    ERR_TAG,
     MATRIX_MULTIPLY,
     OPCODE_NAMES,
     READ_HOST,
@@ -273,3 +275,78 @@ def test_hazards_case_covers_its_list():
         run = run + 1 if instruction.opcode in (READ_HOST, ACTIVATE) else 0
         longest = max(longest, run)
     assert longest > SCOREBOARD_ENTRIES
+
+
+# ERROR_AT
+
+def test_error_at_takes_the_first_error_alone():
+    model = SequencerModel()
+    for instruction in [read_host(0x100, 1), read_host(0x101, 1), multiply(0x0, 4, reuse=1), read_host(0x102, 1)]:
+        model.execute(instruction)
+    assert (model.error_at_low, model.error_at) == (2, 2)
+    model.execute(multiply(0x0, 4))
+    model.raise_error(ERR_TAG)
+    assert model.errors == 1 << ERR_REUSE | 1 << ERR_NO_TILE | 1 << ERR_TAG
+    assert (model.error_at_low, model.error_at) == (2, 2)
+
+
+def test_error_at_is_armed_again_by_a_full_clear_alone():
+    model = SequencerModel()
+    model.execute(Instruction(0x7))
+    model.execute(read_host(0x100, 0))
+    model.execute(read_host(0x100, 1))
+    model.clear_errors(1 << ERR_OPCODE)
+    model.execute(multiply(0x0, 4))
+    assert model.error_at == 0
+    model.clear_errors(0x1FF)
+    model.execute(read_host(0x101, 1))
+    model.raise_error(ERR_ARRAY)
+    assert (model.errors, model.error_at_low, model.error_at) == (1 << ERR_ARRAY, 2, 2)
+
+
+@pytest.mark.parametrize(
+    "program, low, high",
+    [
+        # the two instructions ahead can still be in the decoder
+        ([activate(0x0, 16), activate(0x100, 1), write_host(0xA000, 1), Instruction(0x7)], 1, 3),
+        ([read_host(0x100, 1), read_host(0x101, 1), read_host(0x102, 0)], 0, 2),
+        # a range error leaves one instruction ahead in the decoder, and so
+        # does an unknown opcode behind a range error
+        ([activate(0x0, 16), activate(0x100, 1), write_host(0xA000, 1), activate(0xFFFFF, 2)], 2, 3),
+        ([read_host(0x100, 1), read_host(0x101, 1), activate(0xFFFFF, 2)], 1, 2),
+    ],
+)
+def test_error_at_of_a_decoder_error_spans_the_decoder(program, low, high):
+    model = SequencerModel()
+    for instruction in program:
+        model.execute(instruction)
+    assert (model.error_at_low, model.error_at) == (low, high)
+
+
+@pytest.mark.parametrize(
+    "ahead, low, high",
+    [
+        # a range error just ahead leaves only one instruction in the decoder
+        ([read_host(0x100, 1), read_host(0x101, 1), activate(0xFFFFF, 2)], 1, 2),
+        # an instruction dropped at issue is never counted
+        ([read_host(0x100, 1), multiply(0x0, 4)], 0, 1),
+    ],
+)
+def test_error_at_of_an_unknown_opcode_behind_a_cleared_error(ahead, low, high):
+    model = SequencerModel()
+    for instruction in ahead:
+        model.execute(instruction)
+    model.clear_errors(0x1FF)
+    model.execute(Instruction(0x7))
+    assert (model.error_at_low, model.error_at) == (low, high)
+
+
+def test_csr_reset_clears_error_at_and_arms_it():
+    model = SequencerModel()
+    model.execute(read_host(0x100, 1))
+    model.execute(multiply(0x0, 4, reuse=1))
+    model.csr_reset()
+    assert (model.errors, model.issued, model.error_at_low, model.error_at) == (0, 0, 0, 0)
+    model.execute(read_host(0x101, 1))
+    model.execute(multiply(0x0, 4, reuse=1))
+    assert model.error_at == 1
