@@ -220,38 +220,44 @@ metal-fix-except: $(METAL_WORK)/nets.txt
 # layer lost from a copy of the mask report.
 METAL_NEGATIVE := $(METAL_DIR)/negative
 
+# Arguments: the stage folder with patched.def, route.def and nets.txt, a
+# table whose second line has a new or reconnected cell's place in um, the
+# final DEF, the start DEF, the negative folder, the compare options, and
+# the table's x and y columns.
+define route_negative
+rm -rf $(5)
+mkdir -p $(5)/route
+@awk -F '\t' 'NR == 2 { x = int($$$(7) * 1000); y = int($$$(8) * 1000); \
+    printf "      NEW M1 150 ( %d %d ) ( %d %d )\n", x - 200, y, x + 200, y }' $(2) > $(5)/ground.txt
+@awk -v extra="$$(cat $(5)/ground.txt)" '{ print } \
+    special && !done && /^ +\+ ROUTED / { print extra; done = 1 } /^SPECIALNETS / { special = 1 }' \
+  $(1)/patched.def > $(5)/blocked.def
+@METAL_LEFS="$(METAL_LEFS)" METAL_DEF=$(5)/blocked.def METAL_NETS=$(1)/nets.txt \
+  METAL_OUT=$(5)/route $(METAL_ROUTE_ENV) $(METAL_PNR) eco/metal_route.tcl \
+  > $(5)/route.log 2>&1; status=$$?; line=$$(grep "^METAL violations [1-9]" $(5)/route.log); \
+  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
+  else echo "NOT CAUGHT, exit $$status, see $(5)/route.log"; exit 1; fi
+@net=$$(head -1 $(1)/nets.txt); \
+  awk -v net="$$net" '$$1 == "-" && $$2 == net { inside = 1 } \
+    inside && /\+ ROUTED/ { last = /;$$/; sub(/ *\+ ROUTED.*/, " ;"); print; inside = 0; skip = !last; next } \
+    skip && /;$$/ { skip = 0; next } skip { next } { print }' $(1)/route.def > $(5)/unrouted.def; \
+  python3 eco/metal_splice.py splice $(1)/patched.def $(5)/unrouted.def $(1)/nets.txt \
+  $(5)/unrouted_final.def > $(5)/unrouted.out 2>&1; status=$$?; \
+  line=$$(grep "^FAIL  $$net is not routed" $(5)/unrouted.out); \
+  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
+  else echo "NOT CAUGHT, exit $$status, see $(5)/unrouted.out"; exit 1; fi
+@awk 'FNR == NR { listed[$$1] = 1; next } /^NETS / { nets = 1 } nets && $$1 == "-" { name = $$2 } \
+    nets && !done && !(name in listed) && $$2 == "ROUTED" && $$3 == "M2" && $$10 == "*" { \
+      $$5 += 36; $$9 += 36; done = 1 } { print }' $(1)/nets.txt $(3) > $(5)/moved.def
+@python3 eco/metal_splice.py compare $(6) $(4) $(5)/moved.def $(1)/nets.txt \
+  > $(5)/moved.out 2>&1; status=$$?; line=$$(grep "^FAIL  net .* is not in the fix's list and changed" \
+  $(5)/moved.out); \
+  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
+  else echo "NOT CAUGHT, exit $$status, see $(5)/moved.out"; exit 1; fi
+endef
+
 metal-fix-negative: $(METAL_WORK)/route.def $(METAL_RESULTS)/6_final.def $(METAL_DIR)/mask_layers.txt
-	rm -rf $(METAL_NEGATIVE)
-	mkdir -p $(METAL_NEGATIVE)/route
-	@awk -F '\t' 'NR == 2 { x = int($$5 * 1000); y = int($$6 * 1000); \
-	    printf "      NEW M1 150 ( %d %d ) ( %d %d )\n", x - 200, y, x + 200, y }' $(METAL_WORK)/spares.tsv \
-	  > $(METAL_NEGATIVE)/ground.txt
-	@awk -v extra="$$(cat $(METAL_NEGATIVE)/ground.txt)" '{ print } \
-	    special && !done && /^ +\+ ROUTED / { print extra; done = 1 } /^SPECIALNETS / { special = 1 }' \
-	  $(METAL_WORK)/patched.def > $(METAL_NEGATIVE)/blocked.def
-	@METAL_LEFS="$(METAL_LEFS)" METAL_DEF=$(METAL_NEGATIVE)/blocked.def METAL_NETS=$(METAL_WORK)/nets.txt \
-	  METAL_OUT=$(METAL_NEGATIVE)/route $(METAL_ROUTE_ENV) $(METAL_PNR) eco/metal_route.tcl \
-	  > $(METAL_NEGATIVE)/route.log 2>&1; status=$$?; line=$$(grep "^METAL violations [1-9]" $(METAL_NEGATIVE)/route.log); \
-	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
-	  else echo "NOT CAUGHT, exit $$status, see $(METAL_NEGATIVE)/route.log"; exit 1; fi
-	@net=$$(head -1 $(METAL_WORK)/nets.txt); \
-	  awk -v net="$$net" '$$1 == "-" && $$2 == net { inside = 1 } \
-	    inside && /\+ ROUTED/ { last = /;$$/; sub(/ *\+ ROUTED.*/, " ;"); print; inside = 0; skip = !last; next } \
-	    skip && /;$$/ { skip = 0; next } skip { next } { print }' $(METAL_WORK)/route.def > $(METAL_NEGATIVE)/unrouted.def; \
-	  python3 eco/metal_splice.py splice $(METAL_WORK)/patched.def $(METAL_NEGATIVE)/unrouted.def $(METAL_WORK)/nets.txt \
-	  $(METAL_NEGATIVE)/unrouted_final.def > $(METAL_NEGATIVE)/unrouted.out 2>&1; status=$$?; \
-	  line=$$(grep "^FAIL  $$net is not routed" $(METAL_NEGATIVE)/unrouted.out); \
-	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
-	  else echo "NOT CAUGHT, exit $$status, see $(METAL_NEGATIVE)/unrouted.out"; exit 1; fi
-	@awk 'FNR == NR { listed[$$1] = 1; next } /^NETS / { nets = 1 } nets && $$1 == "-" { name = $$2 } \
-	    nets && !done && !(name in listed) && $$2 == "ROUTED" && $$3 == "M2" && $$10 == "*" { \
-	      $$5 += 36; $$9 += 36; done = 1 } { print }' $(METAL_WORK)/nets.txt $(METAL_RESULTS)/6_final.def \
-	  > $(METAL_NEGATIVE)/moved.def
-	@python3 eco/metal_splice.py compare $(METAL_START_DEF) $(METAL_NEGATIVE)/moved.def $(METAL_WORK)/nets.txt \
-	  > $(METAL_NEGATIVE)/moved.out 2>&1; status=$$?; line=$$(grep "^FAIL  net .* is not in the fix's list and changed" \
-	  $(METAL_NEGATIVE)/moved.out); \
-	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
-	  else echo "NOT CAUGHT, exit $$status, see $(METAL_NEGATIVE)/moved.out"; exit 1; fi
+	$(call route_negative,$(METAL_WORK),$(METAL_WORK)/spares.tsv,$(METAL_RESULTS)/6_final.def,$(METAL_START_DEF),$(METAL_NEGATIVE),,5,6)
 	@awk '$$2 == "V2" && $$3 == "drawing" { $$(NF - 1) = $$(NF - 1) * 0.5 } { print }' $(METAL_DIR)/mask_layers.txt \
 	  > $(METAL_NEGATIVE)/mask_layers.txt
 	@$(METAL_MASK_CHECK) $(METAL_NEGATIVE)/mask_layers.txt > $(METAL_NEGATIVE)/masks.out 2>&1; status=$$?; \

@@ -140,6 +140,15 @@ def splice(args):
     return 0
 
 
+def without_components(lines):
+    """The lines without the COMPONENTS section, which a change of cells rewrites."""
+    begin = next((n for n, line in enumerate(lines) if line.startswith("COMPONENTS ")), None)
+    if begin is None:
+        return lines
+    end = lines.index("END COMPONENTS", begin)
+    return lines[:begin] + lines[end + 1:]
+
+
 # COMPARISON WITH THE START
 # Every line outside the nets and vias is the same, every net outside the
 # fix's list is the same to the byte, and every net of the list is routed.
@@ -149,8 +158,12 @@ def compare(args):
     final = Def(args.final)
     names = set(read_names(args.nets))
     failures = []
-    for part, before, after in (("header", start.head, final.head), ("components, pins and special nets",
-                                                                      start.middle, final.middle),
+    middle = "components, pins and special nets"
+    start_middle, final_middle = start.middle, final.middle
+    if args.cells_changed:
+        middle = "pins and special nets"
+        start_middle, final_middle = without_components(start_middle), without_components(final_middle)
+    for part, before, after in (("header", start.head, final.head), (middle, start_middle, final_middle),
                                 ("end", start.tail, final.tail)):
         if before != after:
             line = next((a for a, b in zip(after, before) if a != b), "(length differs)")
@@ -221,6 +234,8 @@ def main():
     compare_parser.add_argument("start")
     compare_parser.add_argument("final")
     compare_parser.add_argument("nets")
+    compare_parser.add_argument("--cells-changed", action="store_true",
+                                help="leave the cells to the frozen check: a base-layer change adds cells")
     args = parser.parse_args()
     return splice(args) if args.command == "splice" else compare(args)
 

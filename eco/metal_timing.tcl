@@ -27,13 +27,24 @@ puts [format "ELECTRICAL %s %s over %d %s" $mode $corner [llength $over] [join [
 # Every path of the fix ends at a register's D pin that one of its gates
 # drives. The gates' output nets come from the table of spares. Pin slack
 # comes in the session's unit, ps.
-if { ![info exists ::env(METAL_SPARES)] } {
+# A base-layer change lists its end pins instead, one a line.
+set block [ord::get_db_block]
+set ends {}
+if { [info exists ::env(ECO_ENDPOINTS)] } {
+  set file [open $::env(ECO_ENDPOINTS)]
+  foreach pin [split [string trim [read $file]] \n] {
+    if { [get_pins -quiet $pin] eq "" } {
+      puts "METAL end pin $pin is not in the database"
+      exit 1
+    }
+    lappend ends [list [file tail $pin] $pin]
+  }
+  close $file
+} elseif { ![info exists ::env(METAL_SPARES)] } {
   exit 0
 }
-set block [ord::get_db_block]
-set file [open $::env(METAL_SPARES)]
+set file [open [expr { [info exists ::env(METAL_SPARES)] ? $::env(METAL_SPARES) : "/dev/null" }]]
 gets $file
-set ends {}
 while { [gets $file line] >= 0 } {
   set name [lindex [split $line \t] 0]
   set net [$block findNet $name]
@@ -54,7 +65,7 @@ foreach end $ends {
   set pin [get_pins $pin]
   set setup [get_property $pin slack_max]
   set hold [get_property $pin slack_min]
-  puts [format "PATH %s %s %s setup %.1f hold %.1f" $mode $corner $name $setup $hold]
+  puts [format "PATH %s %s %s setup %.1f hold %.1f" $mode $corner [expr { [info exists ::env(ECO_ENDPOINTS)] ? [lindex $end 1] : $name }] $setup $hold]
 }
 set pins [get_pins [lmap end $ends { lindex $end 1 }]]
 report_checks -path_delay max -to $pins -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
