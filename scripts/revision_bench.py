@@ -10,8 +10,8 @@ import sys
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "revision", "revision_tb.sv")
 
 
-def run(design, simulator, models, work, timeout):
-    """Run the REVISION bench on one design; return (passed, figure)."""
+def run(design, bench, top, simulator, models, work, timeout):
+    """Run a register bench on one design; return (passed, figure)."""
     view = "RTL" if design.endswith(".json") else design
     options = []
     if design.endswith(".json"):
@@ -21,7 +21,7 @@ def run(design, simulator, models, work, timeout):
         options = [f"+incdir+{os.path.join(root, path)}" for path in description["inc"]]
     else:
         sources = [os.path.abspath(design)]
-    for path in sources + models + [BENCH]:
+    for path in sources + models + [bench]:
         if not os.path.isfile(path):
             return False, f"cannot run on {view}: missing {path}"
 
@@ -31,7 +31,7 @@ def run(design, simulator, models, work, timeout):
         files.writelines(f"{option}\n" for option in options)
         files.writelines(f"-v {os.path.abspath(path)}\n" for path in models)
         files.writelines(f"{path}\n" for path in sources)
-        files.write(f"{os.path.abspath(BENCH)}\n--top-module revision_tb\n")
+        files.write(f"{os.path.abspath(bench)}\n--top-module {top}\n")
 
     log_path = os.path.join(work, "simulation.log")
     try:
@@ -51,8 +51,11 @@ def run(design, simulator, models, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Run the REVISION bench on the RTL (a design description) or on netlists.")
+        description="Run a register's own bench on the RTL (a design description) or on netlists.")
     parser.add_argument("designs", nargs="+", help="design description (.json) or flat netlist")
+    parser.add_argument("--bench", default=BENCH, help="bench file")
+    parser.add_argument("--top", default="revision_tb", help="bench top module")
+    parser.add_argument("--register", default="REVISION", help="register named in the verdict line")
     parser.add_argument("--simulator", required=True, help="four-state simulator command, given -f FILE_LIST")
     parser.add_argument("--model", action="append", default=[], help="cell or macro model")
     parser.add_argument("--work", default="build/checks-w256_m1/revision")
@@ -67,16 +70,16 @@ def main():
     failed = []
     for index, design in enumerate(args.designs):
         name = re.sub(r"\W+", "_", os.path.splitext(design)[0]).strip("_")
-        passed, figure = run(design, args.simulator, args.model, os.path.join(args.work, f"{index}_{name}"),
-                             args.timeout)
+        passed, figure = run(design, args.bench, args.top, args.simulator, args.model,
+                             os.path.join(args.work, f"{index}_{name}"), args.timeout)
         print(f"  {'pass' if passed else 'FAIL'}  {figure}")
         if not passed:
             failed.append(os.path.basename(design))
 
     if failed:
-        print(f"FAIL  REVISION bench fails on {', '.join(failed)} ({len(failed)} of {len(args.designs)})")
+        print(f"FAIL  {args.register} bench fails on {', '.join(failed)} ({len(failed)} of {len(args.designs)})")
         return 1
-    print(f"PASS  REVISION bench passes on {', '.join(os.path.basename(design) for design in args.designs)}")
+    print(f"PASS  {args.register} bench passes on {', '.join(os.path.basename(design) for design in args.designs)}")
     return 0
 
 
