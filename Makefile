@@ -9,6 +9,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/revision.mk
 include eco/metal_fix.mk
+include eco/error_at.mk
 include scripts/arrivals.mk
 include handoff/handoff.mk
 include handoff/views_check.mk
@@ -25,6 +26,7 @@ help:
 	@echo "make lint | bench | cases | model-test | model | synth | flow-place | equiv | early | flow-check | ci | signoff"
 	@echo "make eco-LEVEL | eco-checks-LEVEL | handoff | signoff-base | signoff-LEVEL | release"
 	@echo "make w256-TARGET | checks-mxu_seq_w256 | port-arrivals | m1-rtl | m1-synth | metal-fix | checks-mxu_seq_w256_m1"
+	@echo "make b2-rtl | b2-synth | error-at-eco | checks-mxu_seq_w256_b2"
 	@echo "  ECO levels: $(ECO_LEVELS)"
 
 # SIMULATION MODELS
@@ -75,6 +77,10 @@ signoff-ci:
 signoff-ci-w256:
 	signoff run signoff/mxu_seq_w256.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-w256
 
+.PHONY: signoff-ci-b2
+signoff-ci-b2: b2-rtl
+	signoff run signoff/mxu_seq_w256_b2.toml --only lock,design,bench -j 8 --out build/signoff/ci-b2
+
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run signoff/mxu_seq.toml --early $< --out build/signoff/early
 
@@ -83,7 +89,7 @@ early: $(FLOW_RESULTS)/3_place.def
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1; do \
+	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1 mxu_seq_w256_b2; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; exit $$status
 
@@ -122,6 +128,31 @@ checks-mxu_seq_w256_m1: m1-rtl
 
 checks-negative-mxu_seq_w256_m1: m1-rtl
 	$(MAKE) --no-print-directory checks-negative $(M1_VARS) $(M1_LAYOUT)
+
+# Revision 2 is an ECO on the metal fix's routed database, whose timing the
+# ECO's report compares with, so the metal fix is made whole first.
+.PHONY: signoff-mxu_seq_w256_b2 checks-mxu_seq_w256_b2 checks-negative-mxu_seq_w256_b2
+signoff-mxu_seq_w256_b2: b2-rtl
+	$(MAKE) --no-print-directory w256-flow-final
+	$(MAKE) --no-print-directory metal-fix
+	$(MAKE) --no-print-directory error-at-eco b2-synth
+	$(MAKE) --no-print-directory handoff-mxu_seq_w256_b2
+	status=0; signoff run signoff/mxu_seq_w256_b2.toml $(SIGNOFF_FLAGS) --out build/signoff/full-w256_b2 || status=1; \
+	$(MAKE) --no-print-directory checks-mxu_seq_w256_b2 || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq_w256_b2 || status=1; exit $$status
+
+B2_LAYOUT := LAYOUT_DB=build/w256_b2/results/6_final.odb
+
+checks-mxu_seq_w256_b2: b2-rtl
+	status=0; $(MAKE) --no-print-directory checks $(B2_VARS) $(B2_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory b2-error-at-netlists || status=1; \
+	$(MAKE) --no-print-directory port-arrivals ARRIVALS_DB=build/w256_b2/results/6_final.odb \
+	  ARRIVALS_NAME=mxu_seq_w256_b2 || status=1; exit $$status
+
+checks-negative-mxu_seq_w256_b2: b2-rtl
+	status=0; $(MAKE) --no-print-directory checks-negative $(B2_VARS) $(B2_LAYOUT) || status=1; \
+	$(MAKE) --no-print-directory port-arrivals-negative ARRIVALS_DB=build/w256_b2/results/6_final.odb \
+	  ARRIVALS_NAME=mxu_seq_w256_b2 || status=1; exit $$status
 
 # The release bars of every level: every check passes and nothing is open.
 release:
@@ -188,18 +219,43 @@ doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
 # SPARE MAP
 # The derivative's spare groups circled on a routed layout's picture, red
 # where every cell is free and yellow where a fix uses one. SPARE_MAP_AREA
-# (x0 y0 x1 y1 in um) gives a close-up.
+# (x0 y0 x1 y1 in um) gives a close-up, over which SPARE_MAP_NETS and
+# SPARE_MAP_CELLS draw a change's wires and new cells.
 SPARE_MAP_DEF   ?= build/w256/flow/results/6_final.def
 SPARE_MAP_IMAGE ?= build/w256/flow/final.png
 SPARE_MAP       ?= doc/spares_w256.png
 SPARE_MAP_AREA  ?=
+SPARE_MAP_WIDTH ?= 480
+SPARE_MAP_NETS  ?=
+SPARE_MAP_CELLS ?=
+SPARE_MAP_FLAGS = --width $(SPARE_MAP_WIDTH) $(if $(SPARE_MAP_AREA),--area $(SPARE_MAP_AREA)) \
+	$(if $(SPARE_MAP_NETS),--nets $(SPARE_MAP_NETS)) $(if $(SPARE_MAP_CELLS),--cells $(SPARE_MAP_CELLS)) \
+	$(if $(SPARE_MAP_NETS)$(SPARE_MAP_CELLS),$(METAL_LEFS:%=--lef %))
 
 .PHONY: spare-map
 spare-map: $(SPARE_MAP_IMAGE)
-	python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --image $(SPARE_MAP_IMAGE) --out $(SPARE_MAP) \
-	  $(if $(SPARE_MAP_AREA),--area $(SPARE_MAP_AREA))
+	python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --image $(SPARE_MAP_IMAGE) --out $(SPARE_MAP) $(SPARE_MAP_FLAGS)
 
-ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 synth flow-place flow-check place-checks equiv-place early
+# The metal fix and revision 2 in close-up with the wires of their changed
+# nets, and revision 2's spare map with its three new groups. Revision 2's
+# new cells come from the ECO's list, whose fill and decap are left out.
+.PHONY: metal-fix-map error-at-map spare-map-b2
+metal-fix-map:
+	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(METAL_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(METAL_DIR)/final.png \
+	  SPARE_MAP=doc/metal_fix_w256_m1.png SPARE_MAP_AREA="10 195 180 285" SPARE_MAP_WIDTH=720 \
+	  SPARE_MAP_NETS=$(METAL_WORK)/nets.txt
+
+error-at-map:
+	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(B2_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(B2_DIR)/final.png \
+	  SPARE_MAP=doc/error_at_w256_b2.png SPARE_MAP_AREA="45 256 160 285.4" SPARE_MAP_WIDTH=960 \
+	  SPARE_MAP_NETS=$(B2_WORK)/nets.txt SPARE_MAP_CELLS=$(B2_WORK)/added.tsv
+
+spare-map-b2:
+	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(B2_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(B2_DIR)/final.png \
+	  SPARE_MAP=doc/spares_w256_b2.png
+
+ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 synth flow-place flow-check place-checks \
+    equiv-place early
 
 # HOLD BUFFERS BY CAUSE
 # Each hold buffer of a routed database, with the hold path that it pads at

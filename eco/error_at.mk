@@ -85,7 +85,7 @@ b2-synth-netlist: b2-rtl
 
 $(B2_WORK)/cone.tcl: b2-synth-netlist eco/cone.py
 	@mkdir -p $(B2_WORK)
-	@python3 eco/cone.py $(B2_SYNTH) $(B2_REGISTERS:%=--register %) --input D --input ENA --tcl $@.tmp
+	@python3 eco/cone.py $(B2_SYNTH) $(B2_REGISTERS:%=--register %) --input D --input ENA --tcl $@.tmp > $(B2_WORK)/cone.log
 	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
 
 # CELLS
@@ -210,7 +210,7 @@ $(B2_DIR)/timing.txt: $(B2_RESULTS)/6_final.odb $(B2_RESULTS)/6_final.spef $(B2_
 
 B2_TIMING ?= $(B2_DIR)/timing.txt
 
-error-at-timing: $(B2_TIMING)
+error-at-timing: $(B2_TIMING) $(METAL_DIR)/timing.txt
 	@echo "whole design, worst slack in ps: start (metal fix), revision 2"
 	@join <(grep "^SLACK" $(METAL_DIR)/timing.txt | awk '{print $$2 "_" $$3 "_" $$4, $$NF}' | sort) \
 	  <(grep "^SLACK" $< | awk '{print $$2 "_" $$3 "_" $$4, $$NF}' | sort) | tr _ ' ' | column -t | sed 's/^/  /'

@@ -33,6 +33,13 @@ M1_HANDOFF_GDS    ?= build/w256_m1/results/6_final.gds
 M1_HANDOFF_PERIOD ?= 1150
 M1_HANDOFF_DIR    ?= build/handoff/mxu_seq_w256_m1
 
+# Its base-layer revision 2 is an ECO on the metal fix's routed database, by
+# the rules of eco/error_at.mk.
+B2_HANDOFF_DB     ?= build/w256_b2/results/6_final.odb
+B2_HANDOFF_GDS    ?= build/w256_b2/results/6_final.gds
+B2_HANDOFF_PERIOD ?= 1150
+B2_HANDOFF_DIR    ?= build/handoff/mxu_seq_w256_b2
+
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
 HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
@@ -137,6 +144,7 @@ $(eval $(call handoff_level,mxu_seq_eco,$(ECO_HANDOFF_DB),$(ECO_HANDOFF_GDS),$(E
 $(eval $(call handoff_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DB),$(GHZ_HANDOFF_GDS),$(GHZ_HANDOFF_PERIOD),$(GHZ_HANDOFF_DIR),$(BASE_MACROS)))
 $(eval $(call handoff_level,mxu_seq_w256,$(W256_HANDOFF_DB),$(W256_HANDOFF_GDS),$(W256_HANDOFF_PERIOD),$(W256_HANDOFF_DIR),$(W256_MACROS)))
 $(eval $(call handoff_level,mxu_seq_w256_m1,$(M1_HANDOFF_DB),$(M1_HANDOFF_GDS),$(M1_HANDOFF_PERIOD),$(M1_HANDOFF_DIR),$(W256_MACROS)))
+$(eval $(call handoff_level,mxu_seq_w256_b2,$(B2_HANDOFF_DB),$(B2_HANDOFF_GDS),$(B2_HANDOFF_PERIOD),$(B2_HANDOFF_DIR),$(W256_MACROS)))
 
 # The derivative's layout comes from its own make call, which decides whether
 # its database is stale.
@@ -144,4 +152,5 @@ $(W256_HANDOFF_GDS):
 	$(MAKE) --no-print-directory w256-flow-final
 
 .PHONY: handoff
-handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256 handoff-mxu_seq_w256_m1
+handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256 handoff-mxu_seq_w256_m1 \
+    handoff-mxu_seq_w256_b2

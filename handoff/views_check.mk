@@ -60,6 +60,7 @@ $(eval $(call views_check_level,mxu_seq_eco,$(ECO_HANDOFF_DIR),$(ECO_HANDOFF_PER
 $(eval $(call views_check_level,mxu_seq_1ghz,$(GHZ_HANDOFF_DIR),$(GHZ_HANDOFF_PERIOD)))
 $(eval $(call views_check_level,mxu_seq_w256,$(W256_HANDOFF_DIR),$(W256_HANDOFF_PERIOD)))
 $(eval $(call views_check_level,mxu_seq_w256_m1,$(M1_HANDOFF_DIR),$(M1_HANDOFF_PERIOD)))
+$(eval $(call views_check_level,mxu_seq_w256_b2,$(B2_HANDOFF_DIR),$(B2_HANDOFF_PERIOD)))
 
 # Every level runs, and the target fails if any fails.
 .PHONY: views-check views-check-negative
