@@ -10,7 +10,9 @@ layout (run 08) before netlist freeze. D1 to D5 were found in the plan of
 the derivative with wide weight macros (``mxu_seq_w256``), computed by hand
 before it was synthesized or laid out. M1 to M3 were found in the plan of
 the derivative's spare cells and its first metal fix (``mxu_seq_w256_m1``),
-before the spares were placed. Each fault below has a failing case, and the fix is now part
+before the spares were placed. B1 to B5 were found in the plan of the
+derivative's base-layer revision 2 (``mxu_seq_w256_b2``), an ECO on the
+metal fix's routed database, before its RTL was patched. Each fault below has a failing case, and the fix is now part
 of the specification and of *Josselin-SEQ ports and registers*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
@@ -325,6 +327,69 @@ in ``runs/``.
        spares, the nearest group 4 um from the registers it serves and the
        farthest 93 um.
      - the spare map in the specification, the fix's spare table in run 19
+   * - B1
+     - The metal fix drives ``REVISION`` bits 0, 8 and 16 through spare
+       gates on its read select. If those spares keep every connection,
+       revision 2 reads 0x00010101, or 0x00010301 once bit 9 is added, not
+       0x00010200.
+     - high
+     - Bit 0's and bit 8's gates take their group's tie-low net in place
+       of the read select, and bit 9 gains an OR with it. Each bit of the
+       metal-fix field stays driven through its own gate input from a tie.
+     - the ``ERROR_AT`` bench on the RTL and on the synthesized and final
+       netlists (``make b2-error-at-netlists``), ``equiv`` of
+       ``mxu_seq_w256_b2``
+   * - B2
+     - ``ISSUED`` after the sampling ``csr_clk`` edge depends on the
+       divider phase: a drop raised in the second ``clk`` cycle of a period
+       lands at the same edge as the next instruction's issue and reads
+       n+1, and one cycle earlier it reads n. A decoder error can come
+       while an earlier instruction still waits to issue, and three error
+       bits belong to no instruction. A bench that checks only "``ISSUED``
+       after the edge" passes on all of it.
+     - high
+     - The count is of issues in the ``clk`` cycles before the event's
+       cycle, the same on either phase. The specification gives, for each
+       error bit, which instruction the count points at, and that three
+       bits only date the event.
+     - ``tests/error_at/error_at_tb.sv`` (the same programs on both phases,
+       each error bit's count), an extra bench of the level's sign-off
+   * - B3
+     - Freeing sites takes fill and decap out, and ``placement`` fails on
+       any removed start cell that is not excepted. With ``base_layers``
+       not kept, a cell resized in place (a driver of a newly loaded net, a
+       ``scan_en`` buffer) passes ``placement`` and ``clock_tree``, and
+       ``cells_resized`` is only a figure.
+     - high
+     - ``[frozen]`` keeps ``base_layers`` and ``placement``, with the new
+       cells and the removed fill and decap under ``except`` as the ECO
+       script lists them, so any other resize or move fails.
+     - ``frozen`` of ``mxu_seq_w256_b2`` (run 20)
+   * - B4
+     - The ``csr_clk`` mean arrival at the north port registers stood at
+       +4.5 ps at FF against the 5 ps bound, with no delay chain to steer
+       it. A new leaf buffer would load a net that feeds the port
+       registers' leaves, and new wires beside the clock nets load them by
+       coupling: a first route of the ECO raised the csr_clk root and leaf
+       wires' capacitance by 10 to 30% and the north row to +5.6 ps.
+     - high
+     - The gate hangs off the leaf with the fewest ``csr_`` port registers
+       (every csr_clk leaf drives some), no buffer is added above a leaf,
+       and the routing keeps the tracks beside the port registers' clock
+       wires free on M3 and above. ``make port-arrivals`` runs on revision
+       2 in its check target.
+     - ``make port-arrivals`` on revision 2 (run 20)
+   * - B5
+     - The scan flops have no reset pin, so a gate enabled by the capture
+       condition alone never loads the reset value: after ``csr_aresetn``
+       alone following a capture the register keeps the old count, at
+       power-up it reads X until the first error, and ``equiv`` fails
+       against the resynthesized RTL, whose enable includes the reset.
+     - medium
+     - The gate's enable is the capture condition or the domain's reset
+       being active, as the resynthesis gives it.
+     - the ``ERROR_AT`` bench (power-up, ``csr_aresetn`` alone after a
+       capture), ``equiv`` of ``mxu_seq_w256_b2``
 
 Points taken without a failing case:
 

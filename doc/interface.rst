@@ -338,18 +338,27 @@ offset   name             type  content
 0x028    ``STALLED``      RO    ``clk`` cycles in which the head
                                 instruction could not issue
 0x02C    ``TILES``        RO    tiles shifted into the array
-0x040    ``REVISION``     RO    0x00010101 in ``mxu_seq_w256_m1``: [7:0]
-                                metal fix, [15:8] base layers, [23:16]
-                                variant, [31:24] 0. Unmapped at the other
+0x040    ``REVISION``     RO    [7:0] metal fix, [15:8] base layers,
+                                [23:16] variant, [31:24] 0: 0x00010101 in
+                                ``mxu_seq_w256_m1``, 0x00010200 in
+                                ``mxu_seq_w256_b2``. Unmapped at the other
                                 levels.
+0x044    ``ERROR_AT``     RO    in ``mxu_seq_w256_b2``: instructions issued
+                                before the ``clk`` cycle that raised the
+                                first error since ``ERROR`` was all clear.
+                                Reset 0. Unmapped at the other levels.
 =======  ===============  ====  ===========================================
 
-``REVISION`` exists only in the derivative's first metal fix
-(``mxu_seq_w256_m1``). The first and second steppings and the derivative
-without the fix (``mxu_seq_w256``) answer a read or write of 0x040 with
-SLVERR, and a read returns 0. Software tells the levels apart by reading
-0x040: SLVERR means a level without the register, and OKAY gives the
-variant, base layers and metal fix that it runs on.
+``REVISION`` exists in the derivative's first metal fix
+(``mxu_seq_w256_m1``) and in its base-layer revision 2
+(``mxu_seq_w256_b2``), and ``ERROR_AT`` in revision 2 alone. The other
+levels answer a read or write of 0x040 and 0x044 with SLVERR, and a read
+returns 0. Software tells the levels apart by reading 0x040: SLVERR means a
+level without the register, and OKAY gives the variant, base layers and
+metal fix that it runs on. ``ERROR_AT`` keeps the ``ISSUED`` count of the
+first error event after ``ERROR`` was all clear until every ``ERROR`` bit
+has been cleared. The specification's *The ERROR_AT register* gives the
+rules and, for each error bit, which instruction the count points at.
 
 ``csr_irq`` is high while any ``ERROR`` bit is set whose enable is set.
 
@@ -409,4 +418,15 @@ a transfer in the cycle a reset is        no transfer: the domain's valid
 asserted                                  and ready outputs are already low
 a transfer in the first cycle after a     taken normally
 reset is released
+an error event at the ``csr_clk`` edge    the event's bit stays set, and
+of the write that clears the last set     ``ERROR_AT`` takes its count
+``ERROR`` bits (``mxu_seq_w256_b2``)
+an error event at the edge of a write     ``ERROR_AT`` keeps its value
+that leaves an ``ERROR`` bit set
+an error event and an issue in the same   the issue is not counted in
+``clk`` cycle                             ``ERROR_AT``
+error events in both ``clk`` cycles of    ``ERROR_AT`` takes the count of
+one ``csr_clk`` period                    the first cycle
+a read of ``ERROR_AT`` at the edge that   the read returns the value from
+loads it                                  before
 ========================================  ==================================

@@ -1320,3 +1320,158 @@ the read select and bit 0's to a tie-low net. Its own changes then use
 spares that this fix left free (242 of the 280). A new set of base layers
 gives [15:8] its next value and starts [7:0] again at 0, and a new variant
 gives [23:16] its own value.
+
+Base-layer revision 2
+---------------------
+
+A fix that needs state needs new base layers. Revision 2 of the
+derivative's base layers, ``mxu_seq_w256_b2``, adds the ``ERROR_AT``
+register, and is made as an ECO on the routed database of the metal fix,
+so that everything the change does not need keeps its cells, places and
+wires. Its RTL is the derivative's with ``eco/revision.patch`` and then
+``eco/error_at.patch`` applied (``make b2-rtl``), and ``make b2-synth``
+resynthesizes it for the equivalence check.
+
+The ERROR_AT register
+~~~~~~~~~~~~~~~~~~~~~
+
+Base-layer revision 2 of the derivative, ``mxu_seq_w256_b2``, adds the
+read-only ``ERROR_AT`` register at offset 0x044, and its ``REVISION`` reads
+0x00010200 (variant 1, base layers 2, metal fix 0). ``ERROR`` tells software
+which errors came, and ``ERROR_AT`` tells it where the first of them came in
+the instruction stream, so a driver does not have to replay the stream to
+find it.
+
+``ERROR_AT`` holds the number of instructions issued in the ``clk`` cycles
+before the cycle in which the first error event since ``ERROR`` was all
+clear was raised. It counts as ``ISSUED`` does, from the same reset and with
+the same wrap, so it is the value that ``ISSUED`` had at that moment. An
+instruction issues in the cycle in which the issue unit's registers show it
+(the cycle I of *Array interface*), and an error is raised in the cycle in
+which its bit leaves the unit that detects it (table below).
+
+* The register is armed while every ``ERROR`` bit is clear. The first error
+  event loads it, and later events, of the same bit or of another, leave it
+  as it is.
+* It is armed again only when software has cleared every ``ERROR`` bit. A
+  write that leaves any bit set, whether it names only some of the set bits
+  or its byte strobes miss them, does not arm it.
+* An event sampled at the ``csr_clk`` edge of the write that clears the
+  last set bits is taken. Its bit stays set in ``ERROR``, because an event
+  wins over a clear of the same bit, and ``ERROR_AT`` is loaded with its
+  count.
+* A full clear arms the register but does not change it. Until the next
+  error it still reads the old count, so software reads ``ERROR_AT`` while
+  ``ERROR`` is not zero.
+* The count is taken in ``clk`` cycles, not at the ``csr_clk`` edge that
+  samples the event. An event in the first ``clk`` cycle of a ``csr_clk``
+  period gets ``ISSUED`` as it stood at the start of the period, and one in
+  the second cycle also counts an issue in the first. An issue in the
+  event's own cycle or later is not counted. The same program therefore
+  reads the same value whichever divider phase it starts in.
+* Events in both ``clk`` cycles of one period, with the register armed,
+  load the count of the first cycle.
+* ``csr_aresetn``, alone or at power-up, returns the register to 0, and it
+  is then armed, since ``ERROR`` is 0 too. ``rst_n`` alone leaves it as it
+  is, as it leaves ``ERROR`` and ``ISSUED``. Events during a reset of the
+  csr domain are lost, as for ``ERROR``.
+
+A write to ``ERROR_AT`` is ignored and answers OKAY, and address bits [1:0]
+are ignored. Every other offset answers as in the metal fix, with 0x048 and
+above SLVERR.
+
+What the count points at
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Six errors drop an instruction, and the count tells how far the stream had
+issued when it was dropped. The decoder drops its errors while the
+instructions ahead of it may still be waiting to issue, and the issue unit
+drops its errors at the head, where every instruction ahead has issued. The
+other three errors belong to no instruction, and their count only dates the
+event. Cycle numbers are ``clk`` cycles.
+
+==================  ================================  =====================================
+bit                 raised in                         the count
+==================  ================================  =====================================
+``err_opcode``,     T+1, where T is the cycle in      The instructions ahead that issued in
+``err_count``       which the decoder takes the       cycle T or earlier. The decoder's
+                    instruction                       record register and first stage can
+                                                      still hold the two instructions just
+                                                      ahead at T, and neither is counted,
+                                                      even the one in the record register
+                                                      that issues as the failing one is
+                                                      taken. The failing instruction is at
+                                                      most two issued instructions after
+                                                      the count, and exactly two when the
+                                                      three reach the decoder in
+                                                      consecutive cycles, as in a stream
+                                                      that flows without stalls.
+``err_range``       T+2, from the decoder's second    The instructions ahead that issued in
+                    stage                             cycle T+1 or earlier. Only the
+                                                      instruction in the record register
+                                                      at T+1 can be missing, so the failing
+                                                      one is at most one issued instruction
+                                                      after the count, and exactly one in a
+                                                      stream that flows without stalls.
+``err_reuse``,      the cycle after the issue unit    Exactly the instructions ahead of the
+``err_no_tile``,    drops the head, which is the      dropped one that issued. None behind
+``err_prefetch``    cycle in which it would have      it can issue before the cycle after.
+                    issued                            The dropped instruction comes right
+                                                      after the count-th issued one.
+``err_wt_last``     B+2, where B is the cycle in      Dates the event: issues in cycle B+1
+                    which the west port takes the     or earlier. The read-weights that
+                    beat (later while the fill        requested the tile is counted, but
+                    waits at a shifting group)        the count does not name it.
+``err_tag``         U+2, where U is the cycle in      Dates the event: issues in cycle U+1
+                    which ``ub_done`` is taken        or earlier.
+``err_array``       P+1, where P is the first cycle   Dates the event: issues in cycle P or
+                    in which the array does not take  earlier. The refused command's
+                    the command offered at the port   instruction issued four cycles before
+                                                      its command reached the port and is
+                                                      counted, together with whatever
+                                                      issued behind it since.
+==================  ================================  =====================================
+
+An instruction dropped by the decoder or the issue unit is never counted,
+by ``ISSUED`` or by ``ERROR_AT``. So after a decoder error a driver finds
+the failing instruction among those after the count-th issued one: it is
+the first instruction there that fails the decoder's checks, and no more
+than two (one for a range error) issued instructions lie before it.
+
+In the RTL the register is 32 scan flops on ``csr_clk`` behind one clock
+gate. The flops have no reset pin, so the gate is also open while the csr
+domain's reset is active, and the register loads 0 through D. The event's
+cycle needs no new ``clk`` flop: the event holding registers of *CSR events*
+already keep the first cycle's error and issue events, so an event of the
+first cycle loads ``ISSUED`` and one of the second cycle loads ``ISSUED``
+plus the held issue. The register is armed when ``ERROR``, after this
+edge's clear, has no bit set.
+
+REVISION in revision 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` reads 0x00010200: variant 1, base layers 2, metal fix 0. The
+metal fix's gates for bits 0 and 8 take their group's tie-low net where they
+took the read select, bit 16 keeps its OR, and bit 9 gains one, the ECO's
+new three-input OR with ``ERROR_AT``'s bit 9. Every bit of the metal-fix
+field [7:0] is still driven through a gate input that a strap holds at 0, so
+a metal fix on revision 2 sets that field by metal alone and reads
+0x00010201.
+
+What the ECO may change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* New cells, on free sites within about 30 um of the CSR registers in the
+  north strip, with the fill and decap cells there taken out and the open
+  sites filled again. No existing logic cell is removed, moved or resized,
+  and every existing cell keeps its master and place.
+* The nets that gain or lose a pin, routed alone around all other wiring,
+  which stays as it is. The tracks beside the port registers' clock wires
+  on M3 and above are kept free, so that the drop-in clock arrivals stand.
+* Three more spare groups of the derivative's kind, in the north strip
+  beside the CSR registers.
+
+Its sign-off keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+``base_layers``, ``placement`` and ``clock_tree`` against the metal fix's
+routed database, and every metal and via layer, with the ECO's new and
+removed cells and its changed nets as the only exceptions.
