@@ -47,7 +47,7 @@ error-at-netlists: $(CELL_ALIASES)
 B2_START        ?= build/w256_m1/results/6_final.odb
 B2_START_DEF    ?= $(B2_START:.odb=.def)
 B2_START_GDS    ?= $(B2_START:.odb=.gds)
-B2_THREADS      ?= 4
+B2_THREADS      ?= 8
 # How far (um) from the CSR registers' box the new cells may stand, how many
 # sites they keep from the existing cells, and how many of a row's M2 tracks
 # may carry a held wire over a new cell.
@@ -263,3 +263,14 @@ error-at-negative: $(B2_WORK)/route.def $(B2_RESULTS)/6_final.def $(B2_DIR)/timi
 error-at-clean:
 	rm -rf $(B2_WORK) $(B2_RESULTS) $(B2_STAGING) $(B2_FLOW_WORK) $(B2_DIR)/timing $(B2_DIR)/wires.txt \
 	  $(B2_DIR)/timing.txt $(B2_DIR)/mask_layers.txt
+
+# DRC WINDOWS OVER THE CHANGE
+# The sign-off's deck draws 116 of the die's windows a run; this lists those
+# of a run (B2_DRC_RUN, its drc folder) that lie over the CSR region of the
+# change, and fails when none does.
+B2_DRC_RUN  ?= build/signoff/full-w256_b2
+B2_DRC_AREA ?= 52 244 153 285.4
+
+.PHONY: error-at-drc-windows
+error-at-drc-windows:
+	python3 scripts/drc_windows.py $(B2_DRC_RUN)/drc $(B2_DRC_AREA)

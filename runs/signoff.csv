@@ -67,6 +67,23 @@ mxu_seq_w256,setup_slack_ns,0.099338
 mxu_seq_w256,synth_cells,18952
 mxu_seq_w256,timed_endpoints,35499
 mxu_seq_w256,wire_length_um,560719
+mxu_seq_w256_b2,bench_preload_busy_pct,100
+mxu_seq_w256_b2,bench_shift_latency_cycles,4
+mxu_seq_w256_b2,bench_stream_busy_pct,100
+mxu_seq_w256_b2,bench_tile_load_cycles,128
+mxu_seq_w256_b2,cell_area_um2,4479.72
+mxu_seq_w256_b2,core_area_um2,52666.9
+mxu_seq_w256_b2,die_area_um2,54308.6
+mxu_seq_w256_b2,excepted_endpoints,12
+mxu_seq_w256_b2,exceptions,6
+mxu_seq_w256_b2,hold_slack_ns,0.008277
+mxu_seq_w256_b2,max_delays_ns,1.15
+mxu_seq_w256_b2,period_ns,1.15
+mxu_seq_w256_b2,power_mw,104.447
+mxu_seq_w256_b2,setup_slack_ns,0.099338
+mxu_seq_w256_b2,synth_cells,19206
+mxu_seq_w256_b2,timed_endpoints,35629
+mxu_seq_w256_b2,wire_length_um,565628
 mxu_seq_w256_m1,bench_preload_busy_pct,100
 mxu_seq_w256_m1,bench_shift_latency_cycles,4
 mxu_seq_w256_m1,bench_stream_busy_pct,100
