@@ -51,15 +51,44 @@ level                 ``clk``       stepping  database as built           masks
                                     metal     routed again, no cell       M7 and V1 to V6
                                     fix       added, moved or resized     masks
                                               (run 19)
+``mxu_seq_w256_b2``   1.15 ns       deriv-    the metal fix with 304      the fix's, with
+                      (870 MHz)     ative,    cells added by an ECO on    new masks on
+                                    base      its routed database, 280    the cell and
+                                    layers 2  fill and decap cells taken  local layers,
+                                              out, 418 nets routed        M1 to M7 and
+                                              again, no other cell or     V0 to V6
+                                              wire changed (run 20)
 ====================  ============  ========  ==========================  ==============
 
 The first and second steppings carry no spare cells, so a functional fix
 to them needs new base layers. The derivative carries 28 spare groups, and
 its first metal fix, ``mxu_seq_w256_m1``, adds the read-only ``REVISION``
-register at 0x040 (0x00010101) in metal alone. Software tells the levels
-apart by reading 0x040: the steppings and the derivative without the fix
-answer SLVERR, and the fix answers OKAY with its variant (1), base layers
-(1) and metal fix (1).
+register at 0x040 (0x00010101) in metal alone. Its base-layer revision 2,
+``mxu_seq_w256_b2``, adds the ``ERROR_AT`` register at 0x044, which needs
+state and so new base layers, and reads 0x00010200 at 0x040.
+
+Every level answers 0x4A534551 at 0x000 (``ID``). Software reads
+``REVISION`` at 0x040 first: SLVERR means a level without it, and OKAY
+gives the variant, base layers and metal fix. It uses ``ERROR_AT`` only
+where ``REVISION`` shows base layers 2 or later of variant 1, rather than
+probing 0x044. The two steppings and the derivative before its fix read
+alike in every register, and the steppings are one silicon but for two
+implant masks, so those four levels are told apart by the chip's part
+marking, not by software.
+
+====================  ===========  =========================  =====================
+level                 0x000        0x040 (``REVISION``)       0x044 (``ERROR_AT``)
+====================  ===========  =========================  =====================
+``mxu_seq``           0x4A534551   SLVERR, data 0             SLVERR, data 0
+``mxu_seq_eco``       0x4A534551   SLVERR, data 0             SLVERR, data 0
+``mxu_seq_1ghz``      0x4A534551   SLVERR, data 0             SLVERR, data 0
+``mxu_seq_w256``      0x4A534551   SLVERR, data 0             SLVERR, data 0
+``mxu_seq_w256_m1``   0x4A534551   OKAY, 0x00010101           SLVERR, data 0
+``mxu_seq_w256_b2``   0x4A534551   OKAY, 0x00010200           OKAY, the count
+====================  ===========  =========================  =====================
+
+A metal fix on revision 2 changes only the metal-fix field, so it reads
+0x00010201, and software that keys on the base-layers field keeps working.
 
 ``mxu_seq_eco`` and ``mxu_seq_1ghz`` are two speed grades of one silicon:
 the same DEF, netlist and GDS, judged at two periods, each with its own
@@ -485,6 +514,57 @@ checks-mxu_seq_w256_m1``). The chip's floorplan, tree, power and scan need
 nothing new. Its views are in ``views/mxu_seq_w256_m1/``: every data port
 agrees with flat timing within 0.91 ps, and the reset pins differ as at the
 other levels (up to 246.0 ps at SS).
+
+Base-layer revision 2 of the derivative
+---------------------------------------
+
+``mxu_seq_w256_b2`` is the metal fix's routed database with the
+``ERROR_AT`` register added by ``make error-at-eco`` (specification,
+*Base-layer revision 2*). It keeps the fix's ports, pins, outline, every
+existing cell's master and place, the clock tree and every wire outside the
+ECO's 418 nets, which the sign-off's ``frozen`` check compares with the
+fix's routed DEF. The ECO adds 304 cells within 30 um of the CSR registers
+in the north strip (271 of the register and its decode, 33 in three new
+spare groups) and 455 fill and decap cells, and takes out 280 fill and decap
+cells. Its GDS differs from the fix's on the cell and local layers (gate,
+gate cut, active, LIG, LISD, SDT and the LVT and SLVT implants), on M1 to M7
+and on V0 to V6, and on no well, fin, select, V7 to V9, M8 or M9 layer
+(``make error-at-masks``). The chip needs new masks for those layers alone.
+
+The register's 32 flops hang off one gate (``ICGx8DC``) on the ``csr_clk``
+leaf with the fewest ``csr_`` port registers (four; every leaf of that tree
+drives some), beside the leaf's buffer, and no buffer is added to the tree.
+The ECO routes its nets with the tracks beside the port registers' clock
+wires kept free on M3 and above, because a first route without that raised
+the ``csr_clk`` root and leaf wires' capacitance by 10 to 30% and the north
+row to +5.6 ps. The mean arrivals at the port registers against the first
+stepping's, extracted (``make port-arrivals``, run 20):
+
+=====  =========  =====================  =====================
+edge   clock      metal fix SS/TT/FF     revision 2 SS/TT/FF
+=====  =========  =====================  =====================
+west   ``clk``    -1.7 / -2.1 / -1.9     -1.7 / -2.1 / -1.9
+north  ``clk``    +0.6 / -0.8 / -1.3     +0.6 / -0.8 / -1.3
+north  csr_clk    +1.4 / +3.4 / +4.5     +2.1 / +3.9 / +4.9
+south  ``clk``    -1.1 / 0.0 / +0.6      -1.1 / 0.0 / +0.6
+east   ``clk``    -0.5 / +0.3 / +1.0     -0.5 / +0.3 / +1.0
+=====  =========  =====================  =====================
+
+The north ``csr_clk`` row is 0.1 ps inside the 5 ps bound at FF. A chip
+that swaps revision 2 in for the first stepping needs no rebalancing, but a
+later change that loads that tree again would cross the bound, since the
+tree has no delay chain to steer.
+
+The new flops join the scan chains at their ends, between each chain's
+output driver and its ``scan_out`` port, four to a chain, so no chain takes
+a detour from its own region:
+
+=========  ==========  ============  ===============================
+chains     flops each  shifted data  metal fix
+=========  ==========  ============  ===============================
+0 to 3     890         not inverted  886, not inverted
+4 to 7     889         inverted      885, inverted
+=========  ==========  ============  ===============================
 
 Estimates
 ---------

@@ -201,3 +201,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - n/a
      - 0
      - 27,575 (52.36%)
+   * - `20 <20-base-layer-revision-2.rst>`_
+     - c68ee97
+     - ``mxu_seq_w256_b2``: the ``ERROR_AT`` register by an ECO on the metal fix's routed database, 304 cells added, 418 nets routed alone; the whole sign-off (PASS, ``frozen`` on base layers, placement, clock tree and every metal and via layer, recorded), its own checks and ``port-arrivals``
+     - 0 (worst +99.3)
+     - 0
+     - +8.3 (FF)
+     - n/a
+     - 0
+     - 27,611 (52.43%)

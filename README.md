@@ -7,7 +7,8 @@ takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
 256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
-steppings and a derivative with its first metal fix, five levels in all. The first stepping is the
+steppings and a derivative with its first metal fix and its base-layer
+revision 2, six levels in all. The first stepping is the
 base layout at 1.15 ns (870 MHz, `mxu_seq`). The second stepping is one
 database, the base with 374 cells swapped to SLVT in place by a timing ECO
 on its routed database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and
@@ -19,7 +20,11 @@ same outline, every pin where the first stepping has it and its port
 registers clocked within 5 ps of the first stepping's. It carries 28 groups
 of spare cells, and its first metal fix (`mxu_seq_w256_m1`, 1.15 ns) adds
 the read-only `REVISION` register (0x00010101 at 0x040) in metal and via
-layers alone. The steppings carry no spares.
+layers alone. Its base-layer revision 2 (`mxu_seq_w256_b2`, 1.15 ns) adds
+the read-only `ERROR_AT` register (0x044), which tells software where in
+the instruction stream the first error came, as an ECO on the metal fix's
+routed database, and reads 0x00010200 at 0x040. The steppings carry no
+spares.
 
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
@@ -31,7 +36,11 @@ layers alone. The steppings carry no spares.
 
 ![Close-up of the north strip of the metal fix of run 19, the five spare groups that it uses circled in yellow](doc/metal_fix_w256_m1.png)
 
-*The north part of the metal fix `mxu_seq_w256_m1` of run 19 (commit 277051e): the groups whose spares it connects in yellow, drawn with `make spare-map` on the fix's DEF.*
+*The north part of the metal fix `mxu_seq_w256_m1` of run 19 (commit 277051e): the wires of its 73 nets in white and the groups whose spares it connects in yellow, drawn with `make metal-fix-map` on the fix's DEF.*
+
+![Close-up of the north strip of revision 2 of run 20: the new cells in orange among the CSR registers, the changed nets' wires in white, the three new spare groups circled in red](doc/error_at_w256_b2.png)
+
+*The north strip of revision 2 `mxu_seq_w256_b2` of run 20 (commit B2_COMMIT): its 304 new cells in orange (fill and decap left out), the wires of its 418 changed nets in white and its three new spare groups in red, drawn with `make error-at-map` on its DEF.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
 and register in [the ports and registers note](doc/interface.rst), the
@@ -53,7 +62,11 @@ stepping's pins and outline included (run 19), and
 `make checks-mxu_seq_w256` and `make port-arrivals` pass. Its metal fix
 gives SIGNOFF PASS at 1.15 ns as `mxu_seq_w256_m1`, its `frozen` check
 against the spared derivative on every metal and via layer included
-(run 19), and `make checks-mxu_seq_w256_m1` passes. At every level the project's check of
+(run 19), and `make checks-mxu_seq_w256_m1` passes. Its base-layer
+revision 2 gives SIGNOFF PASS at 1.15 ns as `mxu_seq_w256_b2`, its `frozen`
+check against the metal fix on the base layers, placement, clock tree and
+every metal and via layer included (run 20), and
+`make checks-mxu_seq_w256_b2` passes. At every level the project's check of
 the Liberty views against flat timing fails on the two reset pins (below),
 so the design is not signed off as a whole while that miss stands.
 
@@ -87,6 +100,7 @@ the two reset pins at every level, so the run ended with a failure
 | `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
 | `mxu_seq_w256` | derivative, spared | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks, port-register arrivals | the same |
 | `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists | the same |
+| `mxu_seq_w256_b2` | derivative, base layers 2 | 1.15 ns | SIGNOFF PASS (`frozen` on base layers, placement, clock tree and every metal and via layer, `faults` included), own checks, `ERROR_AT` on both netlists | the same; north `csr_clk` port registers 0.1 ps inside the arrival bound |
 
 The derivative is its own routed database (`build/w256/flow`, DEF md5
 78d02244...) and its own mask set on every layer, with the first
@@ -94,15 +108,22 @@ stepping's outline and pins, and 28 spare groups in its base layers. Its
 metal fix is that database with 38 spares and their ties connected and 73
 nets routed again (`build/w256_m1/results`, DEF md5 75aaff0d...), with the
 derivative's base layers and new masks for M2 to M7 and V1 to V6 alone
-(`make metal-fix-masks`). Software tells the levels apart by reading
-0x040: every level but the fix answers SLVERR, and the fix answers
-0x00010101 (variant 1, base layers 1, metal fix 1). The scan chains of
-both (run 19, `make checks-mxu_seq_w256`):
+(`make metal-fix-masks`). Revision 2 is the fix's database with 304 cells
+added on sites freed of fill and decap near the CSR registers and 418 nets
+routed again (`build/w256_b2/results`, DEF md5 7026f342...), with new masks
+on the cell and local layers, M1 to M7 and V0 to V6, and none on the wells,
+fins, selects or M8 and M9 (`make error-at-masks`). Software tells the
+levels apart by reading 0x040: the steppings and the derivative answer
+SLVERR, the fix 0x00010101 (variant 1, base layers 1, metal fix 1) and
+revision 2 0x00010200 (base layers 2, metal fix 0), which alone answers
+0x044 (`ERROR_AT`). The scan chains of the derivative and its fix (run 19,
+`make checks-mxu_seq_w256`), and of revision 2 (run 20), which adds four
+flops at the end of each:
 
 | chains | flops each | shifted data | first stepping |
 |---|---|---|---|
-| 0 to 3 | 886 | not inverted | 897, inverted |
-| 4 to 7 | 885 | inverted | 896, not inverted |
+| 0 to 3 | 886 (890 in revision 2) | not inverted | 897, inverted |
+| 4 to 7 | 885 (889 in revision 2) | inverted | 896, not inverted |
 
 Netlist freeze is at commit 21d631b. From there the RTL, the netlist
 function, all flops, macro placement, pins and the clock-tree topology are
@@ -121,8 +142,10 @@ freeze at 5b92021 (run 18), because a chip team needs a block that takes a
 metal fix and drops in without rebalancing its tree. Release 1.3's
 derivative is still rebuilt from 62c9242. The metal fix's RTL is the
 derivative's with `eco/revision.patch`, and its database is the frozen
-derivative's, changed by `make metal-fix` alone. None of these touches the
-first stepping's RTL, netlist or layout.
+derivative's, changed by `make metal-fix` alone. Revision 2's RTL adds
+`eco/error_at.patch`, and its database is the metal fix's, changed by
+`make error-at-eco` alone. None of these touches the first stepping's RTL,
+netlist or layout.
 
 Closed:
 
@@ -171,7 +194,21 @@ Closed:
   the patch), and the fix made from 38 spares with its 73 nets routed
   alone around every other wire and spliced into the DEF, proved by
   `frozen` on every metal and via layer, `equiv` and `rtl`; its views and
-  own checks.
+  own checks,
+* the derivative's base-layer revision 2 (run 20): the `ERROR_AT`
+  register as a second patch with its own bench of 861 checks (on the RTL
+  in the sign-off, on both netlists in `make b2-error-at-netlists`, and a
+  `[[fault]]` that captures at every error), the model and the
+  specification's count for each error bit; the ECO on the metal fix's
+  routed database that copies the register's cone from the resynthesized
+  netlist, adds 304 cells within 30 um of the CSR registers on sites freed
+  of fill and decap, hangs the clock gate off a `csr_clk` leaf with no new
+  tree buffer, joins four flops to each chain, restraps `REVISION` to
+  0x00010200, adds three spare groups, and routes its 418 nets alone with
+  the port registers' clock tracks kept free, proved by `frozen` (base
+  layers, placement and clock tree with the ECO's cells excepted, every
+  metal and via layer), `equiv` and `rtl`; its views, own checks and
+  negative cases.
 
 Open:
 
@@ -235,6 +272,15 @@ Open:
   within about 50 um. The `[[fault]]` that leaves the patch out is judged
   on the synthesized netlist alone, because a final netlist without the
   patch would mean making the whole fix again.
+* Revision 2's north `csr_clk` port registers land 4.9 ps after the first
+  stepping's at FF, 0.1 ps inside the 5 ps bound. Every `csr_clk` leaf
+  drives `csr_` port registers, so the clock gate hangs off the leaf with
+  the fewest (four), and the plan's knob of moving other CSR registers
+  onto that leaf made the row worse (+5.2 ps with six moved, run 20).
+* Revision 2's `[[fault]]` is judged on the synthesized netlist alone, as
+  the metal fix's is. After a full clear `ERROR_AT` keeps its old count
+  until the next error; the specification says so, and software reads it
+  while `ERROR` is not zero.
 * The channels' soft blockages stay in the first stepping's database after
   placement, and later legalization moves cells out of them (run 18). The
   derivative removes them; the frozen steppings keep them.
@@ -253,37 +299,40 @@ that `make signoff` rebuilds at 26fa2cc (run 19, recorded at e2eb56e),
 with its own checks from `make checks-mxu_seq_w256`. Its metal fix: the
 whole sign-off run of `mxu_seq_w256_m1` on the database that
 `make metal-fix` makes from it at 5e79e65 (run 19, recorded at 277051e),
-with its own checks from `make checks-mxu_seq_w256_m1`. The derivative of
+with its own checks from `make checks-mxu_seq_w256_m1`. Its revision 2:
+the whole sign-off run of `mxu_seq_w256_b2` on the database that
+`make error-at-eco` makes from the metal fix's (run 20, recorded at
+c68ee97), with its own checks from `make checks-mxu_seq_w256_b2`. The derivative of
 release 1.3 is run 18. The `shift` setup and the port register skew of the
 first stepping are those of the whole runs of a clean checkout of 41c7e5b
 (run 15 says where the +4,238 ps given before came from). Slack is in the
 `func` mode unless named.
 
-| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | source |
-|---|---|---|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | same |
-| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | sign-off clocks |
-| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | `make port-arrivals` |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | `make eco-checks-LEVEL`, sign-off frozen |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | source |
+|---|---|---|---|---|---|---|---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | +230.5, +277.7 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | +27.9, +14.8, +8.3 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | +4,204.4 ps, +9.1 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | 295.7 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | 327.3 ps (the 32 gated flops) | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | sign-off clocks |
+| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | `make port-arrivals` |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | 304 cells added (271 of the register, 33 spares), 280 fill and decap cells out and 455 in; 0 resized or moved | `make eco-checks-LEVEL`, sign-off frozen |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | 100% (713 lines, 324 branches) with the `ERROR_AT` bench; 99.7% and 99.4% by the locked testbench alone | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 (29 of 30 by the locked testbench alone, the other caught by the `ERROR_AT` bench) | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | 19,206 after synthesis of the patched RTL, 29,119 routed | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
 
 Run 18 gave the derivative of release 1.3 +56.3 ps of setup at SS, +8.0 ps
 of hold at FF, 57.4 ps of skew, 24.3 ps of port register skew and its port
@@ -300,7 +349,8 @@ It runs the reference model's tests, regenerates the bench cases and checks
 that they are unchanged, runs the sign-off command on the lock, the design
 description, the bench, the coverage and the mutants of the first stepping
 and of the derivative, and on the lock, the design description and the
-bench of the metal fix (on its patched RTL), synthesizes the RTL, runs the flow
+bench of the metal fix and of revision 2 (each on its patched RTL),
+synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
@@ -323,7 +373,7 @@ Other targets:
 | `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
 | `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of all five levels, into `build/handoff/` |
+| `make handoff` | the hand-off views of all six levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
 | `make w256-TARGET` | any target above for the derivative, into `build/w256/` (`make w256-flow-final`, `make w256-bench`, `make w256-synth`, `make w256-equiv`, `make w256-hold-causes`, `make w256-congestion-map`, `make w256-doc-pictures`) |
 | `make checks-mxu_seq_w256`, `make checks-negative-mxu_seq_w256` | the derivative's own checks, and each on a spoiled input |
@@ -333,10 +383,15 @@ Other targets:
 | `make m1-revision-bench`, `make m1-revision-netlists` | the `REVISION` bench on the patched RTL, and on the fix's synthesized and final netlists |
 | `make metal-fix`, `make metal-fix-timing`, `make metal-fix-masks`, `make metal-fix-except`, `make metal-fix-negative` | the metal fix on the derivative's routed database into `build/w256_m1/`, the new paths' slack, the GDS layers that changed, the `except` list of its `frozen` table, and each of its stops on a spoiled input |
 | `make checks-mxu_seq_w256_m1`, `make checks-negative-mxu_seq_w256_m1` | the fix's own checks (those of `make checks`, the `REVISION` bench on both netlists and the port-register arrivals), and each on a spoiled input |
+| `make b2-rtl`, `make b2-synth`, `make b2-equiv`, `make b2-bench` | revision 2's RTL (the derivative's copy with `eco/revision.patch` and `eco/error_at.patch`, in `build/w256_b2/rtl/`), its synthesis, its equivalence and the twelve bench runs on it |
+| `make b2-error-at-bench`, `make b2-error-at-netlists` | the `ERROR_AT` bench on the patched RTL, and on revision 2's synthesized and final netlists |
+| `make error-at-eco`, `make error-at-timing`, `make error-at-masks`, `make error-at-except`, `make error-at-negative` | revision 2 as an ECO on the metal fix's routed database into `build/w256_b2/`, the paths of the change against setup at SS and 6 ps of hold at FF, the GDS layers that changed, the `except` list of its `frozen` table, and each of its stops on a spoiled input |
+| `make checks-mxu_seq_w256_b2`, `make checks-negative-mxu_seq_w256_b2` | revision 2's own checks (those of `make checks`, the `ERROR_AT` bench on both netlists and the port-register arrivals), and each on a spoiled input |
+| `make metal-fix-map`, `make error-at-map`, `make spare-map-b2` | the close-ups of the metal fix and of revision 2 with their changed nets' wires and new cells, and revision 2's spare map |
 | `make w256-frozen-start` | the start of the derivative's `frozen` check: the first stepping's routed DEF without its weight macros |
 | `make timing-at-PERIOD`, `make w256-timing-at-PERIOD` | a routed database timed in every mode and corner at PERIOD ps with no ECO round, TNS included |
-| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
-| `make signoff` | all five levels from a clean checkout, as the targets above |
+| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1`, `make signoff-mxu_seq_w256_b2` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
+| `make signoff` | all six levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
@@ -347,8 +402,9 @@ Hand-off views
 `make handoff` writes each level's views from its routed database into
 `build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns), the
 second stepping at 1.11 ns (`mxu_seq_eco`) and at 1.00 ns
-(`mxu_seq_1ghz`), the derivative (`mxu_seq_w256`, 1.15 ns) and its metal
-fix (`mxu_seq_w256_m1`, 1.15 ns), in about a minute for each. The two levels of the
+(`mxu_seq_1ghz`), the derivative (`mxu_seq_w256`, 1.15 ns), its metal
+fix (`mxu_seq_w256_m1`, 1.15 ns) and its revision 2 (`mxu_seq_w256_b2`,
+1.15 ns), in about a minute for each. The two levels of the
 second stepping have the same database, GDS and abstract, and timing
 views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
@@ -377,7 +433,8 @@ description, logs in `build/checks-w256/` and pending rows of its own
 (`NAME_mxu_seq_w256`). `make checks-mxu_seq_w256_m1` runs them on the metal
 fix's database with the patched RTL (logs in `build/checks-w256_m1/`), and
 adds the `REVISION` bench on the fix's synthesized and final netlists and
-the port-register arrivals.
+the port-register arrivals. `make checks-mxu_seq_w256_b2` does the same for
+revision 2 with the `ERROR_AT` bench (logs in `build/checks-w256_b2/`).
 
 | target | judges | limit |
 |---|---|---|
@@ -388,6 +445,7 @@ the port-register arrivals.
 | `check-vt` | SLVT share of the standard cells | 28% |
 | `port-arrivals` | mean `clk` and `csr_clk` arrival at each edge's port registers against the first stepping's, both extracted as the sign-off extracts them, at SS, TT and FF | 5 ps |
 | `revision-netlists` | the `REVISION` bench (value and OKAY, a write ignored, byte offsets, neighbouring offsets SLVERR) on the fix's synthesized and final netlists | every check |
+| `error-at-netlists` | the `ERROR_AT` bench (first capture, clears, the event at a clear's edge, both divider phases, each error bit's count, resets, writes, byte offsets, neighbouring offsets, `REVISION` 0x00010200) on revision 2's synthesized and final netlists | all 861 checks |
 | `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS, TT and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
 
 A check that misses keeps a row under its own key in `signoff/pending` with
@@ -455,7 +513,8 @@ The project needs:
 * OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD
   for pictures and extraction, ImageMagick's `convert` for the README's
   pictures, Verilator 5, rumur, Python 3 with pytest (and with the klayout module for
-  `make eco-masks-LEVEL` and `make metal-fix-masks`), jq, GNU patch and GNU make.
+  `make eco-masks-LEVEL`, `make metal-fix-masks` and `make error-at-masks`), jq, GNU patch
+  and GNU make.
 
 `.ci/run` installs the Debian and Python packages that CI needs.
 
@@ -466,17 +525,17 @@ Repository
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module a file; `rtl/w256/` holds the derivative's weight FIFO, wide slice and macro wrapper |
 | `macros/` | simulation models of the three SRAM macros |
-| `design.json`, `design_w256.json`, `design_w256_m1.json` | the design descriptions of the steppings, of the derivative and of its metal fix (the patched copy in `build/w256_m1/rtl/`) |
+| `design.json`, `design_w256.json`, `design_w256_m1.json`, `design_w256_b2.json` | the design descriptions of the steppings, of the derivative, of its metal fix (the patched copy in `build/w256_m1/rtl/`) and of its revision 2 (in `build/w256_b2/rtl/`) |
 | `tb/` | the self-checking testbench and its neighbour models |
 | `model/` | the Python reference model, the bench case generator and the Murphi models |
 | `tests/cases/` | bench cases generated by `model/gen_cases.py` |
-| `tests/revision/`, `tests/faults/` | the `REVISION` bench of the metal fix, and the patch of its `[[fault]]` |
+| `tests/revision/`, `tests/error_at/`, `tests/faults/` | the `REVISION` bench of the metal fix, the `ERROR_AT` bench of revision 2, and the patches of their `[[fault]]` tables |
 | `constraints/` | the SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, scan, clock tree and routing scripts and the flow settings; `flow/w256/` the derivative's settings, floorplan, placement hook, spare groups and clock targets |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the specification's limits and the open items |
 | `runs/` | the table of layout runs and a record of each that decided something |
-| `eco/` | the timing ECO's rounds, its make rules and its own checks; the metal fix's RTL patch and its scripts (`revision.*`, `metal_*`) |
+| `eco/` | the timing ECO's rounds, its make rules and its own checks; the metal fix's RTL patch and its scripts (`revision.*`, `metal_*`); revision 2's RTL patch, cone extraction and ECO (`error_at*`, `cone.py`), which reuses the metal fix's route, splice and timing scripts |
 | `handoff/` | the scripts and make rules of the hand-off views |
 | `views/` | the committed hand-off views: abstract, timing models and SDCs |
 | `tools/` | everything that names the team's tools |
