@@ -1469,7 +1469,14 @@ What the ECO may change
   which stays as it is. The tracks beside the port registers' clock wires
   on M3 and above are kept free, so that the drop-in clock arrivals stand.
 * Three more spare groups of the derivative's kind, in the north strip
-  beside the CSR registers.
+  beside the CSR registers, at (60.1, 280.0), (97.4, 274.6) and
+  (140.1, 280.0) um, so that a metal fix on revision 2 finds spares within
+  about 40 um of every CSR register (31 groups in all).
+
+.. figure:: spares_w256_b2.png
+
+   Revision 2 of run 20 with its 31 spare groups circled, the three new
+   ones in the north strip, drawn with ``make spare-map-b2``.
 
 Its sign-off keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 ``base_layers``, ``placement`` and ``clock_tree`` against the metal fix's
