@@ -1,5 +1,5 @@
 20: base-layer revision 2 of the derivative
-==========================================
+===========================================
 
 ``mxu_seq_w256_b2`` adds the ``ERROR_AT`` register to the derivative as an
 ECO on the metal fix's routed database (run 19). ``make error-at-eco``
