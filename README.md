@@ -40,7 +40,7 @@ spares.
 
 ![Close-up of the north strip of revision 2 of run 20: the new cells in orange among the CSR registers, the changed nets' wires in white, the three new spare groups circled in red](doc/error_at_w256_b2.png)
 
-*The north strip of revision 2 `mxu_seq_w256_b2` of run 20 (commit B2_COMMIT): its 304 new cells in orange (fill and decap left out), the wires of its 418 changed nets in white and its three new spare groups in red, drawn with `make error-at-map` on its DEF.*
+*The north strip of revision 2 `mxu_seq_w256_b2` of run 20 (commit c68ee97): its 304 new cells in orange (fill and decap left out), the wires of its 418 changed nets in white and its three new spare groups in red, drawn with `make error-at-map` on its DEF.*
 
 The behaviour is in [the specification](doc/specification.rst), every port
 and register in [the ports and registers note](doc/interface.rst), the
@@ -70,28 +70,28 @@ every metal and via layer included (run 20), and
 the Liberty views against flat timing fails on the two reset pins (below),
 so the design is not signed off as a whole while that miss stands.
 
-Release 1.4 is commit efd7fcf (later commits change documents only). It
-adds the spared derivative and its first metal fix to the levels of
-release 1.3 (62c9242), whose steppings it leaves byte for byte as they
-were, and whose derivative is still rebuilt from 62c9242. On a clean clone
-of efd7fcf with an empty HOME, `make release` built the first stepping,
-the second stepping once, the spared derivative and its metal fix to GDS
-with the views of all five levels in 87 minutes, beside a DRC draw and a
-CI run. Their synthesized netlists, DEFs and routed netlists came out byte
-for byte as in the working build (first stepping 51b3fc5c, 6c0e08f7 and
-81c1c0e3, second stepping defbebbd and b2923b92, derivative 04aeb9e2,
-78d02244 and a302e7ac, metal fix 38938122, 75aaff0d and 04d61339), all 30
-committed view files equal the rebuilt ones, and the GDS files differ from
-the working build's only in the dates of their library and structure
-records. It printed every figure of the table below again. Under the
-release bars, which take no pending row, all five levels gave SIGNOFF
-PASS: `mxu_seq` (29 passed), `mxu_seq_eco` (30, `frozen` included),
-`mxu_seq_1ghz` (30), `mxu_seq_w256` (30, `frozen` included) and
-`mxu_seq_w256_m1` (31, `frozen` and `faults` included). `make checks`,
-`make eco-checks-LEVEL`, `make checks-mxu_seq_w256`, `make port-arrivals`
-and `make checks-mxu_seq_w256_m1` passed, and `make views-check` failed on
-the two reset pins at every level, so the run ended with a failure
-(exit 2).
+Release 1.5 is commit c68ee97 (later commits change documents only). It
+adds the derivative's base-layer revision 2 to the levels of release 1.4
+(efd7fcf), whose five levels it leaves byte for byte as they were. On a
+clean clone of c68ee97 with an empty HOME, `make release` built the first
+stepping, the second stepping once, the spared derivative, its metal fix
+and its revision 2 to GDS with the views of all six levels in 84 minutes,
+beside a CI run. Their synthesized netlists, DEFs and routed netlists came
+out byte for byte as in the working build (first stepping 51b3fc5c,
+6c0e08f7 and 81c1c0e3, second stepping defbebbd and b2923b92, derivative
+04aeb9e2, 78d02244 and a302e7ac, metal fix 38938122, 75aaff0d and
+04d61339, revision 2 2fbbc0f7, 7026f342 and 2b716b84), all 36 committed
+view files equal the rebuilt ones, and the GDS files differ from the
+working build's only in the dates of their library and structure records.
+Every figure of the table below came out again. Under the release bars,
+which take no pending row, all six levels gave SIGNOFF PASS: `mxu_seq` (29
+passed), `mxu_seq_eco` (30, `frozen` included), `mxu_seq_1ghz` (30),
+`mxu_seq_w256` (30, `frozen` included), `mxu_seq_w256_m1` (31, `frozen`
+and `faults` included) and `mxu_seq_w256_b2` (31, `frozen` and `faults`
+included). `make checks`, `make eco-checks-LEVEL`, the own checks of the
+derivative, the metal fix and revision 2 and `make port-arrivals` (+4.9 ps
+at worst) passed, and `make views-check` failed on the two reset pins at
+every level, so the run ended with a failure (exit 2).
 
 | level | stepping | clock | closed | open |
 |---|---|---|---|---|
