@@ -2,6 +2,7 @@
 
 import argparse
 import csv
+import math
 import re
 import sys
 from collections import defaultdict
@@ -11,7 +12,7 @@ GROUPS = [
     ("wt_, wt_req_", r"wt_"),
     ("inst_", r"inst_"),
     ("csr_clk_phase", r"csr_clk_phase$"),
-    ("rst_n, csr_aresetn", r"(rst_n|csr_aresetn)$"),
+    ("rst_n, csr_aresetn", r"(rst_n|csr_aresetn)(@[\d.]+ps)?$"),
     ("csr_ AXI4-Lite, csr_irq", r"csr_"),
     ("ub_", r"ub_"),
     ("arr_", r"arr_"),
@@ -51,6 +52,24 @@ def write_top(lib_path, verilog_path):
         out.write(f"  {cell} u_block (\n{connections}\n  );\nendmodule\n")
 
 
+# RESET PINS' TRANSITIONS
+# About half of each reset pin's max_transition and the max_transition itself,
+# both to 0.1 ps and within the pin's limit, as NAME=PS,PS for both sides.
+def reset_transitions(lib_path, pins):
+    text = open(lib_path).read()
+    entries = []
+    for pin in pins:
+        match = re.search(r'\n\s*pin\s*\(\s*"?' + re.escape(pin) + r'"?\s*\)\s*\{[^{}]*?max_transition\s*:\s*([\d.]+)\s*;',
+                          text)
+        if not match:
+            sys.exit(f"{lib_path}: no max_transition on pin {pin}")
+        limit = float(match.group(1))
+        half = round(limit / 2, 1)
+        full = math.floor(limit * 10) / 10
+        entries.append(f"{pin}={half:.1f},{full:.1f}")
+    print(" ".join(entries))
+
+
 # COMPARISON
 def read_table(path):
     rows = {}
@@ -72,7 +91,7 @@ def describe(key):
     return f"{port} {check} (data {data_edge}, clock {clock_edge})"
 
 
-def compare(level, corners, tolerance):
+def compare(level, corners, tolerance, reset_pins):
     misses = []
     print(f"  tolerance {tolerance:.2f} ps on every row (port, check, clock edge, data edge)")
     print("  difference = slack at the one-instance top with the view - slack of the flat block, in ps")
@@ -113,6 +132,15 @@ def compare(level, corners, tolerance):
             else:
                 below[check].append(difference)
         print(f"  {corner}: {flat_path} against {model_path}")
+        for pin in reset_pins:
+            labels = sorted({key[0] for key in flat if key[0].startswith(pin + "@")},
+                            key=lambda label: float(label[len(pin) + 1:-2]))
+            if len(labels) < 2:
+                misses.append((corner, (pin, "-", "-", "-"), "timed at fewer than two nonzero transitions"))
+            for key in sorted(key for key in set(flat) & set(model) if key[0] in [pin] + labels):
+                if flat[key][0] is not None and model[key][0] is not None:
+                    print(f"  {corner} reset pin row {describe(key)}: view {model[key][0]:.2f}, flat {flat[key][0]:.2f}, "
+                          f"difference {model[key][0] - flat[key][0]:+.2f} ps")
         for name in [name for name, _ in GROUPS] + ["other"]:
             if name not in groups:
                 if name != "other":
@@ -160,15 +188,23 @@ def main():
     top = commands.add_parser("top")
     top.add_argument("lib")
     top.add_argument("verilog")
+    transitions = commands.add_parser("transitions")
+    transitions.add_argument("lib")
+    transitions.add_argument("pins", nargs="+")
     check = commands.add_parser("compare")
     check.add_argument("--level", required=True)
     check.add_argument("--tolerance-ps", type=float, required=True)
     check.add_argument("--corner", nargs=3, action="append", required=True, metavar=("CORNER", "FLAT", "VIEW"))
+    check.add_argument("--reset-pin", action="append", required=True,
+                       help="a reset pin, which must have rows at two nonzero transitions")
     args = parser.parse_args()
     if args.command == "top":
         write_top(args.lib, args.verilog)
         return 0
-    return compare(args.level, args.corner, args.tolerance_ps)
+    if args.command == "transitions":
+        reset_transitions(args.lib, args.pins)
+        return 0
+    return compare(args.level, args.corner, args.tolerance_ps, args.reset_pin)
 
 
 if __name__ == "__main__":

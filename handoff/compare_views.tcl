@@ -52,9 +52,17 @@ proc worst_end { args } {
   return $worst
 }
 
+# A row's name: the port's, or a label that names the port and its transition.
+proc port_label { port } {
+  if { [string match "*@*ps" $port] } {
+    return $port
+  }
+  return [get_full_name $port]
+}
+
 proc table_row { file port check clock_edge data_edge end direction } {
   if { $end eq "" } {
-    puts $file [join [list [get_full_name $port] $check $clock_edge $data_edge none - -] \t]
+    puts $file [join [list [port_label $port] $check $clock_edge $data_edge none - -] \t]
     return
   }
   if { $direction eq "input" } {
@@ -65,7 +73,7 @@ proc table_row { file port check clock_edge data_edge end direction } {
     set pin [get_full_name [$end startpoint]]
   }
   set slack [format %.3f [expr { [$end slack] * 1e12 }]]
-  puts $file [join [list [get_full_name $port] $check $clock_edge $data_edge $slack [get_name $clock] $pin] \t]
+  puts $file [join [list [port_label $port] $check $clock_edge $data_edge $slack [get_name $clock] $pin] \t]
 }
 
 set clocks [all_clocks]
@@ -91,5 +99,35 @@ foreach port $outputs {
     }
   }
 }
+
+# RESET PINS AT NONZERO TRANSITIONS
+# Each reset pin is timed again at each transition of VIEWS_RESET_TRANSITIONS
+# (pin=ps,ps ...), alike on both sides, under the row name pin@TRANSITIONps.
+set reset_rows 0
+if { ![info exists ::env(VIEWS_RESET_TRANSITIONS)] || [llength $::env(VIEWS_RESET_TRANSITIONS)] == 0 } {
+  error "VIEWS_RESET_TRANSITIONS names no reset pin"
+}
+foreach entry $::env(VIEWS_RESET_TRANSITIONS) {
+  lassign [split $entry =] name transitions
+  set port [get_ports $name]
+  if { $port eq "" } {
+    error "no port $name"
+  }
+  foreach transition [split $transitions ,] {
+    set_input_transition $transition $port
+    set label "$name@${transition}ps"
+    foreach data_edge {rise fall} {
+      foreach {check delay} {setup max hold min} {
+        foreach clock_edge {rise fall} {
+          set end [worst_end -${data_edge}_from $port -${clock_edge}_to $clocks -path_delay $delay]
+          table_row $file $label $check $clock_edge $data_edge $end input
+          incr reset_rows
+        }
+      }
+    }
+  }
+  set_input_transition 0 $port
+}
 close $file
+puts "VIEWS reset pins at nonzero transitions: $reset_rows rows"
 puts "VIEWS table of $side at $corner: [llength $inputs] inputs, [llength $outputs] outputs"

@@ -46,6 +46,8 @@ HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
 HANDOFF_CELL       := mxu_seq
 HANDOFF_CORNERS    := SS TT FF
 HANDOFF_MODES      := func shift
+# The asynchronous reset pins, whose release the views bound by a recovery arc.
+HANDOFF_RESET_PINS := rst_n csr_aresetn
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # The macros of each layout are those of its design description, and the base's
@@ -114,11 +116,25 @@ $(5)/model/func.sdc: constraints/mxu_seq_func.sdc
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(5)/$(1)_%.lib: $(2) $(5)/$(1)_%.spef $(5)/model/func.sdc handoff/timing_model.tcl $(HANDOFF_SCRIPTS)
-	mkdir -p $$($(1)_LOGS)
-	$$($(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_SPEF=$(5)/$(1)_$$*.spef HANDOFF_SDC=$(5)/model/func.sdc HANDOFF_LIB=$$@ \
+# The model as its writer gives it, and in the same session and corner the
+# reset pins' release paths at each transition of their tables.
+$(5)/model/$(1)_%.model.lib $(5)/model/$(1)_%.reset_paths.tsv: $(2) $(5)/$(1)_%.spef $(5)/model/func.sdc \
+		handoff/timing_model.tcl handoff/reset_bounds.tcl $(HANDOFF_SCRIPTS)
+	mkdir -p $$($(1)_LOGS) $(5)/model
+	$$($(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_SPEF=$(5)/$(1)_$$*.spef HANDOFF_SDC=$(5)/model/func.sdc \
+	  HANDOFF_MODEL=$(5)/model/$(1)_$$*.model.lib HANDOFF_RESET_PINS="$(HANDOFF_RESET_PINS)" \
+	  HANDOFF_RESET_BOUNDS=$(5)/model/$(1)_$$*.reset_paths.tsv \
 	  $$(HANDOFF_PNR) handoff/timing_model.tcl > $$($(1)_LOGS)/timing_model_$$*.log 2>&1 || \
 	  { tail -20 $$($(1)_LOGS)/timing_model_$$*.log; exit 1; }
+
+.PRECIOUS: $(5)/model/$(1)_%.model.lib $(5)/model/$(1)_%.reset_paths.tsv
+
+# The view: the model with each reset pin's release bound as its recovery arc.
+$(5)/$(1)_%.lib: $(5)/model/$(1)_%.model.lib $(5)/model/$(1)_%.reset_paths.tsv handoff/reset_arcs.py
+	python3 handoff/reset_arcs.py --model $$< --bounds $$(word 2,$$^) --corner $$* \
+	  $(HANDOFF_RESET_PINS:%=--pin %) --out $$@.tmp > $$($(1)_LOGS)/reset_arcs_$$*.log 2>&1 || \
+	  { cat $$($(1)_LOGS)/reset_arcs_$$*.log; rm -f $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
 
 # CONSTRAINTS
 # Each mode's SDC as the timer holds it on the routed layout, in plain
@@ -154,3 +170,40 @@ $(W256_HANDOFF_GDS):
 .PHONY: handoff
 handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256 handoff-mxu_seq_w256_m1 \
     handoff-mxu_seq_w256_b2
+
+# NEGATIVE CASES OF THE RECOVERY ARCS
+# The arcs' step on spoiled copies of one level's release paths must stop,
+# and stop for that fault: a path left out, a level with no path, a figure
+# that does not parse, a reset pin with no bound, and the paths of another
+# corner.
+RESET_ARCS_NEGATIVE_LEVEL ?= mxu_seq
+RESET_ARCS_NEGATIVE_DIR ?= $(BASE_HANDOFF_DIR)
+RESET_ARCS_NEGATIVE := $(NEGATIVE_DIR)/reset_arcs
+RESET_ARCS_MODEL := $(RESET_ARCS_NEGATIVE_DIR)/model/$(RESET_ARCS_NEGATIVE_LEVEL)
+reset_arcs_run = python3 handoff/reset_arcs.py --model $(RESET_ARCS_MODEL)_SS.model.lib --bounds $(1) --corner SS \
+	$(HANDOFF_RESET_PINS:%=--pin %) --out $(RESET_ARCS_NEGATIVE)/out.lib
+
+.PHONY: reset-arcs-negative
+reset-arcs-negative: $(RESET_ARCS_MODEL)_SS.model.lib $(RESET_ARCS_MODEL)_SS.reset_paths.tsv \
+		$(RESET_ARCS_MODEL)_TT.reset_paths.tsv | $(NEGATIVE_DIR)
+	@mkdir -p $(RESET_ARCS_NEGATIVE)
+	@awk 'NR != 3' $(RESET_ARCS_MODEL)_SS.reset_paths.tsv > $(RESET_ARCS_NEGATIVE)/path_left_out.tsv
+	$(call expect_failure,reset_arcs_path_left_out,a release path is missing,\
+	  $(call reset_arcs_run,$(RESET_ARCS_NEGATIVE)/path_left_out.tsv))
+	@awk -F'\t' -v OFS='\t' 'NR == 3 { $$4 = "none"; for (i = 5; i <= NF; i++) $$i = "-" } 1' \
+	  $(RESET_ARCS_MODEL)_SS.reset_paths.tsv > $(RESET_ARCS_NEGATIVE)/no_path.tsv
+	$(call expect_failure,reset_arcs_no_path,no release path from,\
+	  $(call reset_arcs_run,$(RESET_ARCS_NEGATIVE)/no_path.tsv))
+	@awk -F'\t' -v OFS='\t' 'NR == 3 { $$9 = $$9 ".5" } 1' \
+	  $(RESET_ARCS_MODEL)_SS.reset_paths.tsv > $(RESET_ARCS_NEGATIVE)/unparsed.tsv
+	$(call expect_failure,reset_arcs_unparsed,unparsed line,\
+	  $(call reset_arcs_run,$(RESET_ARCS_NEGATIVE)/unparsed.tsv))
+	@awk -F'\t' '$$2 != "csr_aresetn"' $(RESET_ARCS_MODEL)_SS.reset_paths.tsv > $(RESET_ARCS_NEGATIVE)/no_bound.tsv
+	$(call expect_failure,reset_arcs_no_bound,pin csr_aresetn has no bound,\
+	  $(call reset_arcs_run,$(RESET_ARCS_NEGATIVE)/no_bound.tsv))
+	$(call expect_failure,reset_arcs_corner,corner TT in the paths. SS in the model,\
+	  $(call reset_arcs_run,$(RESET_ARCS_MODEL)_TT.reset_paths.tsv))
+	@python3 handoff/reset_arcs.py --model $(RESET_ARCS_MODEL)_SS.model.lib --bounds $(RESET_ARCS_MODEL)_SS.reset_paths.tsv \
+	  --corner SS $(HANDOFF_RESET_PINS:%=--pin %) --out $(RESET_ARCS_NEGATIVE)/out.lib > /dev/null && \
+	  cmp $(RESET_ARCS_NEGATIVE)/out.lib $(RESET_ARCS_NEGATIVE_DIR)/$(RESET_ARCS_NEGATIVE_LEVEL)_SS.lib && \
+	  echo "the unspoiled paths give the level's view"
