@@ -12,8 +12,12 @@ before it was synthesized or laid out. M1 to M3 were found in the plan of
 the derivative's spare cells and its first metal fix (``mxu_seq_w256_m1``),
 before the spares were placed. B1 to B5 were found in the plan of the
 derivative's base-layer revision 2 (``mxu_seq_w256_b2``), an ECO on the
-metal fix's routed database, before its RTL was patched. Each fault below has a failing case, and the fix is now part
-of the specification and of *Josselin-SEQ ports and registers*.
+metal fix's routed database, before its RTL was patched. V1 to V3 were
+found in the plan to carry the reset pins' release bound in the hand-off
+views, before the views were changed. Each fault below has a failing case,
+and the fix is now part of the specification, of *Josselin-SEQ ports and
+registers* or, for V1 to V3, of the hand-off views and *Josselin-SEQ
+integration notes*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
 sign-off timing, the two Murphi models (``make model``) and the layout runs
@@ -390,6 +394,52 @@ in ``runs/``.
        being active, as the resynthesis gives it.
      - the ``ERROR_AT`` bench (power-up, ``csr_aresetn`` alone after a
        capture), ``equiv`` of ``mxu_seq_w256_b2``
+   * - V1
+     - Flat timing of ``set_max_delay -ignore_clock_latency`` takes the
+       required time as the launch edge plus the period less the recovery
+       time, with no uncertainty. In ``mxu_seq`` at SS the flat ``rst_n``
+       row is 977.15 ps, so the path from the pin plus the recovery is
+       172.85 ps. An arc that adds the 34.5 ps setup uncertainty reads
+       207.35 ps and the view's row 942.65 ps, a miss of 34.5 ps at every
+       level, corner and pin (69 ps for ``csr_aresetn`` with ``csr_clk``'s
+       uncertainty), and an arc backed out of the model session's slack
+       also carries the late arrival of the input delay's reference clock
+       pin (847.3 ps at the pin against 575 ps of input delay).
+     - high
+     - The arc is the derated arrival at the synchronizer's reset pin less
+       the arrival at the block's pin, plus the recovery time, worst over
+       the pin's synchronizers, read from each path in the model's session
+       and corner, with no uncertainty.
+     - ``make views-check`` at all six levels, SS, TT and FF (run 21)
+   * - V2
+     - One value timed at zero input transition drops the path's
+       dependence on it. In the SS view of ``mxu_seq`` the release path
+       grows by 42.4 ps at 160 ps of transition and by 64.6 ps at the
+       pin's 319.8 ps max_transition (18.6 and 24.3 ps for
+       ``csr_aresetn``). A chip reset tree that delivers 160 ps would get
+       42 ps more than the block's bound, and a views check at zero
+       transition on both sides cannot see it.
+     - medium
+     - The arc is a table over the reset pin's transition, each point
+       timed with that transition on the pin. The views check times both
+       reset pins again at about half of the max_transition and at the
+       max_transition, alike on both sides.
+     - ``make views-check`` rows ``rst_n@159.9ps``, ``rst_n@319.8ps`` and
+       the like at all six levels (run 21)
+   * - V3
+     - At the chip, ``-ignore_clock_latency`` starts the path at the
+       launching register's clock pin, so the block's exception carried
+       up measures from the chip's register that launches the reset, while
+       the arc measures from the block's ``clk`` pin. Chip register clocked
+       at 150 ps, block pin at 450 ps, SS: the view asks for release at
+       the pin by 1,427.1 ps, flat timing with the exception by 1,127.1 ps.
+       With the skew the other way round, flat timing passes a release
+       that misses the synchronizer's recovery.
+     - medium
+     - The integration notes state one bound, referenced to the block's
+       ``clk`` pin, and say what a chip that times flat or with the SDC
+       view sets in place of the block's exception.
+     - *Josselin-SEQ integration notes*, *Resets* and *Timing at the chip*
 
 Points taken without a failing case:
 

@@ -244,9 +244,66 @@ Both reset pins carry an input delay of 50% of ``clk``. Their release is
 bounded to one ``clk`` period from the pin to the synchronizers' reset pins
 by ``set_max_delay -ignore_clock_latency``, which takes the place of the
 recovery check after the clock tree. Assertion is asynchronous and not
-timed, and there is no removal check. The chip's reset tree must meet the
-same bound. The Liberty views cannot carry it, so the chip applies it at
-the block's two reset pins (see *Timing at the chip*).
+timed, and there is no removal check.
+
+The chip's reset tree must meet the same bound, and it has one form,
+referenced to the block's ``clk`` pin. If ``clk`` rises at the block's
+``clk`` pin at time t, each reset pin must rise by t plus the ``clk``
+period less the pin's release arc. The arc is the worst release path over
+the pin's synchronizers: the derated delay from the pin to the
+synchronizer's reset pin plus the flop's recovery time, with no credit for
+the block's own clock insertion and no clock uncertainty, which the chip
+applies on its own. It grows with the reset pin's input transition. The
+Liberty views carry it as a ``recovery_rising`` arc of each reset pin
+against ``clk``, a table over the pin's transition up to its
+max_transition, so a chip timed with the views applies the bound with no
+constraint of its own. The chip's latency to the block's ``clk`` pin moves
+the bound exactly as it moves every other arc of the views. The arc does
+not depend on the period, and the second stepping's swaps lie off the
+reset paths, so both steppings (``mxu_seq``, ``mxu_seq_eco`` and
+``mxu_seq_1ghz``) have the same arcs within 0.001 ps. The values, in ps, at a transition of 0 ps,
+160 ps and the pin's max_transition (about 320 ps), from the views of
+run 21:
+
+====================  ======  =====================  =====================
+database              corner  ``rst_n``              ``csr_aresetn``
+====================  ======  =====================  =====================
+both steppings        SS      172.9, 215.3, 237.5    142.5, 161.1, 166.8
+\                     TT      113.9, 146.4, 160.9    99.4, 113.1, 116.0
+\                     FF      83.3, 106.2, 114.5     73.9, 84.5, 86.0
+``mxu_seq_w256``      SS      158.0, 200.5, 222.3    154.6, 195.9, 216.8
+\                     TT      108.5, 140.9, 155.0    105.9, 137.5, 151.2
+\                     FF      80.2, 102.5, 110.4     77.7, 99.7, 107.3
+``mxu_seq_w256_m1``   SS      158.6, 201.1, 222.8    155.1, 196.4, 217.4
+\                     TT      108.8, 141.3, 155.4    106.3, 137.9, 151.5
+\                     FF      80.2, 102.6, 110.6     77.9, 99.9, 107.5
+``mxu_seq_w256_b2``   SS      159.4, 201.9, 223.7    155.9, 197.2, 218.2
+\                     TT      109.4, 141.9, 156.0    107.0, 138.5, 152.2
+\                     FF      81.1, 103.4, 111.1     78.4, 100.3, 107.9
+====================  ======  =====================  =====================
+
+At SS, a first-stepping chip that brings ``clk`` to the block's pin at
+450 ps must release ``rst_n`` at the pin by 450 + 1,150 - 172.9 =
+1,427.1 ps with a sharp edge, and by 1,362.5 ps with an edge of 320 ps.
+
+A chip that times the block flat, or reads its SDC view, must not carry
+the block's reset exception up. The timer starts a path under
+``-ignore_clock_latency`` at the launching register's clock pin and drops
+the latency on both sides, so at the chip the exception measures from the
+chip's register that launches the reset, not from the block's ``clk`` pin.
+With that register clocked at 150 ps and the block's ``clk`` pin at
+450 ps, the first stepping's exception asks at SS for release at the pin by
+150 + 1,150 - 172.9 = 1,127.1 ps where the bound allows 1,427.1 ps, and with the skew the other way round it passes a
+release that misses the synchronizer's recovery. In place of the block's
+``set_max_delay`` and ``set_false_path -hold`` on the two pins, such a chip
+sets, at each corner, ``set_max_delay -ignore_clock_latency`` from its
+reset source to the synchronizers' reset pins (the ``RESETN`` pins of
+``u_core_reset_sync``, ``u_csr_reset_sync`` and
+``u_clock_divider.u_reset_sync``) with the value P + L_clk - L_src: the
+period, plus its clock arrival at the block's ``clk`` pin, less its clock
+arrival at the launching register (zero for a chip input). The timer then
+adds the block's path and the recovery time itself, which gives the same
+bound as the arc. It keeps assertion untimed, as the block does.
 
 Scan
 ----
@@ -376,8 +433,8 @@ ports                              inputs, SS, TT, FF      outputs, SS, TT, FF
 ``inst_``                          +0.01, -0.01, -0.01     -0.30, -0.19, -0.18
 ``csr_`` AXI4-Lite, ``csr_irq``    -0.02, -0.05, -0.02     -0.46, -0.29, -0.29
 ``csr_clk_phase``                  none                    -0.34, -0.33, -0.33
-``rst_n``, ``csr_aresetn``         +239.27, +187.96,       none
-                                   +159.63
+``rst_n``, ``csr_aresetn``         0.00, +0.01, 0.00       none
+(run 21)
 ``ub_``                            -0.01, -0.01, 0.00      -0.56, -0.50, -0.46
 ``arr_``                           0.00, 0.00, -0.01       -0.60, -0.80, -0.37
 ``scan_in``, ``scan_out``          0.00, -0.01, -0.01      -0.52, -0.32, -0.29
@@ -393,17 +450,18 @@ a falling edge of ``clk`` or ``csr_clk`` on either side. ``scan_en``,
 ``scan_mode`` and the 29 AXI4-Lite inputs that no register reads have no
 arc on either side.
 
-The reset pins fail the check. The block bounds the paths from both pins
-to one ``clk`` period from the pin with
-``set_max_delay -ignore_clock_latency`` (see *Resets*). In flat timing the
-only such path with a check is the release at the synchronizers, where the
-bound takes the place of the recovery check, and the assertion edge is
-timed on neither side. The views carry no such bound. They time the
-release as a recovery check against ``clk`` at the synchronizers, after
-the tree's insertion, so a chip timed with them gives ``rst_n`` 232 ps more
-than the block's bound at SS (179 ps at TT, 149 ps at FF) and
-``csr_aresetn`` 239 ps (188 and 160 ps). With the exception taken out, the flat recovery slack equals the
-view's (1,209.53 ps for ``rst_n`` at SS).
+The reset pins pass the check at every level since run 21. In flat timing
+the only path from either pin with a check is the release at the
+synchronizers, under the block's ``set_max_delay -ignore_clock_latency``,
+and the assertion edge is timed on neither side. The views carry that
+bound as the recovery arc of *Resets*, and each reset pin is compared at
+three input transitions, zero, about half of its max_transition and the
+max_transition, on both sides alike. Every one of those rows agrees within
+0.01 ps at all six levels and three corners. The views of release 1.5
+timed the release as a recovery check after the tree's insertion instead,
+and gave ``rst_n`` 232 ps more than the bound at SS (179 ps at TT, 149 ps at
+FF) and ``csr_aresetn`` 239 ps (188 and 160 ps) in the first stepping, up
+to 247 ps in revision 2 (run 21).
 
 Derivative with wide weight macros
 ----------------------------------
@@ -478,9 +536,9 @@ checks-mxu_seq_w256``). Shift closed with +4,204.6 ps of setup at SS and
 +9.0 ps of hold at FF (run 19).
 
 Its views are in ``views/mxu_seq_w256/``. ``make views-check`` finds every
-data port within 0.91 ps of flat timing at SS, TT and FF, and the reset
-pins off by up to 246.0 ps at SS (190.9 ps at TT, 163.4 ps at FF), for the
-reason given in *Timing at the chip* (run 19).
+data port within 0.91 ps of flat timing at SS, TT and FF (run 19), and
+since run 21 the reset pins within 0.01 ps (their views were 246.0 ps off
+at SS, 191.8 ps at TT and 163.4 ps at FF before).
 
 First metal fix of the derivative
 ---------------------------------
@@ -512,8 +570,8 @@ derivative's (``csr_clk`` +0.3 to +0.5 ps, ``clk`` unchanged), and every
 edge stays within 4.5 ps of the first stepping's (``make
 checks-mxu_seq_w256_m1``). The chip's floorplan, tree, power and scan need
 nothing new. Its views are in ``views/mxu_seq_w256_m1/``: every data port
-agrees with flat timing within 0.91 ps, and the reset pins differ as at the
-other levels (up to 246.0 ps at SS).
+agrees with flat timing within 0.91 ps, and since run 21 the reset pins
+within 0.01 ps, as at every level.
 
 Base-layer revision 2 of the derivative
 ---------------------------------------
@@ -582,8 +640,8 @@ Views
 -----
 
 ``make handoff`` builds the views of every level from its routed database
-into ``build/handoff/LEVEL/``, for the levels ``mxu_seq``, ``mxu_seq_eco``
-and ``mxu_seq_1ghz``, in about two minutes for each. The abstract, the
+into ``build/handoff/LEVEL/``, for each of the six levels, in about two
+minutes for each. The abstract, the
 Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty
 figures within 1%).
@@ -608,7 +666,10 @@ figures within 1%).
      - ``write_abstract_lef -bloat_occupied_layers``
    * - timing at SS, TT and FF
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``, kept in ``views/``
-     - ``write_timing_model``, one corner a session, ``func`` mode
+     - ``write_timing_model``, one corner a session, ``func`` mode; in the
+       same session, the reset pins' release paths, which
+       ``handoff/reset_arcs.py`` writes into the model as their recovery
+       arcs
    * - netlist
      - ``LEVEL.v``
      - ``write_verilog``, without taps, fill and decap
@@ -639,11 +700,11 @@ hold the same parasitics.
 Open items
 ----------
 
-* The Liberty views of every level miss the block's bound on the reset
-  pins by up to 246 ps, so ``make views-check`` fails on ``rst_n`` and
-  ``csr_aresetn`` (see *Timing at the chip*). Every other port agrees
-  within 0.91 ps. The clock pin's own arcs (clock-tree
-  paths, minimum period and pulse width) are not compared.
+* The clock pin's own arcs in the Liberty views (clock-tree paths, minimum
+  period and pulse width) are not compared with flat timing.
+* The reset pins' recovery arcs hold the block's OCV derate. A chip that
+  puts a ``-cell_check`` derate on the block's instance scales them a
+  second time.
 * The abstract was not tried in a chip's floorplan, and the flat timing
   with the chip's tree is not run.
 * The macros are black boxes in DRC and LVS, and the DRC deck judged 116

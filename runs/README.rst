@@ -210,3 +210,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - n/a
      - 0
      - 27,611 (52.43%)
+   * - `21 <21-reset-release-arcs.rst>`_
+     - e52918b
+     - the hand-off views of all six levels with the reset pins' release bound as recovery arcs; ``make views-check`` passes at every level (layouts of release 1.5, unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
