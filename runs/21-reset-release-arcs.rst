@@ -168,6 +168,26 @@ the reset, not from the block's ``clk`` pin (V3). The integration notes now
 state the bound in that one frame and what a chip that times flat sets in
 place of the exception.
 
+Release 1.6
+-----------
+
+``make release`` ran once on a clean clone of e52918b with an empty HOME,
+in 77 minutes, and ended with success (exit 0). Every level gave SIGNOFF
+PASS under the release bars (29, 30, 30, 30, 31 and 31 checks passed), its
+own checks passed, and ``make views-check`` passed at every level::
+
+  SIGNOFF PASS mxu_seq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  PASS  mxu_seq: views agree with flat timing within 1.00 ps at SS, TT, FF
+  SIGNOFF PASS mxu_seq_w256_b2: 31 passed; not applicable: lock, antenna, levels
+  PASS  mxu_seq_w256_b2: views agree with flat timing within 1.00 ps at SS, TT, FF
+  exit 0
+
+The synthesized netlists, DEFs and routed netlists of all six levels came
+out byte for byte as in release 1.5, the 36 view files as committed, and
+every figure of the six sign-off reports as in the working build, but for
+the coverage and mutants that the release bars count by the locked
+testbench alone.
+
 Not run
 -------
 

@@ -212,7 +212,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 27,611 (52.43%)
    * - `21 <21-reset-release-arcs.rst>`_
      - e52918b
-     - the hand-off views of all six levels with the reset pins' release bound as recovery arcs; ``make views-check`` passes at every level (layouts of release 1.5, unchanged)
+     - the hand-off views of all six levels with the reset pins' release bound as recovery arcs; ``make views-check`` passes at every level (layouts of release 1.5, unchanged); release 1.6, a clean-checkout ``make release`` that ended with success
      - n/a
      - n/a
      - n/a

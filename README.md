@@ -67,40 +67,48 @@ revision 2 gives SIGNOFF PASS at 1.15 ns as `mxu_seq_w256_b2`, its `frozen`
 check against the metal fix on the base layers, placement, clock tree and
 every metal and via layer included (run 20), and
 `make checks-mxu_seq_w256_b2` passes. At every level the project's check of
-the Liberty views against flat timing fails on the two reset pins (below),
-so the design is not signed off as a whole while that miss stands.
+the Liberty views against flat timing passes since run 21, which carries
+each reset pin's release bound in the views as a recovery arc. The design
+is signed off as a whole at release 1.6 (commit e52918b): a clean-checkout
+`make release` gave SIGNOFF PASS at all six levels and passed every own
+check and the views check, and ended with success.
 
-Release 1.5 is commit c68ee97 (later commits change documents only). It
-adds the derivative's base-layer revision 2 to the levels of release 1.4
-(efd7fcf), whose five levels it leaves byte for byte as they were. On a
-clean clone of c68ee97 with an empty HOME, `make release` built the first
-stepping, the second stepping once, the spared derivative, its metal fix
-and its revision 2 to GDS with the views of all six levels in 84 minutes,
-beside a CI run. Their synthesized netlists, DEFs and routed netlists came
-out byte for byte as in the working build (first stepping 51b3fc5c,
-6c0e08f7 and 81c1c0e3, second stepping defbebbd and b2923b92, derivative
-04aeb9e2, 78d02244 and a302e7ac, metal fix 38938122, 75aaff0d and
-04d61339, revision 2 2fbbc0f7, 7026f342 and 2b716b84), all 36 committed
-view files equal the rebuilt ones, and the GDS files differ from the
-working build's only in the dates of their library and structure records.
-Every figure of the table below came out again. Under the release bars,
-which take no pending row, all six levels gave SIGNOFF PASS: `mxu_seq` (29
-passed), `mxu_seq_eco` (30, `frozen` included), `mxu_seq_1ghz` (30),
-`mxu_seq_w256` (30, `frozen` included), `mxu_seq_w256_m1` (31, `frozen`
-and `faults` included) and `mxu_seq_w256_b2` (31, `frozen` and `faults`
-included). `make checks`, `make eco-checks-LEVEL`, the own checks of the
-derivative, the metal fix and revision 2 and `make port-arrivals` (+4.9 ps
-at worst) passed, and `make views-check` failed on the two reset pins at
-every level, so the run ended with a failure (exit 2).
+Release 1.6 is commit e52918b (later commits change documents only). It
+changes the Liberty views of all six levels, in the two reset pins' arcs
+alone, and leaves the constraints, RTL, netlists and layouts of release 1.5
+(c68ee97) byte for byte as they were. On a clean clone of e52918b with an
+empty HOME, `make release` built the first stepping, the second stepping
+once, the spared derivative, its metal fix and its revision 2 to GDS with
+the views of all six levels in 77 minutes. Their synthesized netlists,
+DEFs and routed netlists came out byte for byte as in the working build and
+in release 1.5 (first stepping 51b3fc5c, 6c0e08f7 and 81c1c0e3, second
+stepping defbebbd and b2923b92, derivative 04aeb9e2, 78d02244 and
+a302e7ac, metal fix 38938122, 75aaff0d and 04d61339, revision 2 2fbbc0f7,
+7026f342 and 2b716b84), all 36 committed view files equal the rebuilt
+ones, and the GDS files differ from the working build's only in the dates
+of their library and structure records. Every figure of the sign-off
+reports equals the working build's, and with it the table below, but for
+coverage and mutants of the metal fix and revision 2, which the release
+bars count by the locked testbench alone (the table gives both). Under the
+release bars, which take no pending row, all six levels gave SIGNOFF PASS:
+`mxu_seq` (29 passed), `mxu_seq_eco` (30, `frozen` included),
+`mxu_seq_1ghz` (30), `mxu_seq_w256` (30, `frozen` included),
+`mxu_seq_w256_m1` (31, `frozen` and `faults` included) and
+`mxu_seq_w256_b2` (31, `frozen` and `faults` included). `make checks`,
+`make eco-checks-LEVEL`, the own checks of the derivative, the metal fix
+and revision 2, `make port-arrivals` (+4.2, +4.5 and +4.9 ps at worst) and
+`make views-check` at all six levels passed, and the run ended with
+success (exit 0). Release 1.5 (c68ee97) ended with a failure, on the reset
+pins' views alone.
 
 | level | stepping | clock | closed | open |
 |---|---|---|---|---|
-| `mxu_seq` | first | 1.15 ns | SIGNOFF PASS, own checks | views against flat timing on `rst_n`, `csr_aresetn` |
-| `mxu_seq_eco` | second | 1.11 ns | SIGNOFF PASS (`frozen` included), own and ECO checks | the same |
-| `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks | the same |
-| `mxu_seq_w256` | derivative, spared | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks, port-register arrivals | the same |
-| `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists | the same |
-| `mxu_seq_w256_b2` | derivative, base layers 2 | 1.15 ns | SIGNOFF PASS (`frozen` on base layers, placement, clock tree and every metal and via layer, `faults` included), own checks, `ERROR_AT` on both netlists | the same; north `csr_clk` port registers 0.1 ps inside the arrival bound |
+| `mxu_seq` | first | 1.15 ns | SIGNOFF PASS, own checks, views against flat timing | the chip's flat timing, not run |
+| `mxu_seq_eco` | second | 1.11 ns | SIGNOFF PASS (`frozen` included), own and ECO checks, views against flat timing | the same |
+| `mxu_seq_1ghz` | second | 1.00 ns | SIGNOFF PASS, own and ECO checks, views against flat timing | the same |
+| `mxu_seq_w256` | derivative, spared | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks, port-register arrivals, views against flat timing | the same |
+| `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists, views against flat timing | the same |
+| `mxu_seq_w256_b2` | derivative, base layers 2 | 1.15 ns | SIGNOFF PASS (`frozen` on base layers, placement, clock tree and every metal and via layer, `faults` included), own checks, `ERROR_AT` on both netlists, views against flat timing | the same; north `csr_clk` port registers 0.1 ps inside the arrival bound |
 
 The derivative is its own routed database (`build/w256/flow`, DEF md5
 78d02244...) and its own mask set on every layer, with the first
@@ -171,8 +179,10 @@ Closed:
   hold at FF, each seen to fail on a spoiled input) and its configuration
   with its clock limits, and the masks that differ from the first
   stepping's listed (`make eco-masks-LEVEL`),
-* the hand-off views of all five levels (`make handoff`) and the
-  integration notes,
+* the hand-off views of all six levels (`make handoff`), with each reset
+  pin's release bound carried as a recovery arc over the pin's transition,
+  every port and every reset-pin row within 1 ps of flat timing at SS, TT
+  and FF (`make views-check`, run 21), and the integration notes,
 * the project's own checks: scan shift, four-state power-up, clock
   insertion and skew, utilization and SLVT share,
 * the derivative `mxu_seq_w256`: its RTL file set (four wide slices, their
@@ -212,14 +222,10 @@ Closed:
 
 Open:
 
-* `make views-check` compares each level's Liberty views with flat timing
-  of its routed database at SS, TT and FF, port by port, within 1 ps.
-  Every data port agrees within 0.80 ps, but `rst_n` and `csr_aresetn` fail at
-  every level (rows `views_LEVEL` in `signoff/pending`): the block bounds
-  their release to one `clk` period from the pin, which the views cannot
-  carry, and the views time it as a recovery check after the clock tree,
-  up to 239 ps later at SS. The integration notes say how a chip applies
-  the bound.
+* No chip has been timed with the views. The reset pins' recovery arcs
+  hold the block's OCV derate, so a chip that puts a cell-check derate on
+  the block's instance counts it twice, and a chip that times flat must
+  replace the block's reset exception as the integration notes say.
 * The equivalence checker cannot compare the routed netlist with the RTL
   directly: the H-tree's per-region copies of the clock gates leave its
   search without a relation between the registers. Each ECO round is
@@ -375,6 +381,8 @@ Other targets:
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
 | `make handoff` | the hand-off views of all six levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
+| `make views-check-before`, `make views-check-before-LEVEL` | the same check on the timing models as their writer gives them, before the reset pins' recovery arcs (release 1.5's views): it must fail on the reset pins alone |
+| `make reset-arcs-negative` | the step that writes the reset pins' recovery arcs, on spoiled copies of the first stepping's release paths: each must stop |
 | `make w256-TARGET` | any target above for the derivative, into `build/w256/` (`make w256-flow-final`, `make w256-bench`, `make w256-synth`, `make w256-equiv`, `make w256-hold-causes`, `make w256-congestion-map`, `make w256-doc-pictures`) |
 | `make checks-mxu_seq_w256`, `make checks-negative-mxu_seq_w256` | the derivative's own checks, and each on a spoiled input |
 | `make port-arrivals`, `make port-arrivals-negative` | the mean clock arrival at each edge's port registers of the derivative (or `ARRIVALS_DB`) against the first stepping's, at SS, TT and FF within 5 ps, and the check on a tight tolerance and a cut database |
@@ -416,7 +424,7 @@ build. [The integration notes](doc/integration.rst) say how a chip uses them.
 | GDS | `build/handoff/LEVEL/LEVEL.gds` | copy of the layout's merged GDS |
 | DEF | `build/handoff/LEVEL/LEVEL.def` | the router, from the database |
 | abstract LEF | `views/LEVEL/LEVEL.lef` | `write_abstract_lef -bloat_occupied_layers` |
-| Liberty at SS, TT, FF | `views/LEVEL/LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model` in the `func` mode, one corner a session, on that corner's SPEF |
+| Liberty at SS, TT, FF | `views/LEVEL/LEVEL_SS.lib`, `_TT.lib`, `_FF.lib` | `write_timing_model` in the `func` mode, one corner a session, on that corner's SPEF; each reset pin's release bound written in as a recovery arc from the same session's paths (`handoff/reset_arcs.py`) |
 | netlist | `build/handoff/LEVEL/LEVEL.v` | `write_verilog` without taps, fill and decap |
 | netlist with supplies | `build/handoff/LEVEL/LEVEL.pg.v` | `write_verilog -include_pwr_gnd` |
 | SPEF at SS, TT, FF | `build/handoff/LEVEL/LEVEL_SS.spef`, `_TT.spef`, `_FF.spef` | OpenROAD's extraction with the kit's rules, as in the sign-off |
@@ -446,7 +454,7 @@ revision 2 with the `ERROR_AT` bench (logs in `build/checks-w256_b2/`).
 | `port-arrivals` | mean `clk` and `csr_clk` arrival at each edge's port registers against the first stepping's, both extracted as the sign-off extracts them, at SS, TT and FF | 5 ps |
 | `revision-netlists` | the `REVISION` bench (value and OKAY, a write ignored, byte offsets, neighbouring offsets SLVERR) on the fix's synthesized and final netlists | every check |
 | `error-at-netlists` | the `ERROR_AT` bench (first capture, clears, the event at a clear's edge, both divider phases, each error bit's count, resets, writes, byte offsets, neighbouring offsets, `REVISION` 0x00010200) on revision 2's synthesized and final netlists | all 861 checks |
-| `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS, TT and FF views at a one-instance top, against flat timing of its routed database | 1 ps |
+| `views-check-LEVEL` | each port's setup and hold or clock-to-output in the level's SS, TT and FF views at a one-instance top, against flat timing of its routed database, and each reset pin's release again at about half of its max_transition and at the max_transition | 1 ps |
 
 A check that misses keeps a row under its own key in `signoff/pending` with
 its figure, and a pass removes the row. `make checks-negative` runs each
