@@ -9,6 +9,11 @@ DESIGN_JSON ?= design.json
 SYNTH_MACROS := $(shell jq -r '.macros[]' $(DESIGN_JSON))
 SYNTH_MACRO_LIBS := $(SYNTH_MACROS:%=$(SYNTH_NLDM)/%.lib)
 SYNTH_SOURCES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+# Macros that the design description defines for its RTL, such as the
+# low-power revision's GATED_MACRO_CLOCKS
+SYNTH_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
+# Cells that a level bars from synthesis beyond the common list
+SYNTH_DONT_USE ?=
 
 SYNTH_LIB_NAMES := $(foreach vt,LVT RVT SLVT,asap7sc7p5t_AO_$(vt)_SS_nldm_211120 asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122 \
     asap7sc7p5t_OA_$(vt)_SS_nldm_211120 asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120 asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123)
@@ -27,10 +32,10 @@ $(SYNTH_LIB_DIR)/%.lib: $(SYNTH_NLDM)/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SYNTH_DIR)/mxu_seq.v: tools/synth.tcl constraints/mxu_seq_func.sdc $(SYNTH_SOURCES) $(SYNTH_LIBS)
+$(SYNTH_DIR)/mxu_seq.v: tools/synth.tcl constraints/mxu_seq_func.sdc $(SYNTH_SOURCES) $(SYNTH_LIBS) $(DESIGN_JSON)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_MACROS="$(SYNTH_MACROS)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SCOREBOARD_ENTRIES) constraints/mxu_seq_func.sdc \
+	SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_LIB_DIR) $(SCOREBOARD_ENTRIES) constraints/mxu_seq_func.sdc \
 	    $(SYNTH_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_count.txt
@@ -58,7 +63,7 @@ equiv: $(EQ_NETLIST) $(SYNTH_DIR)/mxu_seq.v $(SYNTH_LIBS) tools/eqcheck/mxu_seq.
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mxu_seq $(SYNTH_LIBS:%=--lib %) $(SYNTH_MACRO_LIBS:%=--lib %) \
-	    -G SCOREBOARD_ENTRIES=$(SCOREBOARD_ENTRIES) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
+	    -G SCOREBOARD_ENTRIES=$(SCOREBOARD_ENTRIES) $(SYNTH_DEFINES:%=-D %) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
 	    -o $(EQ_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top mxu_seq --port scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
@@ -80,7 +85,7 @@ equiv-netlist: $(EQ_NETLIST) $(EQ_GOLDEN) $(SYNTH_LIBS) tools/eqcheck/netlist.ya
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top mxu_seq $(SYNTH_LIBS:%=--lib %) $(SYNTH_MACRO_LIBS:%=--lib %) \
-	    -G SCOREBOARD_ENTRIES=$(SCOREBOARD_ENTRIES) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
+	    -G SCOREBOARD_ENTRIES=$(SCOREBOARD_ENTRIES) $(SYNTH_DEFINES:%=-D %) --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt \
 	    -o $(EQ_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/remove_ports.py $(EQ_GOLDEN) $(EQ_DIR)/in/golden.v --top mxu_seq --port scan_out
 	python3 tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top mxu_seq --port scan_out

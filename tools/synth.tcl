@@ -27,7 +27,13 @@ set_layout_estimate -figures {derate 0.05}
 
 # The platform's barred cells, and DFFHQx4 and DFFLQx4, whose Q output has no scan flop to swap with. Clock gates
 # are barred from inference only; the instantiated ones stay.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# A level may bar more cells (SYNTH_DONT_USE), such as the low-power revision's full adders, whose arcs from
+# CON to SN the timing model writer leaves out.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+if { [info exists ::env(SYNTH_DONT_USE)] } {
+    lappend dont_use {*}$::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
 
 # REGISTERS
 # Every register of the RTL keeps its name and its polarity, constant and equal ones too, so that the sign-off
@@ -37,7 +43,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top mxu_seq -parameter SCOREBOARD_ENTRIES=$entries $sources
+set defines {}
+foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+}
+read_rtl -top mxu_seq -parameter SCOREBOARD_ENTRIES=$entries {*}$defines $sources
 set_reset_inputs {rst_n csr_aresetn}
 read_sdc -read_dir /opt/signoff $sdc
 
