@@ -71,9 +71,23 @@ module inst_queue (
   end
 
   // MACROS
+`ifdef GATED_MACRO_CLOCKS
+  // The read clock's gate takes a superset of read made from registers alone,
+  // a queue that holds an entry. Read itself comes through pop from the issue
+  // decision, later than the gate could sample it.
+  logic read_clock_enable;
+
+  assign read_clock_enable = stored != 8'd0;
+
+`endif
   for (genvar half = 0; half < 2; half++) begin : bank
     sram_2p_128x64 u_sram (
-      .clk           (clk),
+      .clk                (clk),
+`ifdef GATED_MACRO_CLOCKS
+      .test_enable        (test_enable),
+      .write_clock_enable (input_valid),
+      .read_clock_enable  (read_clock_enable),
+`endif
       .write         (input_valid),
       .write_address (write_pointer),
       .write_data    (input_data[64*half +: 64]),

@@ -83,7 +83,11 @@ module weight_slice (
   assign address_b = read_b ? read_address : write_address;
 
   sram_sp_256x128 u_macro_a (
-    .clk        (clk),
+    .clk          (clk),
+`ifdef GATED_MACRO_CLOCKS
+    .test_enable  (test_enable),
+    .clock_enable (enable_a),
+`endif
     .enable     (enable_a),
     .write      (write_a),
     .address    (address_a),
@@ -92,7 +96,11 @@ module weight_slice (
   );
 
   sram_sp_256x128 u_macro_b (
-    .clk        (clk),
+    .clk          (clk),
+`ifdef GATED_MACRO_CLOCKS
+    .test_enable  (test_enable),
+    .clock_enable (enable_b),
+`endif
     .enable     (enable_b),
     .write      (write_b),
     .address    (address_b),

@@ -30,6 +30,7 @@ def main():
             design = json.load(open(args.design))
             sources = [os.path.join(root, path) for path in design["files"]]
             options = [f"+incdir+{os.path.join(root, path)}" for path in design["inc"]]
+            options += [f"+define+{name}" for name in design.get("defines") or []]
         else:
             sources = [os.path.abspath(args.design)]
         for path in sources + args.model + [BENCH]:
