@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/gated_equiv.mk
 include model/model.mk
 include scripts/checks.mk
 include eco/eco.mk
@@ -11,6 +12,8 @@ include eco/revision.mk
 include eco/metal_fix.mk
 include eco/error_at.mk
 include scripts/arrivals.mk
+include scripts/macro_clocks.mk
+include scripts/gate_edges.mk
 include handoff/handoff.mk
 include handoff/views_check.mk
 
@@ -27,6 +30,7 @@ help:
 	@echo "make eco-LEVEL | eco-checks-LEVEL | handoff | signoff-base | signoff-LEVEL | release"
 	@echo "make w256-TARGET | checks-mxu_seq_w256 | port-arrivals | m1-rtl | m1-synth | metal-fix | checks-mxu_seq_w256_m1"
 	@echo "make b2-rtl | b2-synth | error-at-eco | checks-mxu_seq_w256_b2"
+	@echo "make lp-TARGET | checks-mxu_seq_lp | macro-clocks | gate-edges | gated-clock-equiv"
 	@echo "  ECO levels: $(ECO_LEVELS)"
 
 # SIMULATION MODELS
@@ -42,15 +46,15 @@ SIM_MODELS := $(SYNTH_MACROS:%=macros/%.v) build/sim/asap7_seq_lvt.v -v $(KIT_SE
 
 lint: build/sim/asap7_seq_lvt.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
-	  --top-module mxu_seq $(RTL) $(SIM_MODELS)
+	  $(SYNTH_DEFINES:%=+define+%) --top-module mxu_seq $(RTL) $(SIM_MODELS)
 
 # BENCH
 # The same twelve runs as the sign-off bench check, built once in Verilator.
 BENCH_DIR ?= build/bench
 
-$(BENCH_DIR)/obj/Vmxu_seq_tb: $(RTL) $(BENCH) $(SIM_MODELS:-v=) build/sim/asap7_seq_lvt.v
+$(BENCH_DIR)/obj/Vmxu_seq_tb: $(RTL) $(BENCH) $(SIM_MODELS:-v=) build/sim/asap7_seq_lvt.v $(DESIGN_JSON)
 	mkdir -p $(BENCH_DIR)
-	verilator $(VERILATOR_FLAGS) --top-module mxu_seq_tb -Mdir $(BENCH_DIR)/obj $(RTL) $(BENCH) $(SIM_MODELS) \
+	verilator $(VERILATOR_FLAGS) $(SYNTH_DEFINES:%=+define+%) --top-module mxu_seq_tb -Mdir $(BENCH_DIR)/obj $(RTL) $(BENCH) $(SIM_MODELS) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/obj/Vmxu_seq_tb
@@ -77,6 +81,10 @@ signoff-ci:
 signoff-ci-w256:
 	signoff run signoff/mxu_seq_w256.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-w256
 
+.PHONY: signoff-ci-lp
+signoff-ci-lp:
+	signoff run signoff/mxu_seq_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-lp
+
 .PHONY: signoff-ci-b2
 signoff-ci-b2: b2-rtl
 	signoff run signoff/mxu_seq_w256_b2.toml --only lock,design,bench -j 8 --out build/signoff/ci-b2
@@ -89,7 +97,7 @@ early: $(FLOW_RESULTS)/3_place.def
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1 mxu_seq_w256_b2; do \
+	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1 mxu_seq_w256_b2 mxu_seq_lp; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; exit $$status
 
@@ -154,6 +162,33 @@ checks-negative-mxu_seq_w256_b2: b2-rtl
 	$(MAKE) --no-print-directory port-arrivals-negative ARRIVALS_DB=build/w256_b2/results/6_final.odb \
 	  ARRIVALS_NAME=mxu_seq_w256_b2 || status=1; exit $$status
 
+# The low-power revision is laid out by its own make call, with its pins from
+# the first stepping's routed DEF, and its own checks add the macro clock
+# gates' report, edge count and equivalence with the first stepping's RTL.
+.PHONY: signoff-mxu_seq_lp checks-mxu_seq_lp checks-negative-mxu_seq_lp
+signoff-mxu_seq_lp: build/flow/results/6_final.def
+	$(MAKE) --no-print-directory lp-flow-final
+	$(MAKE) --no-print-directory handoff-mxu_seq_lp
+	status=0; signoff run signoff/mxu_seq_lp.toml $(SIGNOFF_FLAGS) --out build/signoff/full-lp || status=1; \
+	$(MAKE) --no-print-directory checks-mxu_seq_lp || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq_lp || status=1; exit $$status
+
+LP_ARRIVALS := ARRIVALS_DB=build/lp/flow/results/6_final.odb ARRIVALS_NAME=mxu_seq_lp
+
+checks-mxu_seq_lp:
+	status=0; $(MAKE) --no-print-directory lp-checks || status=1; \
+	$(MAKE) --no-print-directory port-arrivals $(LP_ARRIVALS) || status=1; \
+	$(MAKE) --no-print-directory macro-clocks || status=1; \
+	$(MAKE) --no-print-directory gate-edges || status=1; \
+	$(MAKE) --no-print-directory gated-clock-equiv || status=1; exit $$status
+
+checks-negative-mxu_seq_lp:
+	status=0; $(MAKE) --no-print-directory lp-checks-negative || status=1; \
+	$(MAKE) --no-print-directory port-arrivals-negative $(LP_ARRIVALS) ARRIVALS_DIR=build/arrivals-lp || status=1; \
+	$(MAKE) --no-print-directory macro-clocks-negative || status=1; \
+	$(MAKE) --no-print-directory gate-edges-negative || status=1; \
+	$(MAKE) --no-print-directory gated-clock-equiv-negative || status=1; exit $$status
+
 # The release bars of every level: every check passes and nothing is open.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -165,11 +200,30 @@ W256_VARS := DESIGN_JSON=design_w256.json SYNTH_DIR=build/w256/synth BENCH_DIR=b
 	TIMING_LAYOUT=mxu_seq_w256 LAYOUT_PICTURE=doc/layout_w256.png CLOCK_PICTURE=doc/clock_tree_w256.png \
 	FLOW_WORK=$(CURDIR)/build/w256/flow \
 	FLOW_CONFIG=$(CURDIR)/flow/w256/config.mk \
-	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/config.mk $(CURDIR)/build/flow/results/6_final.def" \
+	FLOORPLAN_EXTRA="$(CURDIR)/flow/w256/floorplan.tcl $(CURDIR)/flow/base_pins.tcl $(CURDIR)/flow/config.mk \
+	  $(CURDIR)/build/flow/results/6_final.def" \
 	PLACE_EXTRA="$(CURDIR)/flow/w256/release_slices.tcl $(CURDIR)/flow/w256/spares.tcl"
 
 w256-%:
 	$(MAKE) --no-print-directory $* $(W256_VARS)
+
+# LOW-POWER REVISION
+# Any target of the make includes, for mxu_seq_lp: make lp-synth, make
+# lp-flow-final and so on. It is the first stepping's RTL with the macro clock
+# gates that its design description switches on, laid out by the first
+# stepping's scripts. Its synthesis uses no full adder: the timing model writer
+# leaves out the adder's arcs from CON to SN, and the level's views came out
+# 4.3 ps optimistic on inst_valid, whose worst path took one (run 22).
+LP_VARS := DESIGN_JSON=design_lp.json SYNTH_DIR=build/lp/synth BENCH_DIR=build/lp/bench CHECKS_LEVEL=mxu_seq_lp \
+	SYNTH_DONT_USE='FAx1_ASAP7*' \
+	TIMING_LAYOUT=mxu_seq_lp LAYOUT_PICTURE=doc/layout_lp.png CLOCK_PICTURE=doc/clock_tree_lp.png \
+	FLOW_WORK=$(CURDIR)/build/lp/flow \
+	FLOW_CONFIG=$(CURDIR)/flow/lp/config.mk \
+	FLOORPLAN_EXTRA="$(CURDIR)/flow/base_pins.tcl $(CURDIR)/flow/lp/config.mk $(CURDIR)/flow/config.mk \
+	  $(CURDIR)/flow/lp/cts_arrivals.tcl $(CURDIR)/flow/w256/cts_arrivals.tcl $(CURDIR)/build/flow/results/6_final.def"
+
+lp-%:
+	$(MAKE) --no-print-directory $* $(LP_VARS)
 
 # The start of the derivative's frozen check: the first stepping's routed DEF
 # without its weight macros, which the check cannot read with the
@@ -236,6 +290,25 @@ SPARE_MAP_FLAGS = --width $(SPARE_MAP_WIDTH) $(if $(SPARE_MAP_AREA),--area $(SPA
 spare-map: $(SPARE_MAP_IMAGE)
 	python3 scripts/spare_map.py --def $(SPARE_MAP_DEF) --image $(SPARE_MAP_IMAGE) --out $(SPARE_MAP) $(SPARE_MAP_FLAGS)
 
+# The low-power revision's routed layout with its twenty macro clock gates
+# circled.
+.PHONY: gate-map
+gate-map:
+	$(MAKE) --no-print-directory lp-flow-final-image
+	python3 scripts/gate_map.py --def build/lp/flow/results/6_final.def --image build/lp/flow/final.png \
+	  --out doc/layout_lp.png
+
+# The sign-off's power of a level by part: the macros' clock pins by macro
+# kind, their other pins, the fixed macro allowance, the macro clock gates and
+# their buffers, the rest of the tree and the logic.
+POWER_RUN    ?= build/signoff/full-lp
+POWER_LIMITS ?= signoff/mxu_seq_lp.limits.toml
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) --limits $(POWER_LIMITS) \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # The metal fix and revision 2 in close-up with the wires of their changed
 # nets, and revision 2's spare map with its three new groups. Revision 2's
 # new cells come from the ECO's list, whose fill and decap are left out.
@@ -254,8 +327,8 @@ spare-map-b2:
 	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(B2_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(B2_DIR)/final.png \
 	  SPARE_MAP=doc/spares_w256_b2.png
 
-ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 synth flow-place flow-check place-checks \
-    equiv-place early
+ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 signoff-ci-lp synth flow-place flow-check \
+    place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE
 # Each hold buffer of a routed database, with the hold path that it pads at

@@ -322,6 +322,31 @@ foreach iterm $sinks {
   }
 }
 
+# A gate that drives only macro clock pins, as in the low-power revision,
+# is the macro's own gate. It is neither split nor moved to the middle of its
+# sinks, and its net gets no tree: it drives the macro's clock buffer below.
+set macro_gates {}
+set register_gates {}
+foreach gate $gates {
+  set output [gate_output $gate]
+  set loads 0
+  set macro_loads 0
+  if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm getIoType] eq "INPUT" } {
+        incr loads
+        incr macro_loads [[[$iterm getInst] getMaster] isBlock]
+      }
+    }
+  }
+  if { $loads > 0 && $macro_loads == $loads } {
+    lappend macro_gates $gate
+  } else {
+    lappend register_gates $gate
+  }
+}
+set gates $register_gates
+
 set copies 0
 foreach gate $gates {
   set output [gate_output $gate]
@@ -363,12 +388,18 @@ foreach gate $gates {
 utl::info FLW 967 "clock gates split into $copies more copies"
 
 # A gate with more than 24 registers behind it takes the stronger size of the
-# same cell, which drives its cluster's root buffer with a sharper edge.
+# same cell, which drives its cluster's root buffer with a sharper edge. A
+# layout may set another count (STRONG_GATE_REGISTERS).
 set strong_gate [$db findMaster ICGx4_ASAP7_75t_L]
+set strong_gate_registers 24
+if { [info exists ::env(STRONG_GATE_REGISTERS)] } {
+  set strong_gate_registers $::env(STRONG_GATE_REGISTERS)
+}
 set gate_clocks {}
 foreach gate $gates {
   set gated_net [[gate_output $gate] getNet]
-  if { [llength [$gated_net getITerms]] > 25 && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_L" } {
+  set register_count [expr { [llength [$gated_net getITerms]] - 1 }]
+  if { $register_count > $strong_gate_registers && [[$gate getMaster] getName] eq "ICGx1_ASAP7_75t_L" } {
     $gate swapMaster $strong_gate
   }
   set centre [register_centre $gated_net]
@@ -433,6 +464,7 @@ detailed_placement
 # region, and its clock is balanced with the register clusters.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set macro_done [dict create]
+set gated_macros [dict create]
 dict for {name iterms} $macro_pins {
   set macro [$block findInst $name]
   set box [[lindex $iterms 0] getBBox]
@@ -452,6 +484,53 @@ dict for {name iterms} $macro_pins {
   }
   dict set macro_done $name $tap
   dict lappend counts $tap macro
+}
+# A gated macro clock pin gets its buffer in the same place, driven by the
+# pin's gate, which stands beside the buffer on the side away from the macro
+# and hangs on the tap. The gate's delay takes the place of delay buffers in
+# front of it, so the pin keeps its lead over the registers.
+set gate_index 0
+foreach gate $macro_gates {
+  set output [gate_output $gate]
+  set gated_net [$output getNet]
+  set iterms {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm getIoType] eq "INPUT" } {
+      lappend iterms $iterm
+    }
+  }
+  set name [[[lindex $iterms 0] getInst] getName]
+  set macro [$block findInst $name]
+  set box [[lindex $iterms 0] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set macro_box [$macro getBBox]
+  set gate_width [[$gate getMaster] getWidth]
+  if { $pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 } {
+    set x [expr { [$macro_box xMax] + $dbu + [$buffer_master getWidth] / 2 }]
+    set gate_x [expr { [$macro_box xMax] + $dbu + [$buffer_master getWidth] }]
+  } else {
+    set x [expr { [$macro_box xMin] - $dbu - [$buffer_master getWidth] / 2 }]
+    set gate_x [expr { [$macro_box xMin] - $dbu - [$buffer_master getWidth] - $gate_width }]
+  }
+  set tap [leaf_tap [lindex $iterms 0]]
+  set net [add_buffer BUFx12f_ASAP7_75t_L clk_macro_[expr { [dict size $macro_done] + $gate_index }] $x $pin_y $gated_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $gate setLocation $gate_x [expr { $pin_y - [[$gate getMaster] getHeight] / 2 }]
+  $gate setPlacementStatus PLACED
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [dict get $tap_nets $tap]
+  dict set gated_macros $name $tap
+  dict lappend counts $tap macro
+  incr gate_index
+}
+if { [llength $macro_gates] } {
+  utl::info FLW 969 "[llength $macro_gates] macro clock pins behind gates of their own on [dict size $gated_macros] macros"
+  set macro_done [dict merge $macro_done $gated_macros]
 }
 if { [dict size $macro_done] != 2 * $::env(WEIGHT_SLICES) + 2 } {
   utl::error FLW 968 "found [dict size $macro_done] macros on clk, expected [expr { 2 * $::env(WEIGHT_SLICES) + 2 }]"

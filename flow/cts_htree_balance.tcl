@@ -69,9 +69,11 @@ proc mean_arrivals { pins } {
 }
 
 # A macro cluster counts as later than it is by the lead, so it ends early.
+# A gated macro's cluster starts at its gate, which drives the macro's clock
+# buffer.
 proc cluster_lead { root lead } {
   foreach iterm [[[output_of [$root getInst]] getNet] getITerms] {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
+    if { [[[$iterm getInst] getMaster] isBlock] || [string match clk_macro_* [[$iterm getInst] getName]] } {
       return $lead
     }
   }
@@ -302,3 +304,8 @@ foreach chain [cluster_chains $block] {
   }
 }
 utl::info FLW 973 "$resized delay buffers resized to bring clusters nearer the targets"
+
+# A layout's own targets may size more of the tree once the chains are set.
+if { [info procs ::after_balance] ne "" } {
+  after_balance
+}

@@ -108,50 +108,56 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # PINS
-set die [$block getDieArea]
-set die_x0 [expr { [$die xMin] / double($dbu) }]
-set die_y0 [expr { [$die yMin] / double($dbu) }]
-set die_y1 [expr { [$die yMax] / double($dbu) }]
-set clock_y [expr { ($die_y0 + $die_y1) / 2 }]
-place_pin -pin_name clk -layer M4 -location [list $die_x0 $clock_y] -force_to_die_boundary
+# A layout that drops into the first stepping's place, such as the low-power
+# revision, takes every pin from its routed DEF.
+if { [info exists ::env(BASE_PINS_DEF)] } {
+  source [file join [file dirname [info script]] base_pins.tcl]
+} else {
+  set die [$block getDieArea]
+  set die_x0 [expr { [$die xMin] / double($dbu) }]
+  set die_y0 [expr { [$die yMin] / double($dbu) }]
+  set die_y1 [expr { [$die yMax] / double($dbu) }]
+  set clock_y [expr { ($die_y0 + $die_y1) / 2 }]
+  place_pin -pin_name clk -layer M4 -location [list $die_x0 $clock_y] -force_to_die_boundary
 
-set west {}
-set north {}
-set south {}
-set east {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if { [$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND" || $name eq "clk" } {
-    continue
+  set west {}
+  set north {}
+  set south {}
+  set east {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND" || $name eq "clk" } {
+      continue
+    }
+    switch -glob -- $name {
+      wt_* { lappend west $name }
+      inst_* - csr_* - rst_n - scan_* { lappend north $name }
+      ub_* { lappend south $name }
+      arr_wt_row* { }
+      arr_* { lappend east $name }
+      default { utl::error FLW 906 "port $name has no edge" }
+    }
   }
-  switch -glob -- $name {
-    wt_* { lappend west $name }
-    inst_* - csr_* - rst_n - scan_* { lappend north $name }
-    ub_* { lappend south $name }
-    arr_wt_row* { }
-    arr_* { lappend east $name }
-    default { utl::error FLW 906 "port $name has no edge" }
-  }
-}
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+  set_io_pin_constraint -pin_names $west -region left:*
+  set_io_pin_constraint -pin_names $north -region top:*
+  set_io_pin_constraint -pin_names $south -region bottom:*
 
-# Row bits of slice k leave in the band of its tier, the array controls in the middle band.
-dict for {k slot} $slice_slots {
-  set tier [lindex $slot 0]
-  for {set bit [expr { 128 * $k }]} {$bit < 128 * $k + 128} {incr bit} {
-    dict lappend band_pins $tier "arr_wt_row\[$bit\]"
+  # Row bits of slice k leave in the band of its tier, the array controls in the middle band.
+  dict for {k slot} $slice_slots {
+    set tier [lindex $slot 0]
+    for {set bit [expr { 128 * $k }]} {$bit < 128 * $k + 128} {incr bit} {
+      dict lappend band_pins $tier "arr_wt_row\[$bit\]"
+    }
   }
-}
-dict lappend band_pins 1 {*}$east
-# The pin placer may put a pin one track past the end of its region, so each
-# region stops a few tracks short of the band's edges.
-set band_margin 0.2
-dict for {tier pins} $band_pins {
-  lassign [dict get $tier_band $tier] y0 y1
-  set_io_pin_constraint -pin_names $pins -region right:[expr { $y0 + $band_margin }]-[expr { $y1 - $band_margin }]
-}
+  dict lappend band_pins 1 {*}$east
+  # The pin placer may put a pin one track past the end of its region, so each
+  # region stops a few tracks short of the band's edges.
+  set band_margin 0.2
+  dict for {tier pins} $band_pins {
+    lassign [dict get $tier_band $tier] y0 y1
+    set_io_pin_constraint -pin_names $pins -region right:[expr { $y0 + $band_margin }]-[expr { $y1 - $band_margin }]
+  }
 
-place_pins -hor_layers M4 -ver_layers M5 \
-  -exclude left:[expr { $clock_y - 4 }]-[expr { $clock_y + 4 }]
+  place_pins -hor_layers M4 -ver_layers M5 \
+    -exclude left:[expr { $clock_y - 4 }]-[expr { $clock_y + 4 }]
+}

@@ -147,3 +147,7 @@ views-check-before:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check-before-$$level || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "not caught:$$failed"; exit 1; fi
+
+# The low-power revision came after the recovery arcs, so it has no views
+# before them and joins the check's levels here.
+$(eval $(call views_check_level,mxu_seq_lp,$(LP_HANDOFF_DIR),$(LP_HANDOFF_PERIOD)))
