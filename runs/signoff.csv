@@ -50,6 +50,23 @@ mxu_seq_eco,setup_slack_ns,0.060681
 mxu_seq_eco,synth_cells,19266
 mxu_seq_eco,timed_endpoints,36047
 mxu_seq_eco,wire_length_um,618063
+mxu_seq_lp,bench_preload_busy_pct,100
+mxu_seq_lp,bench_shift_latency_cycles,4
+mxu_seq_lp,bench_stream_busy_pct,100
+mxu_seq_lp,bench_tile_load_cycles,128
+mxu_seq_lp,cell_area_um2,4677.37
+mxu_seq_lp,core_area_um2,52666.9
+mxu_seq_lp,die_area_um2,54308.6
+mxu_seq_lp,excepted_endpoints,12
+mxu_seq_lp,exceptions,6
+mxu_seq_lp,hold_slack_ns,0.007405
+mxu_seq_lp,max_delays_ns,1.15
+mxu_seq_lp,period_ns,1.15
+mxu_seq_lp,power_mw,97.2403
+mxu_seq_lp,setup_slack_ns,0.056979
+mxu_seq_lp,synth_cells,19362
+mxu_seq_lp,timed_endpoints,36091
+mxu_seq_lp,wire_length_um,627837
 mxu_seq_w256,bench_preload_busy_pct,100
 mxu_seq_w256,bench_shift_latency_cycles,4
 mxu_seq_w256,bench_stream_busy_pct,100
