@@ -14,10 +14,12 @@ before the spares were placed. B1 to B5 were found in the plan of the
 derivative's base-layer revision 2 (``mxu_seq_w256_b2``), an ECO on the
 metal fix's routed database, before its RTL was patched. V1 to V3 were
 found in the plan to carry the reset pins' release bound in the hand-off
-views, before the views were changed. Each fault below has a failing case,
-and the fix is now part of the specification, of *Josselin-SEQ ports and
-registers* or, for V1 to V3, of the hand-off views and *Josselin-SEQ
-integration notes*.
+views, before the views were changed. P1 to P4 were found in the plan of
+the low-power revision (``mxu_seq_lp``), which gates the twenty macro clock
+pins of the first stepping, before its RTL was written. Each fault below
+has a failing case, and the fix is now part of the specification, of
+*Josselin-SEQ ports and registers* or, for V1 to V3, of the hand-off views
+and *Josselin-SEQ integration notes*.
 
 Test names are the testbench runs (``+test=NAME``), the CI floorplan check,
 sign-off timing, the two Murphi models (``make model``) and the layout runs
@@ -440,6 +442,66 @@ in ``runs/``.
        ``clk`` pin, and say what a chip that times flat or with the SDC
        view sets in place of the block's exception.
      - *Josselin-SEQ integration notes*, *Resets* and *Timing at the chip*
+   * - P1
+     - No macro enable is a register output. A weight macro's ``ce_in`` is
+       the OR of ``read_a`` and ``write_a``, and a gate taken from the
+       register ``read_a`` is closed on tile 0's first fill beat
+       (``write_valid`` 1, ``read_a`` 0), so the write is lost and row 0
+       of tile 0 is wrong at the east port. The queue's read enable comes
+       through ``pop`` from the issue decision (+52.6 ps in run 14), and a
+       gate samples its enable 50 to 90 ps ahead of the macro pin with a
+       longer setup, so that path fails at SS. Registering it drops the
+       first read after the queue fills.
+     - high
+     - Each weight gate takes the ``ce_in`` net, the queue's write gate
+       ``input_valid``, and its read gate a non-empty queue, a superset of
+       the read enable made from registers alone. A gate may pass an idle
+       edge, never remove an enabled one.
+     - the locked testbench on the RTL and both netlists, and the
+       wrapper assertions in every run; setup at the gates at SS in the
+       sign-off (+323.1 ps at worst, run 22)
+   * - P2
+     - The ``clock_gate`` wrapper's ``ICGx1`` as the last stage drives the
+       25 fF macro pin in about 130 ps with a 268 ps transition at SS (the
+       macro allows 227 ps), lands the pin about 50 ps behind its
+       registers' mean where the tree has it 15 ps ahead, and takes the
+       register-to-macro hold at FF from +8.2 to about -12 ps. The tree
+       script also stops on the count of macros on ``clk``.
+     - high
+     - Each gate drives its macro's own ``BUFx12f`` clock buffer from
+       beside it, hangs on the tap, and takes the place of delay buffers
+       in front of it. A gated macro counts as a macro cluster, 15 ps
+       ahead of its registers' targets.
+     - ``make macro-clocks``: macro pin slew 25.6 to 26.9 ps at SS,
+       register-to-macro hold +13.2 ps at FF; ``check-clocks`` skew
+       43.7 ps (run 22)
+   * - P3
+     - The own comparison of the revision's RTL with the first stepping's
+       compares black boxes at their pins, so in macro A0's first idle
+       cycle one design has a clock edge and the other none, a proved
+       difference at all twenty pins. The project's macro models give an
+       unknown output after a disabled edge, where a gated macro holds
+       its output.
+     - medium
+     - In that comparison each macro is a stub whose registers load its
+       inputs under its own enables, and a weight stub keeps reads and
+       writes apart, so that a lost write stays visible after the next
+       read. Capture, head and spare registers load a macro output only in
+       the cycle after an enabled read. Each wrapper asserts that the
+       enable implies the gate's enable at every edge.
+     - ``make gated-clock-equiv`` and its two negative cases; the wrapper
+       assertions in every bench run (run 22)
+   * - P4
+     - The goal has about 5 mW of margin at 98 to 101 mW expected. With
+       four weight gates left open the level reads about 103.5 mW and
+       passes, while the bench, the proof and the mutants see no change.
+     - medium
+     - A script counts each macro clock pin's rising edges on the
+       workload's simulation of the final netlist against the cycles its
+       gate's enable is high, within 1%, and fails on a pin that toggles
+       every cycle.
+     - ``make gate-edges`` and ``make gate-edges-negative`` (bypassed and
+       held-open gate), run 22
 
 Points taken without a failing case:
 

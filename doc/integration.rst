@@ -14,7 +14,8 @@ in the runs table, as rebuilt by ``make signoff``, those marked (run 17)
 from the second stepping at 1.11 ns, those marked (run 16) from the same
 database at 1.00 ns, those marked (run 18) from the derivative with wide
 weight macros as released in 1.3 (commit 5b92021), and those marked
-(run 19) from the spared derivative and its first metal fix.
+(run 19) from the spared derivative and its first metal fix, and those
+marked (run 22) from the low-power revision.
 
 Revisions
 ---------
@@ -58,6 +59,11 @@ level                 ``clk``       stepping  database as built           masks
                                               out, 418 nets routed        M1 to M7 and
                                               again, no other cell or     V0 to V6
                                               wire changed (run 20)
+``mxu_seq_lp``        1.15 ns       first,    a layout of its own with    its own, on
+                      (870 MHz)     low-      the first stepping's pins   every layer
+                                    power     and outline and a clock
+                                    revision  gate on each of the twenty
+                                              macro clock pins (run 22)
 ====================  ============  ========  ==========================  ==============
 
 The first and second steppings carry no spare cells, so a functional fix
@@ -85,7 +91,16 @@ level                 0x000        0x040 (``REVISION``)       0x044 (``ERROR_AT`
 ``mxu_seq_w256``      0x4A534551   SLVERR, data 0             SLVERR, data 0
 ``mxu_seq_w256_m1``   0x4A534551   OKAY, 0x00010101           SLVERR, data 0
 ``mxu_seq_w256_b2``   0x4A534551   OKAY, 0x00010200           OKAY, the count
+``mxu_seq_lp``        0x4A534551   SLVERR, data 0             SLVERR, data 0
 ====================  ===========  =========================  =====================
+
+The low-power revision ``mxu_seq_lp`` is the first stepping's function,
+outline, pins and port timing with each macro clock pin gated in the
+cycles when its macro is idle. It answers every register as the first
+stepping does, so software cannot tell the two apart, and has no need
+to. The chip tells them apart by the part's marking. Its own masks cover every
+layer, and its views (``views/mxu_seq_lp``) replace the first stepping's
+without any change to the chip's floorplan, pin access or clock tree.
 
 A metal fix on revision 2 changes only the metal-fix field, so it reads
 0x00010201, and software that keys on the base-layers field keeps working.
@@ -198,7 +213,11 @@ registers
 At SS the insertion of ``clk`` is 297.3 ps to the latest sink, macro clock
 pins included, and its skew over all 6,945 sinks is 45.5 ps (run 14,
 ``make checks``). ``csr_clk`` reaches its 253 sinks with 274.2 ps of
-insertion and 2.9 ps of skew. The tree is the trunk and H-tree of the
+insertion and 2.9 ps of skew. The low-power revision has 304.6 ps and
+45.4 ps on ``clk`` and 276.8 ps and 3.4 ps on ``csr_clk``, and clocks each
+edge's port registers within 1.3 ps of the first stepping's means above at
+SS, TT and FF (run 22, ``make port-arrivals``), so the chip's tree serves
+it unchanged. The tree is the trunk and H-tree of the
 specification's *Clocks* section, and both ECO levels keep it unchanged. The specification's limits are 350 ps, 420 ps
 and 80 ps. The Liberty views carry the tree's delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
@@ -263,7 +282,7 @@ not depend on the period, and the second stepping's swaps lie off the
 reset paths, so both steppings (``mxu_seq``, ``mxu_seq_eco`` and
 ``mxu_seq_1ghz``) have the same arcs within 0.001 ps. The values, in ps, at a transition of 0 ps,
 160 ps and the pin's max_transition (about 320 ps), from the views of
-run 21:
+run 21 and, for the low-power revision, of run 22:
 
 ====================  ======  =====================  =====================
 database              corner  ``rst_n``              ``csr_aresetn``
@@ -280,6 +299,9 @@ both steppings        SS      172.9, 215.3, 237.5    142.5, 161.1, 166.8
 ``mxu_seq_w256_b2``   SS      159.4, 201.9, 223.7    155.9, 197.2, 218.2
 \                     TT      109.4, 141.9, 156.0    107.0, 138.5, 152.2
 \                     FF      81.1, 103.4, 111.1     78.4, 100.3, 107.9
+``mxu_seq_lp``        SS      157.9, 200.4, 222.4    145.7, 186.2, 205.8
+\                     TT      108.7, 141.2, 155.5    100.9, 131.4, 144.2
+\                     FF      79.8, 102.5, 110.7     74.2, 95.5, 102.5
 ====================  ======  =====================  =====================
 
 At SS, a first-stepping chip that brings ``clk`` to the block's pin at
@@ -376,6 +398,19 @@ at 1.11 ns, 118.4 mW of it in the macros (run 17), and 134.0 mW at
 1.00 ns, 123.8 mW of it in the macros (run 16). Its 374 SLVT cells add
 5.6 uW of leakage at TT to the first stepping's 2.33 mW (run 17).
 
+The low-power revision draws 97.2 mW on the same workload at 1.15 ns,
+88.5 mW of it in the macros, and its static drop is 0.97% on VDD and 0.98%
+on VSS (run 22). Its
+macro clock pins draw only in the cycles when their macros are used, so
+its supply current steps with the access pattern, where the first
+stepping's macro clock current is the same in every cycle. A burst of
+tile loads and shifts after an idle stretch raises the block's draw from
+one cycle to the next by up to 46.8 mW, the twenty macro clock pins
+together at 870 MHz, and an idle stretch after a burst lowers it as much.
+The chip's decoupling near the block sees a larger change from cycle to
+cycle than with the first stepping, and the sign-off's static drop, which
+spreads the workload's average over the run, does not show it.
+
 Timing at the chip
 ------------------
 
@@ -457,7 +492,8 @@ and the assertion edge is timed on neither side. The views carry that
 bound as the recovery arc of *Resets*, and each reset pin is compared at
 three input transitions, zero, about half of its max_transition and the
 max_transition, on both sides alike. Every one of those rows agrees within
-0.01 ps at all six levels and three corners. The views of release 1.5
+0.01 ps at all six levels and three corners, and at the low-power
+revision, which came later (run 22). The views of release 1.5
 timed the release as a recovery check after the tree's insertion instead,
 and gave ``rst_n`` 232 ps more than the bound at SS (179 ps at TT, 149 ps at
 FF) and ``csr_aresetn`` 239 ps (188 and 160 ps) in the first stepping, up
@@ -640,7 +676,7 @@ Views
 -----
 
 ``make handoff`` builds the views of every level from its routed database
-into ``build/handoff/LEVEL/``, for each of the six levels, in about two
+into ``build/handoff/LEVEL/``, for each of the seven levels, in about two
 minutes for each. The abstract, the
 Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty

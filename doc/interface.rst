@@ -23,7 +23,7 @@ Clocks and resets
    * - ``clk``
      - in
      - 1
-     - core clock, 1.15 ns (first stepping), 1.11 ns or 1.00 ns (second stepping)
+     - core clock, 1.15 ns (first stepping and its low-power revision), 1.11 ns or 1.00 ns (second stepping)
    * - ``rst_n``
      - in
      - 1
@@ -359,6 +359,12 @@ metal fix that it runs on. ``ERROR_AT`` keeps the ``ISSUED`` count of the
 first error event after ``ERROR`` was all clear until every ``ERROR`` bit
 has been cleared. The specification's *The ERROR_AT register* gives the
 rules and, for each error bit, which instruction the count points at.
+
+The low-power revision (``mxu_seq_lp``) answers every port and register as
+the first stepping does, 0x040 and 0x044 with SLVERR included. Its macro
+clock gates change no cycle at any port, in functional operation or in scan
+shift, so software cannot tell the two apart. The chip tells them apart by
+the part's marking.
 
 ``csr_irq`` is high while any ``ERROR`` bit is set whose enable is set.
 

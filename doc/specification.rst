@@ -1482,3 +1482,103 @@ Its sign-off keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 ``base_layers``, ``placement`` and ``clock_tree`` against the metal fix's
 routed database, and every metal and via layer, with the ECO's new and
 removed cells and its changed nets as the only exceptions.
+
+Low-power revision
+------------------
+
+``mxu_seq_lp`` is the first stepping with a clock gate on each of its
+twenty macro clock pins, so that a macro clock pin sees only the edges of
+the cycles in which its macro is used. The function, units, macros,
+floorplan scripts, outline, pins and every target of the first stepping
+hold for it, at 1.15 ns, and the sections above apply unchanged. It is a
+layout of its own from synthesis, because its clock tree differs, and its
+pins are placed from the first stepping's routed DEF, so it drops into the
+first stepping's place. Its goal is 105 mW or less on the sign-off
+workload.
+
+Why the macro clocks
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's macro Liberty charges 1.345 pJ on each transition of a macro
+clock pin, enabled or not, which is 2.34 mW a pin at 870 MHz. In the first
+stepping every macro clock pin toggles in every cycle. The sign-off's
+power of run 14 breaks down as follows (``make power-breakdown``):
+
+=========================================  ===========
+part                                       run 14 (mW)
+=========================================  ===========
+``fakeram_256x128`` clock pins (16)        37.43
+``fakeregfile_128x64`` clock pins (4)      9.36
+the macros' other pins and leakage         2.90
+fixed macro allowance (4 mW a weight       67.00
+macro, 1.5 mW a queue macro)
+macro clock buffers                        0.31
+rest of the clock tree                     3.89
+logic                                      4.71
+total                                      125.59
+=========================================  ===========
+
+The macro clock pins are 46.8 mW, more than the logic and the tree
+together. On the workload a weight macro is enabled in 41% of the cycles
+and a queue macro's write port in under 1%.
+
+Gates
+~~~~~
+
+The define ``GATED_MACRO_CLOCKS``, which ``design_lp.json`` sets, puts the
+gates into the macro wrappers. Without it the RTL is the first stepping's,
+and its synthesized netlist is unchanged.
+
+==========================  ===================  ==================================
+macro clock pin             gate                 enable
+==========================  ===================  ==================================
+``clk`` of each weight      ``u_clock_gate`` in  the macro's ``ce_in`` net
+macro (16)                  ``sram_sp_256x128``  (``enable_a`` or ``enable_b``)
+``wclk`` of each queue      ``u_write_clock_``   ``input_valid``, the queue's
+macro (2)                   ``gate``             write enable
+``rclk`` of each queue      ``u_read_clock_``    a non-empty queue
+macro (2)                   ``gate``             (``stored`` not 0)
+==========================  ===================  ==================================
+
+* A gate may pass an edge at which its macro does nothing, never remove
+  one at which the macro is enabled. The macros' own enable pins are as in
+  the first stepping.
+* The queue's read enable comes from the issue decision through ``pop``,
+  too late for a gate, which samples its enable up to 90 ps before the
+  macro pin. The read gate therefore takes a superset made from registers
+  alone. On the workload it is open in 77% of the cycles, for 25 reads.
+* Each gate's test enable is ``scan_en``. In scan shift every gate is open,
+  and the macros see the clocks and enables of the first stepping.
+* Each wrapper asserts at every edge that the macro's enable implies its
+  gate's enable.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate stands beside its macro's clock pin, on the far side of the
+macro's own ``BUFx12f`` clock buffer, which it drives, and hangs on the
+tap of its region. A queue macro has a gate and a buffer for each clock
+pin. The gate takes the place of delay buffers in front of the macro's
+cluster, and the pins keep their lead over the registers. The register
+clock gates all take ``ICGx4``, and the first buffer of ``csr_clk``'s
+tree is sized to land the ``csr_clk`` registers at the first stepping's
+arrival, so that every edge's port registers are clocked within 5 ps of the
+first stepping's.
+
+Tell-apart and power
+~~~~~~~~~~~~~~~~~~~~
+
+The revision draws 97.24 mW on the sign-off workload (run 22): 15.41 mW
+in the weight macros' clock pins and 3.61 mW in the queue macros', against
+37.43 and 9.36 mW in the first stepping, with the rest of the breakdown
+above nearly unchanged.
+
+Software cannot tell the revision from the first stepping: every port and
+register behaves alike, and 0x040 and 0x044 answer SLVERR. The chip tells
+them apart by the part's marking.
+
+The macros' supply current now follows the access pattern. A burst of tile
+loads and shifts after an idle stretch steps the block's current from one
+cycle to the next, by at most what the twenty macro clock pins draw
+together (46.8 mW at 870 MHz), where the first stepping draws that in
+every cycle.

@@ -7,13 +7,19 @@ takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
 256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
-steppings and a derivative with its first metal fix and its base-layer
-revision 2, six levels in all. The first stepping is the
+steppings, a low-power revision of the first stepping, and a derivative
+with its first metal fix and its base-layer revision 2, seven levels in
+all. The first stepping is the
 base layout at 1.15 ns (870 MHz, `mxu_seq`). The second stepping is one
 database, the base with 374 cells swapped to SLVT in place by a timing ECO
 on its routed database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and
 at 1.00 ns (1 GHz, `mxu_seq_1ghz`). The two steppings differ only in their
-SLVT and LVT implant masks. The derivative (`mxu_seq_w256`, 1.15 ns) holds
+SLVT and LVT implant masks. The low-power revision (`mxu_seq_lp`,
+1.15 ns) is the first stepping with a clock gate on each of its twenty
+macro clock pins, laid out anew with the first stepping's outline, pins
+and port-register arrivals: 97.2 mW on the sign-off workload against the
+first stepping's 125.6 mW, with every other target and the function
+unchanged. The derivative (`mxu_seq_w256`, 1.15 ns) holds
 the weight FIFO in eight 256x256 macros in place of the sixteen 256x128,
 as a layout of its own that drops into the first stepping's place: the
 same outline, every pin where the first stepping has it and its port
@@ -29,6 +35,10 @@ spares.
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
 *The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make doc-pictures`.*
+
+![The routed low-power revision of run 22: the base floorplan with the twenty macro clock gates circled beside their macros' clock pins](doc/layout_lp.png)
+
+*The routed low-power revision `mxu_seq_lp` of run 22 (commit 0140454) with its twenty macro clock gates circled, drawn from its DEF with `make gate-map`.*
 
 ![The routed derivative of run 19: eight wide weight macros in two pair columns in the north and south tiers, the queue macros and control in the middle band, 28 spare groups circled](doc/spares_w256.png)
 
@@ -66,7 +76,14 @@ against the spared derivative on every metal and via layer included
 revision 2 gives SIGNOFF PASS at 1.15 ns as `mxu_seq_w256_b2`, its `frozen`
 check against the metal fix on the base layers, placement, clock tree and
 every metal and via layer included (run 20), and
-`make checks-mxu_seq_w256_b2` passes. At every level the project's check of
+`make checks-mxu_seq_w256_b2` passes. The low-power revision gives SIGNOFF
+PASS at 1.15 ns as `mxu_seq_lp`, its `frozen` check against the first
+stepping's pins and outline and its `faults` included, with 97.2 mW on the
+workload against its goal of 105 mW (run 22), and
+`make checks-mxu_seq_lp` passes: the project's checks, port-register
+arrivals within 1.3 ps of the first stepping's, the macro clock gates'
+report, their edge count on the workload and their comparison with the
+first stepping's RTL. At every level the project's check of
 the Liberty views against flat timing passes since run 21, which carries
 each reset pin's release bound in the views as a recovery arc. The design
 is signed off as a whole at release 1.6 (commit e52918b): a clean-checkout
@@ -109,6 +126,7 @@ pins' views alone.
 | `mxu_seq_w256` | derivative, spared | 1.15 ns | SIGNOFF PASS (`frozen` included), own checks, port-register arrivals, views against flat timing | the same |
 | `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists, views against flat timing | the same |
 | `mxu_seq_w256_b2` | derivative, base layers 2 | 1.15 ns | SIGNOFF PASS (`frozen` on base layers, placement, clock tree and every metal and via layer, `faults` included), own checks, `ERROR_AT` on both netlists, views against flat timing | the same; north `csr_clk` port registers 0.1 ps inside the arrival bound |
+| `mxu_seq_lp` | first, low-power revision | 1.15 ns | SIGNOFF PASS (`frozen` against the first stepping's pins and outline, `faults` and the 105 mW power goal included, 97.2 mW), own checks, port-register arrivals, macro clock gates' report, edge count and equivalence, views against flat timing | the same; the queue's read gate open in 77% of the workload's cycles for 25 reads |
 
 The derivative is its own routed database (`build/w256/flow`, DEF md5
 78d02244...) and its own mask set on every layer, with the first
@@ -179,7 +197,7 @@ Closed:
   hold at FF, each seen to fail on a spoiled input) and its configuration
   with its clock limits, and the masks that differ from the first
   stepping's listed (`make eco-masks-LEVEL`),
-* the hand-off views of all six levels (`make handoff`), with each reset
+* the hand-off views of all seven levels (`make handoff`), with each reset
   pin's release bound carried as a recovery arc over the pin's transition,
   every port and every reset-pin row within 1 ps of flat timing at SS, TT
   and FF (`make views-check`, run 21), and the integration notes,
@@ -218,7 +236,19 @@ Closed:
   the port registers' clock tracks kept free, proved by `frozen` (base
   layers, placement and clock tree with the ECO's cells excepted, every
   metal and via layer), `equiv` and `rtl`; its views, own checks and
-  negative cases.
+  negative cases,
+* the low-power revision `mxu_seq_lp` (run 22): a clock gate on each of
+  the twenty macro clock pins behind the define `GATED_MACRO_CLOCKS` of its
+  design description, on the weight macros' `ce_in` net, the queue's write
+  enable and a non-empty queue, each wrapper asserting that its macro's
+  enable implies its gate's; the first stepping's RTL, netlist and layout
+  unchanged; each gate beside its macro driving the macro's own clock
+  buffer, counted by the balance as a macro cluster; 97.2 mW against
+  125.6 mW, the macro clock pins from 46.8 to 19.0 mW; the gates proved as
+  enables of stub registers against the first stepping's RTL
+  (`make gated-clock-equiv`), each pin's edges counted against its gate's
+  enable on the workload (`make gate-edges`), a `[[fault]]` with a gate one
+  cycle early, each with its negative case; its views and own checks.
 
 Open:
 
@@ -287,6 +317,21 @@ Open:
   the metal fix's is. After a full clear `ERROR_AT` keeps its old count
   until the next error; the specification says so, and software reads it
   while `ERROR` is not zero.
+* The low-power revision's read gate takes a non-empty queue, a superset
+  of the read enable made from registers alone, and is open in 77% of the
+  workload's cycles for 25 reads, about 3.6 mW that a finer superset could
+  save. The weight macros' lead over their registers ranges from -0.6 to
+  +23.1 ps against the built 15 ps, with +18.0 ps of hold into the macros
+  at FF. Its synthesis takes no full adder, because the timing model
+  writer leaves out the adder's arcs from `CON` to `SN` (4.3 ps optimistic
+  on `inst_valid` in the first layout); the other levels keep the adder,
+  and their views pass the check, but a layout that puts such an arc on a
+  port's worst path would show the same miss. The gate-edge count runs
+  without cell delays, so its 1% bound never binds; the trace and the
+  every-cycle rule are what catch a fault there. Its supply current now
+  steps with the access pattern, by up to 46.8 mW from one cycle to the
+  next, which the chip's decoupling must take and the static drop does not
+  show.
 * The channels' soft blockages stay in the first stepping's database after
   placement, and later legalization moves cells out of them (run 18). The
   derivative removes them; the frozen steppings keep them.
@@ -308,37 +353,40 @@ whole sign-off run of `mxu_seq_w256_m1` on the database that
 with its own checks from `make checks-mxu_seq_w256_m1`. Its revision 2:
 the whole sign-off run of `mxu_seq_w256_b2` on the database that
 `make error-at-eco` makes from the metal fix's (run 20, recorded at
-c68ee97), with its own checks from `make checks-mxu_seq_w256_b2`. The derivative of
+c68ee97), with its own checks from `make checks-mxu_seq_w256_b2`. The
+low-power revision: the whole sign-off run of `mxu_seq_lp` on the layout
+that `make signoff` rebuilds at 0140454 (run 22, recorded at 69912c3),
+with its own checks from `make checks-mxu_seq_lp`. The derivative of
 release 1.3 is run 18. The `shift` setup and the port register skew of the
 first stepping are those of the whole runs of a clean checkout of 41c7e5b
 (run 15 says where the +4,238 ps given before came from). Slack is in the
 `func` mode unless named.
 
-| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | source |
-|---|---|---|---|---|---|---|---|---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | +230.5, +277.7 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | +27.9, +14.8, +8.3 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | +4,204.4 ps, +9.1 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | 295.7 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | 327.3 ps (the 32 gated flops) | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | same |
-| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | sign-off clocks |
-| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | `make port-arrivals` |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | 304 cells added (271 of the register, 33 spares), 280 fill and decap cells out and 455 in; 0 resized or moved | `make eco-checks-LEVEL`, sign-off frozen |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | 100% (713 lines, 324 branches) with the `ERROR_AT` bench; 99.7% and 99.4% by the locked testbench alone | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 (29 of 30 by the locked testbench alone, the other caught by the `ERROR_AT` bench) | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | 19,206 after synthesis of the patched RTL, 29,119 routed | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | sign-off power |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | low-power revision, 1.15 ns (run 22) | source |
+|---|---|---|---|---|---|---|---| --- |---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +57.0 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | +230.5, +277.7 ps | +203.0, +271.9 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | +27.9, +14.8, +8.3 ps | +29.4, +17.8, +7.5 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | +4,204.4 ps, +9.1 ps | +4,236.3 ps, +7.4 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | 295.7 ps | 304.6 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | 327.3 ps (the 32 gated flops) | 276.8 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | 45.4 ps (`clk`), 3.4 ps (`csr_clk`) | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | 21.0 ps | sign-off clocks |
+| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | within 1.1 ps (`clk`), 1.3 ps (`csr_clk`) | `make port-arrivals` |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | 0.97%, 0.98% | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | 53.18% | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | 1.24% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | 304 cells added (271 of the register, 33 spares), 280 fill and decap cells out and 455 in; 0 resized or moved | n/a | `make eco-checks-LEVEL`, sign-off frozen |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | 100% (713 lines, 324 branches) with the `ERROR_AT` bench; 99.7% and 99.4% by the locked testbench alone | 100% (712 lines, 325 branches) | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 (29 of 30 by the locked testbench alone, the other caught by the `ERROR_AT` bench) | 30 of 30, control 20 of 20 | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | 19,206 after synthesis of the patched RTL, 29,119 routed | 19,380 after synthesis, 31,399 routed without taps and fill | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 97.2 mW (goal 105), 88.5 of it macros | sign-off power |
 
 Run 18 gave the derivative of release 1.3 +56.3 ps of setup at SS, +8.0 ps
 of hold at FF, 57.4 ps of skew, 24.3 ps of port register skew and its port
@@ -353,8 +401,8 @@ The test command, which continuous integration runs through `.ci/run`, is
 
 It runs the reference model's tests, regenerates the bench cases and checks
 that they are unchanged, runs the sign-off command on the lock, the design
-description, the bench, the coverage and the mutants of the first stepping
-and of the derivative, and on the lock, the design description and the
+description, the bench, the coverage and the mutants of the first stepping,
+of its low-power revision and of the derivative, and on the lock, the design description and the
 bench of the metal fix and of revision 2 (each on its patched RTL),
 synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
@@ -379,7 +427,7 @@ Other targets:
 | `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
 | `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of all six levels, into `build/handoff/` |
+| `make handoff` | the hand-off views of all seven levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
 | `make views-check-before`, `make views-check-before-LEVEL` | the same check on the timing models as their writer gives them, before the reset pins' recovery arcs (release 1.5's views): it must fail on the reset pins alone |
 | `make reset-arcs-negative` | the step that writes the reset pins' recovery arcs, on spoiled copies of the first stepping's release paths: each must stop |
@@ -397,9 +445,15 @@ Other targets:
 | `make checks-mxu_seq_w256_b2`, `make checks-negative-mxu_seq_w256_b2` | revision 2's own checks (those of `make checks`, the `ERROR_AT` bench on both netlists and the port-register arrivals), and each on a spoiled input |
 | `make metal-fix-map`, `make error-at-map`, `make spare-map-b2` | the close-ups of the metal fix and of revision 2 with their changed nets' wires and new cells, and revision 2's spare map |
 | `make w256-frozen-start` | the start of the derivative's `frozen` check: the first stepping's routed DEF without its weight macros |
+| `make lp-TARGET` | any target above for the low-power revision, into `build/lp/` (`make lp-flow-final`, `make lp-bench`, `make lp-synth`, `make lp-equiv`, `make lp-checks`) |
+| `make checks-mxu_seq_lp`, `make checks-negative-mxu_seq_lp` | the low-power revision's own checks (those of `make checks`, the port-register arrivals, `macro-clocks`, `gate-edges` and `gated-clock-equiv`), and each on a spoiled input |
+| `make macro-clocks`, `make macro-clocks-negative` | the low-power revision's macro clock pins with their gates at SS and FF: arrival, slew, lead, the gates' setup and hold, hold into the macros, insertion and skew |
+| `make gate-edges`, `make gate-edges-negative` | each macro clock pin's rising edges on the workload's simulation of the final netlist against its gate's enabled cycles, within 1%, and the check on a bypassed and a held-open gate |
+| `make gated-clock-equiv`, `make gated-clock-equiv-negative` | the low-power RTL against the first stepping's with each macro a stub of registers loaded under its enables, and the comparison on two spoiled copies |
+| `make power-breakdown`, `make gate-map` | a sign-off run's power by part (`POWER_RUN`), and the low-power layout's picture with its gates circled |
 | `make timing-at-PERIOD`, `make w256-timing-at-PERIOD` | a routed database timed in every mode and corner at PERIOD ps with no ECO round, TNS included |
 | `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1`, `make signoff-mxu_seq_w256_b2` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
-| `make signoff` | all six levels from a clean checkout, as the targets above |
+| `make signoff` | all seven levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
