@@ -459,7 +459,7 @@ in ``runs/``.
        edge, never remove an enabled one.
      - the locked testbench on the RTL and both netlists, and the
        wrapper assertions in every run; setup at the gates at SS in the
-       sign-off (+323.1 ps at worst, run 22)
+       sign-off (+327.8 ps at worst in ``make macro-clocks``, run 22)
    * - P2
      - The ``clock_gate`` wrapper's ``ICGx1`` as the last stage drives the
        25 fF macro pin in about 130 ps with a 268 ps transition at SS (the
@@ -473,8 +473,8 @@ in ``runs/``.
        in front of it. A gated macro counts as a macro cluster, 15 ps
        ahead of its registers' targets.
      - ``make macro-clocks``: macro pin slew 25.6 to 26.9 ps at SS,
-       register-to-macro hold +13.2 ps at FF; ``check-clocks`` skew
-       43.7 ps (run 22)
+       register-to-macro hold +18.0 ps at FF; ``check-clocks`` skew
+       45.4 ps (run 22)
    * - P3
      - The own comparison of the revision's RTL with the first stepping's
        compares black boxes at their pins, so in macro A0's first idle

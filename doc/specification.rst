@@ -1529,16 +1529,21 @@ The define ``GATED_MACRO_CLOCKS``, which ``design_lp.json`` sets, puts the
 gates into the macro wrappers. Without it the RTL is the first stepping's,
 and its synthesized netlist is unchanged.
 
-==========================  ===================  ==================================
-macro clock pin             gate                 enable
-==========================  ===================  ==================================
-``clk`` of each weight      ``u_clock_gate`` in  the macro's ``ce_in`` net
-macro (16)                  ``sram_sp_256x128``  (``enable_a`` or ``enable_b``)
-``wclk`` of each queue      ``u_write_clock_``   ``input_valid``, the queue's
-macro (2)                   ``gate``             write enable
-``rclk`` of each queue      ``u_read_clock_``    a non-empty queue
-macro (2)                   ``gate``             (``stored`` not 0)
-==========================  ===================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock pin
+     - gate
+     - enable
+   * - ``clk`` of each weight macro (16)
+     - ``u_clock_gate`` in ``sram_sp_256x128``
+     - the macro's ``ce_in`` net (``enable_a`` or ``enable_b``)
+   * - ``wclk`` of each queue macro (2)
+     - ``u_write_clock_gate`` in ``sram_2p_128x64``
+     - ``input_valid``, the queue's write enable
+   * - ``rclk`` of each queue macro (2)
+     - ``u_read_clock_gate`` in ``sram_2p_128x64``
+     - a non-empty queue (``stored`` not 0)
 
 * A gate may pass an edge at which its macro does nothing, never remove
   one at which the macro is enabled. The macros' own enable pins are as in
