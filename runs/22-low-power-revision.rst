@@ -183,3 +183,28 @@ What failed or went unchecked
   SS. Hold into the macros is still +18.0 ps at FF.
 * The macros have typical-only views, so the power, the breakdown and the
   drop are estimates, as at every level.
+
+Release 1.7
+-----------
+
+``make release`` ran once on a clean clone of 69912c3 with an empty HOME
+and ended with success (exit 0) in 107 minutes. All seven levels gave
+SIGNOFF PASS under ``--release`` (29, 30, 30, 30, 31, 31 and 31 checks
+passed), and every own check, ``make port-arrivals`` and
+``make views-check`` passed at every level. The synthesized netlists, DEFs
+and routed netlists of all seven levels came out byte for byte as in the
+working build, the 42 committed view files equal the rebuilt ones, and the
+GDS files differ only in their record dates. The sign-off figures equal
+the working build's but for the RTL simulation's run time and, as at
+release 1.6, coverage and mutants of the metal fix and revision 2 under
+the release bars. Excerpt of the run's log::
+
+  SIGNOFF PASS mxu_seq_w256_b2: 31 passed; not applicable: lock, antenna, levels
+  SIGNOFF PASS mxu_seq_lp: 31 passed; not applicable: lock, antenna, levels
+  PASS  0 of 15 edge means over 5 ps, farthest +1.3 ps (north csr_clk at SS)
+  PASS  20 macro clock pins within 1% of their gates' enabled cycles (largest difference 0.00%), gates open 0.4 to 76.7% of 6217 cycles
+  PASS  mxu_seq_lp: views agree with flat timing within 1.00 ps at SS, TT, FF
+  release exit 0
+
+A clean-clone ``make ci`` with an empty HOME passed beside it in 7.8
+minutes.

@@ -220,7 +220,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - n/a
      - n/a
    * - `22 <22-low-power-revision.rst>`_
-     - 0140454, recorded at 69912c3
+     - 0140454, recorded at 69912c3; release 1.7 at 69912c3
      - ``mxu_seq_lp``: the first stepping with a clock gate on each of its twenty macro clock pins, laid out anew with the first stepping's pins; the whole sign-off (PASS, ``frozen`` and ``faults`` included, 97.24 mW against the 105 mW goal, recorded), its own checks, ``port-arrivals`` and the views check
      - 0 (worst +57.0)
      - 0

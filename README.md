@@ -86,37 +86,41 @@ report, their edge count on the workload and their comparison with the
 first stepping's RTL. At every level the project's check of
 the Liberty views against flat timing passes since run 21, which carries
 each reset pin's release bound in the views as a recovery arc. The design
-is signed off as a whole at release 1.6 (commit e52918b): a clean-checkout
-`make release` gave SIGNOFF PASS at all six levels and passed every own
+is signed off as a whole at release 1.7 (commit 69912c3): a clean-checkout
+`make release` gave SIGNOFF PASS at all seven levels and passed every own
 check and the views check, and ended with success.
 
-Release 1.6 is commit e52918b (later commits change documents only). It
-changes the Liberty views of all six levels, in the two reset pins' arcs
-alone, and leaves the constraints, RTL, netlists and layouts of release 1.5
-(c68ee97) byte for byte as they were. On a clean clone of e52918b with an
-empty HOME, `make release` built the first stepping, the second stepping
-once, the spared derivative, its metal fix and its revision 2 to GDS with
-the views of all six levels in 77 minutes. Their synthesized netlists,
-DEFs and routed netlists came out byte for byte as in the working build and
-in release 1.5 (first stepping 51b3fc5c, 6c0e08f7 and 81c1c0e3, second
-stepping defbebbd and b2923b92, derivative 04aeb9e2, 78d02244 and
-a302e7ac, metal fix 38938122, 75aaff0d and 04d61339, revision 2 2fbbc0f7,
-7026f342 and 2b716b84), all 36 committed view files equal the rebuilt
-ones, and the GDS files differ from the working build's only in the dates
-of their library and structure records. Every figure of the sign-off
-reports equals the working build's, and with it the table below, but for
-coverage and mutants of the metal fix and revision 2, which the release
-bars count by the locked testbench alone (the table gives both). Under the
-release bars, which take no pending row, all six levels gave SIGNOFF PASS:
-`mxu_seq` (29 passed), `mxu_seq_eco` (30, `frozen` included),
-`mxu_seq_1ghz` (30), `mxu_seq_w256` (30, `frozen` included),
-`mxu_seq_w256_m1` (31, `frozen` and `faults` included) and
-`mxu_seq_w256_b2` (31, `frozen` and `faults` included). `make checks`,
-`make eco-checks-LEVEL`, the own checks of the derivative, the metal fix
-and revision 2, `make port-arrivals` (+4.2, +4.5 and +4.9 ps at worst) and
-`make views-check` at all six levels passed, and the run ended with
-success (exit 0). Release 1.5 (c68ee97) ended with a failure, on the reset
-pins' views alone.
+Release 1.7 is commit 69912c3 (later commits change documents only). It
+adds the low-power revision `mxu_seq_lp` and leaves the RTL, netlists,
+layouts and views of the six levels of release 1.6 (e52918b) byte for
+byte as they were. On a clean clone of 69912c3 with an empty HOME,
+`make release` built the first stepping, the second stepping once, the
+spared derivative, its metal fix, its revision 2 and the low-power
+revision to GDS with the views of all seven levels in 107 minutes. Their
+synthesized netlists, DEFs and routed netlists came out byte for byte as
+in the working build, and for the six earlier levels as in release 1.6
+(first stepping 51b3fc5c, 6c0e08f7 and 81c1c0e3, second stepping defbebbd
+and b2923b92, derivative 04aeb9e2, 78d02244 and a302e7ac, metal fix
+38938122, 75aaff0d and 04d61339, revision 2 2fbbc0f7, 7026f342 and
+2b716b84, low-power revision e4cb43a0, 27a77401 and 926d700c). All 42
+committed view files equal the rebuilt ones, and the GDS files differ from
+the working build's only in the dates of their library and structure
+records. Every figure of the sign-off reports equals the working build's,
+and with it the table below, but for the run time of the RTL simulation
+and coverage and mutants of the metal fix and revision 2, which the
+release bars count by the locked testbench alone (the table gives both).
+Under the release bars, which take no pending row, all seven levels gave
+SIGNOFF PASS: `mxu_seq` (29 passed), `mxu_seq_eco` (30, `frozen`
+included), `mxu_seq_1ghz` (30), `mxu_seq_w256` (30, `frozen` included),
+`mxu_seq_w256_m1` (31, `frozen` and `faults` included),
+`mxu_seq_w256_b2` (31, `frozen` and `faults` included) and `mxu_seq_lp`
+(31, `frozen`, `faults` and the power goal included, 97.24 mW).
+`make checks`, `make eco-checks-LEVEL`, the own checks of the derivative,
+the metal fix, revision 2 and the low-power revision (with
+`macro-clocks`, `gate-edges` and `gated-clock-equiv`),
+`make port-arrivals` (+4.2, +4.5, +4.9 and +1.3 ps at worst) and
+`make views-check` at all seven levels passed, and the run ended with
+success (exit 0). Release 1.6 (e52918b) ended with success at six levels.
 
 | level | stepping | clock | closed | open |
 |---|---|---|---|---|
@@ -408,8 +412,8 @@ synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
-the early sign-off on the placed DEF. It takes about 3 minutes on an idle
-machine of this kind (about 7 with a layout run beside it).
+the early sign-off on the placed DEF. At 69912c3 it took 7.8 minutes on a
+clean clone with the release run beside it.
 
 Other targets:
 
