@@ -44,9 +44,41 @@ VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-sty
 	--timescale 1ns/1ps
 SIM_MODELS := $(SYNTH_MACROS:%=macros/%.v) build/sim/asap7_seq_lvt.v -v $(KIT_SEQ_MODEL)
 
-lint: build/sim/asap7_seq_lvt.v
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-UNUSEDSIGNAL \
-	  $(SYNTH_DEFINES:%=+define+%) --top-module mxu_seq $(RTL) $(SIM_MODELS)
+# LINT
+# One run for each design description, with its defines as the bench passes
+# them. The metal fix and revision 2 lint their patched copies. The cell and
+# macro models are read as a library, whose warnings scripts/lint.vlt turns off.
+LINT_DESIGNS := design.json design_w256.json design_w256_m1.json design_w256_b2.json design_lp.json
+LINT_DIR := build/lint
+LINT_FLAGS := --lint-only -Wall --timescale 1ns/1ps --top-module mxu_seq scripts/lint.vlt
+
+.PHONY: lint-design lint-negative
+
+lint: build/sim/asap7_seq_lvt.v m1-rtl b2-rtl
+	@failed=; for design in $(LINT_DESIGNS); do \
+	  $(MAKE) --no-print-directory lint-design DESIGN_JSON=$$design || failed="$$failed $$design"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lint failed:$$failed"; exit 1; fi
+
+lint-design: build/sim/asap7_seq_lvt.v
+	@mkdir -p $(LINT_DIR)
+	@log=$(LINT_DIR)/$(basename $(DESIGN_JSON)).log; \
+	verilator $(LINT_FLAGS) $(SYNTH_DEFINES:%=+define+%) $(RTL) $(SIM_MODELS) > $$log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && ! grep -q '^%' $$log; then echo "lint $(DESIGN_JSON): clean"; \
+	else grep -E '^%(Warning|Error)' $$log | sed 's/^/  /'; echo "lint $(DESIGN_JSON): FAIL, exit $$status, see $$log"; exit 1; fi
+
+# A width mismatch added to a copy of the reset synchronizer must fail.
+LINT_NEGATIVE_DIR := $(LINT_DIR)/negative
+
+lint-negative: build/sim/asap7_seq_lvt.v
+	@mkdir -p $(LINT_NEGATIVE_DIR)
+	@sed 's/^endmodule/  logic [3:0] narrow_value;\n  assign narrow_value = 8'"'"'hff;\n\nendmodule/' rtl/reset_sync.sv \
+	  > $(LINT_NEGATIVE_DIR)/reset_sync.sv
+	@verilator $(LINT_FLAGS) $(subst rtl/reset_sync.sv,$(LINT_NEGATIVE_DIR)/reset_sync.sv,$(RTL)) $(SIM_MODELS) \
+	  > $(LINT_NEGATIVE_DIR)/lint.log 2>&1; status=$$?; \
+	line=$$(grep -E '^%Warning-WIDTHTRUNC: $(LINT_NEGATIVE_DIR)/reset_sync.sv:' $(LINT_NEGATIVE_DIR)/lint.log | head -1); \
+	if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "failed as it must: $$line"; \
+	else echo "NOT CAUGHT, exit $$status, see $(LINT_NEGATIVE_DIR)/lint.log"; exit 1; fi
 
 # BENCH
 # The same twelve runs as the sign-off bench check, built once in Verilator.
@@ -327,7 +359,7 @@ spare-map-b2:
 	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(B2_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(B2_DIR)/final.png \
 	  SPARE_MAP=doc/spares_w256_b2.png
 
-ci: model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 signoff-ci-lp synth flow-place flow-check \
+ci: lint lint-negative model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 signoff-ci-lp synth flow-place flow-check \
     place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE
