@@ -2,11 +2,13 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
 
 # FLOORPLAN TARGETS
+# First stepping's windows, for a level whose flow settings give none
 ASPECT = 1.5                        # outline height over width
 UTILIZATION = {"place": (46.0, 55.0), "final": (49.0, 55.0)}
 CHANNEL_UM = (13.5, 14.5)
@@ -35,15 +37,79 @@ class CannotRun(Exception):
     pass
 
 
-def read_config(path):
-    settings = {}
-    pattern = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*[:?+]?=\s*(.*?)\s*$")
+ASSIGNMENT = re.compile(r"^\s*(?:override\s+)?(?:export\s+)?([A-Z0-9_]+)\s*([:?+]?)=\s*(.*?)\s*$")
+INCLUDE = re.compile(r"^\s*(-?include|sinclude)\s+(.+?)\s*$")
+OWN_FOLDER = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
+
+def read_config(path, settings=None, depth=0):
+    if settings is None:
+        settings = {}
+    if depth > 8:
+        raise CannotRun(f"includes nested too deep at {path}")
+    folder = os.path.dirname(os.path.abspath(path))
     lines = open(path).read().replace("\\\n", " ").splitlines()
     for line in lines:
-        match = pattern.match(line.split("#")[0])
+        line = line.split("#")[0]
+
+        # INCLUDES
+        # A relative name is taken from the including file's folder, which is
+        # what every level's own-folder form gives.
+        match = INCLUDE.match(line)
         if match:
-            settings[match.group(1)] = " ".join(match.group(2).split())
+            for name in match.group(2).replace(OWN_FOLDER, folder + "/").split():
+                if "$" in name:
+                    raise CannotRun(f"cannot resolve include {name} in {path}")
+                name = os.path.normpath(os.path.join(folder, name))
+                if match.group(1) != "include" and not os.path.isfile(name):
+                    continue
+                read_config(name, settings, depth + 1)
+            continue
+
+        # ASSIGNMENTS
+        match = ASSIGNMENT.match(line)
+        if not match:
+            continue
+        name, kind, value = match.group(1), match.group(2), " ".join(match.group(3).split())
+        if kind == "?" and name in settings:
+            continue
+        if kind == "+" and settings.get(name):
+            value = (settings[name] + " " + value).strip()
+        settings[name] = value
     return settings
+
+
+def numbers(settings, name, count, default):
+    if name not in settings:
+        return default
+    try:
+        values = tuple(float(v) for v in settings[name].split())
+    except ValueError:
+        values = ()
+    pairs = [values[i:i + 2] for i in range(0, len(values) - 1, 2)]
+    if len(values) != count or not all(math.isfinite(v) and v >= 0 for v in values) or \
+            any(low > high for low, high in pairs):
+        wanted = "one number" if count == 1 else f"{count} numbers, low before high in each pair"
+        raise CannotRun(f"{name} = '{settings[name]}' must be {wanted}")
+    return values
+
+
+def windows_of(settings):
+    aspect = numbers(settings, "FLOORPLAN_ASPECT", 1, (ASPECT,))[0]
+    if aspect <= 0:
+        raise CannotRun(f"FLOORPLAN_ASPECT = '{settings['FLOORPLAN_ASPECT']}' is not a positive ratio")
+    utilization = numbers(settings, "FLOORPLAN_UTILIZATION", 4, UTILIZATION["place"] + UTILIZATION["final"])
+    return {
+        "aspect": aspect,
+        "utilization": {"place": utilization[:2], "final": utilization[2:]},
+        "channel": numbers(settings, "FLOORPLAN_CHANNEL_UM", 2, CHANNEL_UM),
+        "west": numbers(settings, "FLOORPLAN_WEST_STRIP_UM", 2, WEST_STRIP_UM),
+        "east": numbers(settings, "FLOORPLAN_EAST_STRIP_UM", 2, EAST_STRIP_UM),
+    }
+
+
+def span(bounds):
+    return f"{bounds[0]:g}-{bounds[1]:g} um"
 
 
 def read_lef(paths):
@@ -181,7 +247,7 @@ def side_of(x, y, die):
     return min(distances, key=distances.get)
 
 
-def check(design, lef, settings, stage, report):
+def check(design, lef, settings, windows, stage, report):
     die = design["die"]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     components = design["components"]
@@ -192,7 +258,8 @@ def check(design, lef, settings, stage, report):
 
     # OUTLINE
     width, height = die[2] - die[0], die[3] - die[1]
-    report.item("outline 3:2, long edges E/W", abs(height / width - ASPECT) < 0.01 * ASPECT,
+    aspect = windows["aspect"]
+    report.item(f"outline {aspect:g}:1, long edges E/W", abs(height / width - aspect) < 0.01 * aspect,
                 f"{width:.3f} x {height:.3f} um, ratio {height / width:.4f}")
 
     # UTILIZATION
@@ -205,8 +272,9 @@ def check(design, lef, settings, stage, report):
             continue
         counted += master["size"][0] * master["size"][1]
     utilization = 100.0 * counted / core_area
-    report.item("utilization", within(utilization, UTILIZATION[stage]),
-                f"{utilization:.1f}% of {core_area:.0f} um2 (window {UTILIZATION[stage]} at {stage})")
+    window = windows["utilization"][stage]
+    report.item("utilization", within(utilization, window),
+                f"{utilization:.1f}% of {core_area:.0f} um2 (window {window} at {stage})")
 
     # MACROS
     rams = {}
@@ -257,7 +325,7 @@ def check(design, lef, settings, stage, report):
         channels = {k: (rams[(k, "a")][1][2], rams[(k, "a")][1][1], rams[(k, "b")][1][0], rams[(k, "b")][1][3])
                     for k in range(8)}
         widths = [channels[k][2] - channels[k][0] for k in range(8)]
-        report.item("channel width", all(within(w, CHANNEL_UM) for w in widths),
+        report.item(f"channel width {span(windows['channel'])}", all(within(w, windows["channel"]) for w in widths),
                     f"{min(widths):.3f} to {max(widths):.3f} um")
         aligned = all(abs(rams[(k, "a")][1][1] - rams[(k, "b")][1][1]) < 1e-3 for k in range(8))
         report.item("pairs side by side", aligned, "A_k and B_k at one height")
@@ -284,8 +352,8 @@ def check(design, lef, settings, stage, report):
         east = core[2] - max(b[2] for _, b in boxes)
         south = min(b[1] for _, b in boxes) - core[1]
         north = core[3] - max(b[3] for _, b in boxes)
-        report.item("west strip", within(west, WEST_STRIP_UM), f"{west:.2f} um")
-        report.item("east strip", within(east, EAST_STRIP_UM), f"{east:.2f} um")
+        report.item(f"west strip {span(windows['west'])}", within(west, windows["west"]), f"{west:.2f} um")
+        report.item(f"east strip {span(windows['east'])}", within(east, windows["east"]), f"{east:.2f} um")
         report.item("north and south strips", within(north, NORTH_SOUTH_STRIP_UM) and
                     within(south, NORTH_SOUTH_STRIP_UM), f"north {north:.2f}, south {south:.2f} um")
 
@@ -504,9 +572,12 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--stage", choices=sorted(UTILIZATION), default="place")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--windows-of", metavar="CONFIG",
+                        help="take the outline, utilization, channel and strip windows from this flow configuration")
     args = parser.parse_args()
     try:
         settings = read_config(args.config)
+        windows = windows_of(read_config(args.windows_of) if args.windows_of else settings)
         for name in ("CORE_AREA", "DIE_AREA"):
             if name not in settings:
                 raise CannotRun(f"{name} is not set in {args.config}")
@@ -519,7 +590,7 @@ def main():
         lef = read_lef(lefs)
         design = read_def(args.def_file)
         report = Report()
-        check(design, lef, settings, args.stage, report)
+        check(design, lef, settings, windows, args.stage, report)
     except (CannotRun, OSError, ValueError, KeyError, IndexError) as error:
         print(f"ERROR  check cannot run: {error}")
         return 2

@@ -122,8 +122,12 @@ check-clocks:
 	  $(CLOCK_REPORT))
 
 # UTILIZATION
+# Planned utilization in percent, set apart for a level laid out in another outline
+UTILIZATION_TARGET_PCT ?= 52
+
 check-utilization: layout-views
-	$(call run_check,utilization$(CHECKS_SUFFIX),python3 scripts/utilization.py --routed $(LAYOUT_DEF))
+	$(call run_check,utilization$(CHECKS_SUFFIX),python3 scripts/utilization.py --routed \
+	  --target-pct $(UTILIZATION_TARGET_PCT) $(LAYOUT_DEF))
 
 # SLVT SHARE
 check-vt: layout-views
@@ -185,11 +189,24 @@ negative-missing-sink: | $(NEGATIVE_DIR)
 # rows a fifth longer, so the core is a fifth larger
 negative-wide-core: layout-views | $(NEGATIVE_DIR)
 	@perl -pe 's/^(ROW \S+ \S+ \S+ \S+ \S+ DO )(\d+)/$$1 . int($$2 * 1.2)/e' $(LAYOUT_DEF) > $(NEGATIVE_DIR)/wide_core.def
-	$(call expect_failure,wide_core,window,python3 scripts/utilization.py $(NEGATIVE_DIR)/wide_core.def)
+	$(call expect_failure,wide_core,window,python3 scripts/utilization.py --target-pct $(UTILIZATION_TARGET_PCT) \
+	  $(NEGATIVE_DIR)/wide_core.def)
 
 # SLVT limit lowered to 0%
 negative-slvt-limit: layout-views | $(NEGATIVE_DIR)
 	$(call expect_failure,slvt_limit,limit 0%,python3 scripts/vt_share.py --limit-pct 0 $(LAYOUT_NETLIST))
+
+# FLOORPLAN WINDOWS
+# The narrower outline's placed layout held to the first stepping's windows
+# must fail on its outline. It reads the DEF of make narrow-flow-place-views
+# and never starts the flow.
+NARROW_PLACE_DEF ?= build/narrow/flow/results/3_place.def
+
+.PHONY: flow-check-negative-windows
+flow-check-negative-windows: | $(NEGATIVE_DIR)
+	$(call expect_failure,windows,outline,python3 scripts/check_floorplan.py --def $(NARROW_PLACE_DEF) \
+	  --config flow/narrow/config.mk --windows-of flow/config.mk --stage place)
+	@grep -E '^FAIL  ' $(NEGATIVE_DIR)/windows.out | sed 's/^/  /'
 
 # WIDE-MACRO DERIVATIVE
 # Its own layout, design description and macros, with the derivative's

@@ -29,7 +29,12 @@ def main():
                         help="LEF with the cell, macro and site sizes, in place of the kit's cell LEFs and those of "
                              "the DEF's macros")
     parser.add_argument("--routed", action="store_true", help="fail unless the DEF is routed")
+    parser.add_argument("--target-pct", type=float, default=TARGET_PCT, help="planned utilization in percent")
+    parser.add_argument("--window-pct", type=float, default=WINDOW_PCT,
+                        help="allowed distance from the target in percent")
     args = parser.parse_args()
+    if not 0 < args.target_pct <= 100 or not 0 <= args.window_pct < args.target_pct:
+        parser.error(f"target {args.target_pct}% and window {args.window_pct}% make no utilization window")
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     try:
         text = open(args.def_file).read()
@@ -91,9 +96,10 @@ def main():
     print(f"  standard cells {area['cells']:.1f} um2, macros {area['macros']:.1f} um2, "
           f"fill and decap left out {area['fill']:.1f} um2")
     stage = "routed" if routed else "unrouted"
+    target, window = args.target_pct, args.window_pct
     figure = f"{utilization:.2f}% of the {stage} {os.path.basename(args.def_file)} " \
-             f"(target {TARGET_PCT:.0f}%, window {TARGET_PCT - WINDOW_PCT:.0f} to {TARGET_PCT + WINDOW_PCT:.0f}%)"
-    if abs(utilization - TARGET_PCT) > WINDOW_PCT:
+             f"(target {target:g}%, window {target - window:g} to {target + window:g}%)"
+    if abs(utilization - target) > window:
         print(f"FAIL  {figure}")
         return 1
     if args.routed and not routed:
