@@ -14,6 +14,8 @@ include eco/error_at.mk
 include scripts/arrivals.mk
 include scripts/macro_clocks.mk
 include scripts/gate_edges.mk
+include scripts/pin_compare.mk
+include tools/route_figures.mk
 include handoff/handoff.mk
 include handoff/views_check.mk
 
@@ -31,6 +33,7 @@ help:
 	@echo "make w256-TARGET | checks-mxu_seq_w256 | port-arrivals | m1-rtl | m1-synth | metal-fix | checks-mxu_seq_w256_m1"
 	@echo "make b2-rtl | b2-synth | error-at-eco | checks-mxu_seq_w256_b2"
 	@echo "make lp-TARGET | checks-mxu_seq_lp | macro-clocks | gate-edges | gated-clock-equiv"
+	@echo "make narrow-TARGET | checks-mxu_seq_narrow | pin-compare | narrow-route-figures"
 	@echo "  ECO levels: $(ECO_LEVELS)"
 
 # SIMULATION MODELS
@@ -117,6 +120,10 @@ signoff-ci-w256:
 signoff-ci-lp:
 	signoff run signoff/mxu_seq_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-lp
 
+.PHONY: signoff-ci-narrow
+signoff-ci-narrow:
+	signoff run signoff/mxu_seq_narrow.toml --only lock,design -j 8 --out build/signoff/ci-narrow
+
 .PHONY: signoff-ci-b2
 signoff-ci-b2: b2-rtl
 	signoff run signoff/mxu_seq_w256_b2.toml --only lock,design,bench -j 8 --out build/signoff/ci-b2
@@ -129,7 +136,7 @@ early: $(FLOW_RESULTS)/3_place.def
 # does not keep the others from running.
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1 mxu_seq_w256_b2 mxu_seq_lp; do \
+	for level in $(ECO_LEVELS) mxu_seq_w256 mxu_seq_w256_m1 mxu_seq_w256_b2 mxu_seq_lp mxu_seq_narrow; do \
 	  $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	done; exit $$status
 
@@ -221,6 +228,39 @@ checks-negative-mxu_seq_lp:
 	$(MAKE) --no-print-directory gate-edges-negative || status=1; \
 	$(MAKE) --no-print-directory gated-clock-equiv-negative || status=1; exit $$status
 
+# The narrower outline is laid out by its own make call from the low-power
+# revision's synthesized netlist. Its own checks add the pin comparison with
+# the first stepping, the floorplan's global-route figures and the macro
+# clock gates' report and edge count on its final netlist.
+.PHONY: signoff-mxu_seq_narrow checks-mxu_seq_narrow checks-negative-mxu_seq_narrow
+signoff-mxu_seq_narrow: build/flow/results/6_final.def
+	$(MAKE) --no-print-directory lp-synth
+	$(MAKE) --no-print-directory narrow-flow-final
+	$(MAKE) --no-print-directory handoff-mxu_seq_narrow
+	status=0; signoff run signoff/mxu_seq_narrow.toml $(SIGNOFF_FLAGS) --out build/signoff/full-narrow || status=1; \
+	$(MAKE) --no-print-directory checks-mxu_seq_narrow || status=1; \
+	$(MAKE) --no-print-directory views-check-mxu_seq_narrow || status=1; exit $$status
+
+NARROW_ARRIVALS := ARRIVALS_DB=build/narrow/flow/results/6_final.odb ARRIVALS_NAME=mxu_seq_narrow
+
+checks-mxu_seq_narrow:
+	status=0; $(MAKE) --no-print-directory narrow-checks || status=1; \
+	$(MAKE) --no-print-directory narrow-flow-check || status=1; \
+	$(MAKE) --no-print-directory narrow-route-figures || status=1; \
+	$(MAKE) --no-print-directory pin-compare || status=1; \
+	$(MAKE) --no-print-directory port-arrivals $(NARROW_ARRIVALS) || status=1; \
+	$(MAKE) --no-print-directory macro-clocks MACRO_CLOCKS_LEVEL=mxu_seq_narrow || status=1; \
+	$(MAKE) --no-print-directory gate-edges GATE_EDGES_NETLIST=build/narrow/flow/results/6_final.v || status=1; \
+	exit $$status
+
+checks-negative-mxu_seq_narrow:
+	status=0; $(MAKE) --no-print-directory narrow-checks-negative || status=1; \
+	$(MAKE) --no-print-directory flow-check-negative-windows || status=1; \
+	$(MAKE) --no-print-directory route-figures-negative || status=1; \
+	$(MAKE) --no-print-directory pin-compare-negative || status=1; \
+	$(MAKE) --no-print-directory port-arrivals-negative $(NARROW_ARRIVALS) ARRIVALS_DIR=build/arrivals-narrow || status=1; \
+	exit $$status
+
 # The release bars of every level: every check passes and nothing is open.
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -257,6 +297,24 @@ LP_VARS := DESIGN_JSON=design_lp.json SYNTH_DIR=build/lp/synth BENCH_DIR=build/l
 lp-%:
 	$(MAKE) --no-print-directory $* $(LP_VARS)
 
+# NARROWER OUTLINE
+# Any target of the make includes, for mxu_seq_narrow: make narrow-flow-grt
+# and so on. It is the low-power revision's synthesized netlist from the same
+# build, laid out anew in an outline 19.116 um narrower.
+NARROW_VARS := DESIGN_JSON=design_lp.json SYNTH_DIR=build/lp/synth BENCH_DIR=build/lp/bench CHECKS_LEVEL=mxu_seq_narrow \
+	UTILIZATION_TARGET_PCT=59 \
+	SYNTH_DONT_USE='FAx1_ASAP7*' \
+	TIMING_LAYOUT=mxu_seq_narrow LAYOUT_PICTURE=doc/layout_narrow.png CLOCK_PICTURE=doc/clock_tree_narrow.png \
+	PICTURE_WIDTH=432 \
+	FLOW_WORK=$(CURDIR)/build/narrow/flow \
+	FLOW_CONFIG=$(CURDIR)/flow/narrow/config.mk \
+	FLOORPLAN_EXTRA="$(CURDIR)/flow/narrow/pins.tcl $(CURDIR)/flow/narrow/config.mk $(CURDIR)/flow/lp/config.mk \
+	  $(CURDIR)/flow/config.mk $(CURDIR)/flow/lp/cts_arrivals.tcl $(CURDIR)/flow/w256/cts_arrivals.tcl \
+	  $(CURDIR)/build/flow/results/6_final.def"
+
+narrow-%:
+	$(MAKE) --no-print-directory $* $(NARROW_VARS)
+
 # The start of the derivative's frozen check: the first stepping's routed DEF
 # without its weight macros, which the check cannot read with the
 # derivative's.
@@ -291,6 +349,14 @@ congestion-map: $(FLOW_RESULTS)/6_final.def
 	python3 scripts/congestion_map.py --def $< --report $(CONGESTION_REPORT) $(MACRO_LEFS:%=--lef %) \
 	  --png $(FLOW_WORK)/congestion.png
 
+# The cells and vertical wire of each strip and channel of a routed layout,
+# for the narrower outline's widths in the specification.
+STRIP_FIGURES_DEF ?= build/narrow/flow/results/6_final.def
+
+.PHONY: strip-figures
+strip-figures:
+	python3 scripts/strip_figures.py $(STRIP_FIGURES_DEF)
+
 # DOCUMENT PICTURES
 # The routed layout and its clock nets, scaled down for the README and the
 # specification.
@@ -298,9 +364,11 @@ congestion-map: $(FLOW_RESULTS)/6_final.def
 LAYOUT_PICTURE ?= doc/layout.png
 CLOCK_PICTURE ?= doc/clock_tree.png
 
+PICTURE_WIDTH ?= 480
+
 doc-pictures: $(FLOW_WORK)/final.png $(FLOW_WORK)/clock.png
-	convert $(FLOW_WORK)/final.png -resize 480x -colors 256 $(LAYOUT_PICTURE)
-	convert $(FLOW_WORK)/clock.png -resize 480x -colors 256 $(CLOCK_PICTURE)
+	convert $(FLOW_WORK)/final.png -resize $(PICTURE_WIDTH)x -colors 256 $(LAYOUT_PICTURE)
+	convert $(FLOW_WORK)/clock.png -resize $(PICTURE_WIDTH)x -colors 256 $(CLOCK_PICTURE)
 
 # SPARE MAP
 # The derivative's spare groups circled on a routed layout's picture, red
@@ -359,8 +427,8 @@ spare-map-b2:
 	$(MAKE) --no-print-directory spare-map SPARE_MAP_DEF=$(B2_RESULTS)/6_final.def SPARE_MAP_IMAGE=$(B2_DIR)/final.png \
 	  SPARE_MAP=doc/spares_w256_b2.png
 
-ci: lint lint-negative model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 signoff-ci-lp synth flow-place flow-check \
-    place-checks equiv-place early
+ci: lint lint-negative model-test cases signoff-ci signoff-ci-w256 signoff-ci-m1 signoff-ci-b2 signoff-ci-lp \
+    signoff-ci-narrow synth flow-place flow-check place-checks equiv-place early
 
 # HOLD BUFFERS BY CAUSE
 # Each hold buffer of a routed database, with the hold path that it pads at

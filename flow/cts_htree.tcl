@@ -6,6 +6,23 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# CHANNEL BLOCKAGES
+# Once a single cell stands off its site, detailed placement legalizes the
+# whole block again and moves every unfixed cell out of the soft channel
+# blockages, about 70% of the slice write and row registers to the channels'
+# mouths. DROP_CHANNEL_BLOCKAGES = 1 removes them here, since their work
+# ended with global placement.
+if { [info exists ::env(DROP_CHANNEL_BLOCKAGES)] && $::env(DROP_CHANNEL_BLOCKAGES) } {
+  set dropped 0
+  foreach blockage [$block getBlockages] {
+    if { [$blockage isSoft] } {
+      odb::dbBlockage_destroy $blockage
+      incr dropped
+    }
+  }
+  utl::info FLW 959 "removed $dropped soft blockages"
+}
+
 # SLOTS, TIERS AND STRIPS
 # Slice columns and tiers are read off the weight macros. Column c spans the
 # pair from A_k's west edge to B_k's east edge, and its tap stands in the

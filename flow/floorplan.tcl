@@ -13,6 +13,9 @@ set ram [[ord::get_db] findMaster fakeram_256x128]
 set ram_width [expr { [$ram getWidth] / double($dbu) }]
 set ram_height [expr { [$ram getHeight] / double($dbu) }]
 set channel_width 14.0
+if { [info exists ::env(CHANNEL_WIDTH)] } {
+  set channel_width $::env(CHANNEL_WIDTH)
+}
 set site_width 0.054
 set row_height 0.27
 # Pair columns and B_k offsets in whole sites. Neighbouring pairs stand back
@@ -24,6 +27,9 @@ set pair_width [expr { ceil(($b_offset + $ram_width + $m4_spacing) / $site_width
 # The width left over by the plan's strips of 13 and 20 um is shared equally
 # between the west and east strips.
 set west_strip 19.0
+if { [info exists ::env(WEST_STRIP)] } {
+  set west_strip $::env(WEST_STRIP)
+}
 set south_strip 10.0
 set north_strip 10.0
 set tier_gap [expr { ($core_y1 - $core_y0 - $south_strip - $north_strip - 3 * $ram_height) / 2 }]
@@ -109,8 +115,11 @@ for {set k 0} {$k < 8} {incr k} {
 
 # PINS
 # A layout that drops into the first stepping's place, such as the low-power
-# revision, takes every pin from its routed DEF.
-if { [info exists ::env(BASE_PINS_DEF)] } {
+# revision, takes every pin from its routed DEF, and a narrower outline has
+# a pin script of its own.
+if { [info exists ::env(PINS_TCL)] } {
+  source $::env(PINS_TCL)
+} elseif { [info exists ::env(BASE_PINS_DEF)] } {
   source [file join [file dirname [info script]] base_pins.tcl]
 } else {
   set die [$block getDieArea]

@@ -14,7 +14,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# An outline narrowed from the west (WIDTH_RETURNED, um) keeps the M9 stripes
+# and pins where the first stepping's stand from the east edge, so that the
+# chip's grid above meets each net where it did.
+set m9_offset 4.0
+if { [info exists ::env(WIDTH_RETURNED)] } {
+  set m9_offset [expr { fmod(4.0 - $::env(WIDTH_RETURNED) + 21.6 * ceil($::env(WIDTH_RETURNED) / 21.6), 21.6) }]
+}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

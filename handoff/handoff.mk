@@ -46,6 +46,12 @@ LP_HANDOFF_GDS    ?= build/lp/flow/results/6_final.gds
 LP_HANDOFF_PERIOD ?= 1150
 LP_HANDOFF_DIR    ?= build/handoff/mxu_seq_lp
 
+# So is the narrower outline of its netlist.
+NARROW_HANDOFF_DB     ?= build/narrow/flow/results/6_final.odb
+NARROW_HANDOFF_GDS    ?= build/narrow/flow/results/6_final.gds
+NARROW_HANDOFF_PERIOD ?= 1150
+NARROW_HANDOFF_DIR    ?= build/handoff/mxu_seq_narrow
+
 # The SDC takes the clock period from this variable, in Tcl and in the
 # environment.
 HANDOFF_PERIOD_VAR ?= CLK_PERIOD_PS
@@ -168,6 +174,7 @@ $(eval $(call handoff_level,mxu_seq_w256,$(W256_HANDOFF_DB),$(W256_HANDOFF_GDS),
 $(eval $(call handoff_level,mxu_seq_w256_m1,$(M1_HANDOFF_DB),$(M1_HANDOFF_GDS),$(M1_HANDOFF_PERIOD),$(M1_HANDOFF_DIR),$(W256_MACROS)))
 $(eval $(call handoff_level,mxu_seq_w256_b2,$(B2_HANDOFF_DB),$(B2_HANDOFF_GDS),$(B2_HANDOFF_PERIOD),$(B2_HANDOFF_DIR),$(W256_MACROS)))
 $(eval $(call handoff_level,mxu_seq_lp,$(LP_HANDOFF_DB),$(LP_HANDOFF_GDS),$(LP_HANDOFF_PERIOD),$(LP_HANDOFF_DIR),$(BASE_MACROS)))
+$(eval $(call handoff_level,mxu_seq_narrow,$(NARROW_HANDOFF_DB),$(NARROW_HANDOFF_GDS),$(NARROW_HANDOFF_PERIOD),$(NARROW_HANDOFF_DIR),$(BASE_MACROS)))
 
 # The derivative's layout comes from its own make call, which decides whether
 # its database is stale.
@@ -177,9 +184,12 @@ $(W256_HANDOFF_GDS):
 $(LP_HANDOFF_GDS):
 	$(MAKE) --no-print-directory lp-flow-final
 
+$(NARROW_HANDOFF_GDS):
+	$(MAKE) --no-print-directory narrow-flow-final
+
 .PHONY: handoff
 handoff: handoff-mxu_seq handoff-mxu_seq_eco handoff-mxu_seq_1ghz handoff-mxu_seq_w256 handoff-mxu_seq_w256_m1 \
-    handoff-mxu_seq_w256_b2 handoff-mxu_seq_lp
+    handoff-mxu_seq_w256_b2 handoff-mxu_seq_lp handoff-mxu_seq_narrow
 
 # NEGATIVE CASES OF THE RECOVERY ARCS
 # The arcs' step on spoiled copies of one level's release paths must stop,

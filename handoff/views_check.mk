@@ -151,3 +151,4 @@ views-check-before:
 # The low-power revision came after the recovery arcs, so it has no views
 # before them and joins the check's levels here.
 $(eval $(call views_check_level,mxu_seq_lp,$(LP_HANDOFF_DIR),$(LP_HANDOFF_PERIOD)))
+$(eval $(call views_check_level,mxu_seq_narrow,$(NARROW_HANDOFF_DIR),$(NARROW_HANDOFF_PERIOD)))
