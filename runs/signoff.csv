@@ -67,6 +67,23 @@ mxu_seq_lp,setup_slack_ns,0.056979
 mxu_seq_lp,synth_cells,19362
 mxu_seq_lp,timed_endpoints,36091
 mxu_seq_lp,wire_length_um,627837
+mxu_seq_narrow,bench_preload_busy_pct,100
+mxu_seq_narrow,bench_shift_latency_cycles,4
+mxu_seq_narrow,bench_stream_busy_pct,100
+mxu_seq_narrow,bench_tile_load_cycles,128
+mxu_seq_narrow,cell_area_um2,4645.57
+mxu_seq_narrow,core_area_um2,47294
+mxu_seq_narrow,die_area_um2,48853.1
+mxu_seq_narrow,excepted_endpoints,12
+mxu_seq_narrow,exceptions,6
+mxu_seq_narrow,hold_slack_ns,0.008961
+mxu_seq_narrow,max_delays_ns,1.15
+mxu_seq_narrow,period_ns,1.15
+mxu_seq_narrow,power_mw,97.1926
+mxu_seq_narrow,setup_slack_ns,0.04332
+mxu_seq_narrow,synth_cells,19362
+mxu_seq_narrow,timed_endpoints,36101
+mxu_seq_narrow,wire_length_um,491213
 mxu_seq_w256,bench_preload_busy_pct,100
 mxu_seq_w256,bench_shift_latency_cycles,4
 mxu_seq_w256,bench_stream_busy_pct,100
