@@ -16,7 +16,10 @@ metal fix's routed database, before its RTL was patched. V1 to V3 were
 found in the plan to carry the reset pins' release bound in the hand-off
 views, before the views were changed. P1 to P4 were found in the plan of
 the low-power revision (``mxu_seq_lp``), which gates the twenty macro clock
-pins of the first stepping, before its RTL was written. Each fault below
+pins of the first stepping, before its RTL was written. N1 to N4 were
+found in the plan of the narrower outline (``mxu_seq_narrow``), the
+low-power revision's netlist in an outline a tenth narrower, before its
+floorplan was laid out. Each fault below
 has a failing case, and the fix is now part of the specification, of
 *Josselin-SEQ ports and registers* or, for V1 to V3, of the hand-off views
 and *Josselin-SEQ integration notes*.
@@ -502,6 +505,60 @@ in ``runs/``.
        every cycle.
      - ``make gate-edges`` and ``make gate-edges-negative`` (bypassed and
        held-open gate), run 22
+
+   * - N1
+     - At 171.2 um the narrower outline is 1.67:1 with about 59% routed
+       utilization and channels under 14 um, and the project's floorplan
+       check holds every layout to 3:2 within 1%, 49 to 55% and 13.5 to
+       14.5 um channels, so the level fails it in CI and at its sign-off,
+       though area recovery means exactly that.
+     - high
+     - The outline, utilization, channels and strips are the level's own,
+       derived in the specification. The floorplan check and the
+       utilization check take their windows per level from the level's
+       layout settings, and the first stepping, the second stepping and
+       their revisions keep the 3:2 outline at 52%.
+     - ``make narrow-flow-check`` and ``check-utilization`` at every
+       level; ``make flow-check-negative-windows``, the narrow layout held
+       to the first stepping's windows, fails on outline, utilization and
+       channel width (run 23)
+   * - N2
+     - "No overflow at global route" fails the floorplan that signed off
+       (38 tracks over the adjusted capacity on 36 edges in run 14, all
+       along the macros' north and south edges), and read against the real
+       capacity it passed run 07, so it says nothing about the channels'
+       loss of M3 tracks.
+     - medium
+     - A trial floorplan is judged at global route on the vertical edges
+       inside the eight channels (none over the adjusted capacity), on
+       the real capacity (none over it anywhere), and on the total over
+       the adjusted capacity (at most run 14's 38 tracks).
+     - ``make narrow-route-figures`` and its three negative cases; the
+       trials of run 23, failed ones included
+   * - N3
+     - With the east edge kept, the west pins and ``clk`` move 19 um east
+       in chip coordinates, so the weight bus does not stay as it is, and
+       M9 stripes set from the core's west edge put the new VDD stripe
+       1 um over the first stepping's VSS stripe, so a chip that keeps its
+       grid connections over the block shorts the supplies.
+     - medium
+     - The M8 and M9 stripes and the supply pins keep their x from the
+       east edge. The integration notes list the west pins, ``clk`` and
+       the supply pins as moved, and state that the chip delivers ``clk``
+       to the moved pin at the first stepping's latency.
+     - ``make pin-compare`` (east and west pins from their own edge,
+       supply pins and stripes from the east edge) and
+       ``make pin-compare-negative``, which fails on a moved east pin, a
+       moved west pin, and a supply shape moved off its place or onto the
+       other net (run 23)
+   * - N4
+     - "A tenth" and a 48,900 um2 cap disagree: 0.9 x 54,309 is 48,878,
+       and a 171.288 um die returns 19.008 um, less than a tenth of the
+       width, so a chip that takes back a tenth overlaps the block.
+     - low
+     - The cap is 48,878 um2, and the die at most 171.23 um wide on whole
+       sites.
+     - the sign-off's die-area goal (48,853 um2, run 23)
 
 Points taken without a failing case:
 

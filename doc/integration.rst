@@ -15,7 +15,8 @@ from the second stepping at 1.11 ns, those marked (run 16) from the same
 database at 1.00 ns, those marked (run 18) from the derivative with wide
 weight macros as released in 1.3 (commit 5b92021), and those marked
 (run 19) from the spared derivative and its first metal fix, and those
-marked (run 22) from the low-power revision.
+marked (run 22) from the low-power revision, and those marked (run 23)
+from the narrower outline.
 
 Revisions
 ---------
@@ -64,6 +65,10 @@ level                 ``clk``       stepping  database as built           masks
                                     power     and outline and a clock
                                     revision  gate on each of the twenty
                                               macro clock pins (run 22)
+``mxu_seq_narrow``    1.15 ns       first,    the low-power revision's    its own, on
+                      (870 MHz)     low-      netlist laid out anew in    every layer
+                                    power,    an outline 19.116 um
+                                    narrow    narrower (run 23)
 ====================  ============  ========  ==========================  ==============
 
 The first and second steppings carry no spare cells, so a functional fix
@@ -92,6 +97,7 @@ level                 0x000        0x040 (``REVISION``)       0x044 (``ERROR_AT`
 ``mxu_seq_w256_m1``   0x4A534551   OKAY, 0x00010101           SLVERR, data 0
 ``mxu_seq_w256_b2``   0x4A534551   OKAY, 0x00010200           OKAY, the count
 ``mxu_seq_lp``        0x4A534551   SLVERR, data 0             SLVERR, data 0
+``mxu_seq_narrow``    0x4A534551   SLVERR, data 0             SLVERR, data 0
 ====================  ===========  =========================  =====================
 
 The low-power revision ``mxu_seq_lp`` is the first stepping's function,
@@ -282,7 +288,8 @@ not depend on the period, and the second stepping's swaps lie off the
 reset paths, so both steppings (``mxu_seq``, ``mxu_seq_eco`` and
 ``mxu_seq_1ghz``) have the same arcs within 0.001 ps. The values, in ps, at a transition of 0 ps,
 160 ps and the pin's max_transition (about 320 ps), from the views of
-run 21 and, for the low-power revision, of run 22:
+run 21 and, for the low-power revision and the narrower outline, of runs 22
+and 23:
 
 ====================  ======  =====================  =====================
 database              corner  ``rst_n``              ``csr_aresetn``
@@ -302,6 +309,9 @@ both steppings        SS      172.9, 215.3, 237.5    142.5, 161.1, 166.8
 ``mxu_seq_lp``        SS      157.9, 200.4, 222.4    145.7, 186.2, 205.8
 \                     TT      108.7, 141.2, 155.5    100.9, 131.4, 144.2
 \                     FF      79.8, 102.5, 110.7     74.2, 95.5, 102.5
+``mxu_seq_narrow``    SS      241.8, 282.3, 302.3    146.6, 165.2, 170.9
+\                     TT      176.6, 207.2, 220.4    102.0, 115.6, 118.6
+\                     FF      138.7, 160.2, 167.4    75.7, 86.4, 87.9
 ====================  ======  =====================  =====================
 
 At SS, a first-stepping chip that brings ``clk`` to the block's pin at
@@ -660,6 +670,97 @@ chains     flops each  shifted data  metal fix
 4 to 7     889         inverted      885, inverted
 =========  ==========  ============  ===============================
 
+Narrower outline
+----------------
+
+``mxu_seq_narrow`` is the low-power revision's netlist in an outline of
+171.18 x 285.39 um (48,853 um2), 19.116 um narrower than the first
+stepping's at the same height (specification, *Narrower outline*). The
+chip keeps the block's east edge where the first stepping's stood, facing
+the array, and takes the width back on the west. The function, registers,
+port budgets, scan chains and tell-apart are the low-power revision's,
+and so is its silicon behaviour, but the layout and every mask are its
+own.
+
+Pins and supply pins
+~~~~~~~~~~~~~~~~~~~~
+
+Every pin keeps its layer and shape. Measured in the chip with the east
+edge kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - place in the narrower block
+     - in the chip
+   * - east (1,058)
+     - the first stepping's y, at the east edge
+     - unchanged
+   * - west (549) and ``clk``
+     - the first stepping's y, at the west edge
+     - 19.116 um east
+   * - north (258) and south (60)
+     - the first stepping's edge and order, each over the same slice or
+       slot, on M5 tracks
+     - moved along their edge
+   * - VDD and VSS on M9
+     - every 21.6 um from x = 11.142 um (VDD) and 7.942 um (VSS), eight
+       each
+     - unchanged, one of each fewer
+
+The weight bus and the clock wire to the west edge end 19.116 um shorter.
+The supply pins keep their x from the east edge, so the chip's grid over
+the block lines up with them as with the first stepping's, and no VDD pin
+lands where a VSS pin stood. The first stepping's westmost VDD and VSS
+pins (x = 8.658 and 5.458 um) fall outside the narrower die. North and
+south pins are placed by the layout's script, so a neighbor takes their
+places from the abstract (``views/mxu_seq_narrow/mxu_seq_narrow.lef``).
+``make pin-compare`` holds every east and west pin and every supply shape
+to the first stepping's from its own edge (run 23).
+
+Clock
+~~~~~
+
+The chip must deliver ``clk`` to the moved pin at the first stepping's
+latency. The block's tree lands each edge's port registers at the first
+stepping's mean arrivals measured from its own ``clk`` pin, and the
+neighbors rely on that, since their links to the block carry no skew
+budget. A chip that shortens its clock wire with the weight bus and
+arrives earlier moves every port register of the block by as much.
+
+The tree has 289.6 ps of insertion and 30.5 ps of skew on ``clk`` and
+271.2 ps and 2.7 ps on ``csr_clk`` at SS (``make checks-mxu_seq_narrow``).
+The mean arrivals at the port registers against the first stepping's,
+extracted (``make port-arrivals``, run 23):
+
+=====  =============  ====================
+edge   clock          SS / TT / FF (ps)
+=====  =============  ====================
+west   ``clk``        -0.3 / -0.2 / 0.0
+north  ``clk``        -0.5 / -0.9 / -1.1
+north  ``csr_clk``    +0.8 / +0.5 / +0.4
+south  ``clk``        0.0 / +0.3 / +0.4
+east   ``clk``        +3.0 / +2.4 / +1.9
+=====  =============  ====================
+
+Power and timing
+~~~~~~~~~~~~~~~~
+
+The level draws 97.2 mW on the sign-off workload at 1.15 ns, 88.5 mW of
+it in the macros, as the low-power revision does. Its static drop is
+0.83% on VDD and 0.89% on VSS (6.2 mV) at TT, under the block's 1.7% share of the chip's 3% and
+the low-power revision's 0.98%, though the same power now flows through
+eight M9 pins of each net instead of nine. The ``rst_n`` release arc is 84 ps
+longer at SS than the low-power revision's (241.8 against 157.9 ps at a
+sharp edge, see *Resets*), because the placement put the core's reset
+synchronizer at the south edge, 270 um from the pin, so a chip that
+swaps this level in has that much less time to release ``rst_n``. Setup closes with +43.3 ps at
+SS, and hold with +36.2, +23.9 and +9.0 ps at SS, TT and FF in ``func``
+and +9.0 ps at FF in ``shift`` (run 23). The chip's floorplan must move
+the block's west neighbors' wiring and its grid over the block by the
+width returned; its tree, power plan and scan need nothing else.
+
 Estimates
 ---------
 
@@ -676,7 +777,7 @@ Views
 -----
 
 ``make handoff`` builds the views of every level from its routed database
-into ``build/handoff/LEVEL/``, for each of the seven levels, in about two
+into ``build/handoff/LEVEL/``, for each of the eight levels, in about two
 minutes for each. The abstract, the
 Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty

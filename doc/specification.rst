@@ -1587,3 +1587,138 @@ loads and shifts after an idle stretch steps the block's current from one
 cycle to the next, by at most what the twenty macro clock pins draw
 together (46.8 mW at 870 MHz), where the first stepping draws that in
 every cycle.
+
+Narrower outline
+----------------
+
+``mxu_seq_narrow`` is the low-power revision's synthesized netlist, the
+same file from the same build, laid out anew in an outline 19.116 um
+narrower at the first stepping's height. The chip's next floorplan keeps
+each sequencer's east edge, where the row pins face the array, and takes
+the width back from its four copies. The function, the gates, the proofs
+and the faults are the low-power revision's, and every target of that
+revision holds at 1.15 ns, its 105 mW power goal included. Only the
+layout is new, from floorplan to GDS.
+
+Outline
+~~~~~~~
+
+The die is at most 0.9 of the first stepping's 54,309 um2, that is
+48,878 um2, so at 285.39 um it is at most 171.23 um wide. On whole sites
+of 0.054 um that is 3,170 sites, 171.18 um, and the die is 48,853 um2.
+The core keeps the first stepping's margins and is 168.264 x 281.07 um
+(47,294 um2). The macros and the cells fill 59.2% of it, where the first
+stepping fills 52.9%, and the outline is 1.667:1. These are this level's
+own, and the first stepping, the second stepping and their revisions keep
+the 3:2 outline at 52%.
+
+The 19.116 um come from the strips and the channels. The tiers, the
+macros and their heights are unchanged, so each tier band keeps its
+1,312 M6 tracks for the east-bound rows.
+
+===================  ===============  ==================  =================
+part                 first stepping   ``mxu_seq_narrow``  cells, fill
+                                                          (run 23)
+===================  ===============  ==================  =================
+west strip           19.01 um         13.00 um            320 um2, 9%
+channel (each of 8)  14.01 um         12.22 um            140 to 166 um2,
+                                                          14 to 16%
+slice column         47.52 um         45.74 um
+east strip           25.89 um         18.13 um            671 um2, 13%
+die width            190.296 um       171.180 um
+===================  ===============  ==================  =================
+
+* The west strip holds the 512-bit stream register and its write fan-out
+  (514 flops and their drivers, about 320 um2) behind the 550 west pins.
+  The flops take one column of cells along the edge, so the width is set
+  by the wires that leave the strip for the slices, not by the cells:
+  13 um, the plan's width, leaves 91% of the strip's rows empty.
+* Each channel holds the slice write register, the group select, the
+  capture register and the address copy (about 280 flops and their gates,
+  150 um2), the gates and ``BUFx12f`` buffers of its two macro clock pins,
+  and a tap in every row piece. Below 14 um the kit's tap insertion leaves
+  the channel rows without taps, and the project's channel tap step places
+  one in the middle of every row piece. The channel also takes the escape
+  of the two facing macro pin edges, 267 M4 pins each, whose wires turn to
+  M3 or M5 in the channel. At 12.22 um a channel has 340 M3 tracks. On the
+  routed layout the vertical wire over a channel's height averages 34 to 68
+  M3 tracks and 40 to 106 M5 tracks (``make strip-figures``, run 23), so
+  the channels' demand is local, at the mouths where the tier gaps meet
+  them.
+* The east strip holds the 1,024 row registers, the command port and
+  their buffers (671 um2) behind the 1,058 east pins, each slice's bits in
+  its own tier's band. It is 13% filled at 18.1 um.
+
+The plan's channel was 11.6 um with a 20 um east strip. At 11.6 um the
+mouth of slice 6's channel, where its write data turns down from the tier
+gap, ran 2 tracks over its vertical capacity at global route, so the
+channels take 12.2 um and the east strip, the emptiest part, gives up the
+1.8 um (run 23).
+
+Floorplan windows
+~~~~~~~~~~~~~~~~~
+
+The project's floorplan check takes these windows from the level's
+layout settings (``flow/narrow/config.mk``), and the utilization check its
+target:
+
+=====================  ================  =========================
+figure                 first stepping    ``mxu_seq_narrow``
+=====================  ================  =========================
+height over width      1.5, within 1%    1.667, within 1%
+utilization, placed    46 to 55%         53 to 62%
+utilization, routed    52 +- 3%          59 +- 3%
+channel                13.5 to 14.5 um   12.0 to 12.5 um
+west strip             12 to 22 um       12 to 14 um
+east strip             18 to 30 um       17 to 20 um
+=====================  ================  =========================
+
+Global route
+~~~~~~~~~~~~
+
+A floorplan is judged at global route, before detailed routing, on three
+figures (``make narrow-route-figures``): no vertical edge inside the eight
+channels over the adjusted capacity, no edge anywhere over the real
+capacity, and no more than 38 tracks over the adjusted capacity in all,
+the first stepping's figure at its sign-off (run 14).
+
+The channels' soft placement blockages are removed when the clock tree
+is built. Detailed placement legalizes the whole block once any cell
+stands off its site, and it then moves every unfixed cell out of the soft
+blockages. In the low-power revision's layout 87% of the slices' write
+registers and 71% of their row registers leave their channels this way,
+and in the narrower channels the write data gathered at the mouths, 96
+tracks over at global route.
+
+Pins
+~~~~
+
+The east edge is the first stepping's in the chip, so every pin keeps its
+layer and shape and moves with its own edge:
+
+* East pins keep their y and their distance from the east edge, so the
+  array's row wiring is unchanged.
+* West pins and ``clk`` keep their y and their distance from the west
+  edge, so in chip coordinates they move 19.116 um east with it.
+* North and south pins keep their edge and order. Each is carried from
+  the first stepping's macro columns to this layout's, so it stands over
+  the same slice or slot, and then put on the M5 tracks at least 0.096 um
+  from its neighbours.
+* The M9 stripes, and with them the M9 supply pins, keep their x from the
+  east edge, so that no VDD pin lands where a VSS pin stood in chip
+  coordinates. The grid script offsets them by the width returned. One VDD
+  and one VSS stripe of the first stepping fall west of the die.
+
+``make pin-compare`` holds each east and west pin and each supply shape to
+the first stepping's from its own edge. The sign-off's frozen check keeps
+the ports and each pin's edge and order.
+
+Clock tree
+~~~~~~~~~~
+
+The H-tree is built by the same scripts, which find the macros and slots
+by query. The trunk is about 9 um shorter, and the balance aims each
+cluster at the low-power revision's arrival targets, so every edge's port
+registers land within 3 ps of the first stepping's (``make
+port-arrivals``). The ``csr_clk`` root keeps the low-power revision's
+sizing to the first stepping's arrival.

@@ -228,3 +228,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - n/a
      - 0
      - 28,008 (53.18%)
+   * - `23 <23-narrower-outline.rst>`_
+     - 47f7411, recorded at 0e28912
+     - ``mxu_seq_narrow``: the low-power revision's netlist in a die 19.116 um narrower (48,853 um2), five floorplan trials judged at global route; the whole sign-off (PASS, ``frozen``, ``faults``, the die-area and power goals included, recorded), its own checks, ``port-arrivals`` and the views check
+     - 0 (worst +43.3)
+     - 0
+     - +9.0 (FF)
+     - 1 (global route)
+     - 0
+     - 27,974 (59.15% of its core of 47,294 um2)

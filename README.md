@@ -7,9 +7,9 @@ takes 128-bit instructions from the host, turns them into unified-buffer
 address commands, weight requests and array commands, and shifts 128-row
 weight tiles into the array at one 1,024-bit row per cycle from sixteen
 256x128 SRAM macros. It is one flat level in ASAP7, delivered in two
-steppings, a low-power revision of the first stepping, and a derivative
-with its first metal fix and its base-layer revision 2, seven levels in
-all. The first stepping is the
+steppings, a low-power revision of the first stepping and that revision in
+a narrower outline, and a derivative with its first metal fix and its
+base-layer revision 2, eight levels in all. The first stepping is the
 base layout at 1.15 ns (870 MHz, `mxu_seq`). The second stepping is one
 database, the base with 374 cells swapped to SLVT in place by a timing ECO
 on its routed database, signed off at 1.11 ns (900 MHz, `mxu_seq_eco`) and
@@ -19,7 +19,11 @@ SLVT and LVT implant masks. The low-power revision (`mxu_seq_lp`,
 macro clock pins, laid out anew with the first stepping's outline, pins
 and port-register arrivals: 97.2 mW on the sign-off workload against the
 first stepping's 125.6 mW, with every other target and the function
-unchanged. The derivative (`mxu_seq_w256`, 1.15 ns) holds
+unchanged. The narrower outline (`mxu_seq_narrow`, 1.15 ns) is the
+low-power revision's netlist laid out anew in a die 19.116 um narrower at
+the same height (171.18 x 285.39 um, 48,853 um2, 0.9 of the first
+stepping's), with the east edge and its pins where the first stepping has
+them. The derivative (`mxu_seq_w256`, 1.15 ns) holds
 the weight FIFO in eight 256x256 macros in place of the sixteen 256x128,
 as a layout of its own that drops into the first stepping's place: the
 same outline, every pin where the first stepping has it and its port
@@ -35,6 +39,10 @@ spares.
 ![The routed base layout of run 14: sixteen weight macros in three tiers of slice pairs, the two queue macros in the centre slot](doc/layout.png)
 
 *The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn from its DEF with `make doc-pictures`.*
+
+![The routed narrower outline of run 23 at the same scale: the same three tiers of slice pairs with 12.2 um channels and narrower west and east strips](doc/layout_narrow.png)
+
+*The routed narrower outline `mxu_seq_narrow` of run 23 (commit 47f7411), 171.18 um wide against the first stepping's 190.30 um above, at the same scale, drawn from its DEF with `make narrow-doc-pictures`.*
 
 ![The routed low-power revision of run 22: the base floorplan with the twenty macro clock gates circled beside their macros' clock pins](doc/layout_lp.png)
 
@@ -83,7 +91,15 @@ workload against its goal of 105 mW (run 22), and
 `make checks-mxu_seq_lp` passes: the project's checks, port-register
 arrivals within 1.3 ps of the first stepping's, the macro clock gates'
 report, their edge count on the workload and their comparison with the
-first stepping's RTL. At every level the project's check of
+first stepping's RTL. The narrower outline gives SIGNOFF PASS at 1.15 ns
+as `mxu_seq_narrow`, its `frozen` check against the first stepping's ports
+and pin order, its `faults`, the die-area goal (48,853 um2 against
+48,878) and the power goal (97.2 mW) included (run 23), and
+`make checks-mxu_seq_narrow` passes: the project's checks, its own
+floorplan windows, the global-route figures of its floorplan, the pin
+comparison with the first stepping, port-register arrivals within 3.0 ps,
+and the macro clock gates' report and edge count on its final netlist.
+At every level the project's check of
 the Liberty views against flat timing passes since run 21, which carries
 each reset pin's release bound in the views as a recovery arc. The design
 is signed off as a whole at release 1.7 (commit 69912c3): a clean-checkout
@@ -131,6 +147,7 @@ success (exit 0). Release 1.6 (e52918b) ended with success at six levels.
 | `mxu_seq_w256_m1` | derivative, first metal fix | 1.15 ns | SIGNOFF PASS (`frozen` on every metal and via layer, `faults` included), own checks, `REVISION` on both netlists, views against flat timing | the same |
 | `mxu_seq_w256_b2` | derivative, base layers 2 | 1.15 ns | SIGNOFF PASS (`frozen` on base layers, placement, clock tree and every metal and via layer, `faults` included), own checks, `ERROR_AT` on both netlists, views against flat timing | the same; north `csr_clk` port registers 0.1 ps inside the arrival bound |
 | `mxu_seq_lp` | first, low-power revision | 1.15 ns | SIGNOFF PASS (`frozen` against the first stepping's pins and outline, `faults` and the 105 mW power goal included, 97.2 mW), own checks, port-register arrivals, macro clock gates' report, edge count and equivalence, views against flat timing | the same; the queue's read gate open in 77% of the workload's cycles for 25 reads |
+| `mxu_seq_narrow` | first, low-power revision, narrower outline | 1.15 ns | SIGNOFF PASS (`frozen` on ports and pin order, `faults`, the 48,878 um2 die-area goal and the 105 mW power goal included, 48,853 um2 and 97.2 mW), own checks, floorplan windows, global-route figures, pin comparison, port-register arrivals, macro clock gates' report and edge count, views against flat timing | the same; the bottom tier's channel mouths within a few tracks of their vertical capacity; `rst_n` release arc 84 ps longer than the low-power revision's |
 
 The derivative is its own routed database (`build/w256/flow`, DEF md5
 78d02244...) and its own mask set on every layer, with the first
@@ -252,7 +269,21 @@ Closed:
   enables of stub registers against the first stepping's RTL
   (`make gated-clock-equiv`), each pin's edges counted against its gate's
   enable on the workload (`make gate-edges`), a `[[fault]]` with a gate one
-  cycle early, each with its negative case; its views and own checks.
+  cycle early, each with its negative case; its views and own checks,
+* the narrower outline `mxu_seq_narrow` (run 23): the low-power
+  revision's synthesized netlist laid out anew in a die of 171.18 x
+  285.39 um with a 13 um west strip, 12.2 um channels and an 18.1 um east
+  strip, each width derived in the specification from what it holds; every
+  pin carried from the first stepping's routed DEF by its own edge and the
+  M9 stripes and supply pins kept from the east edge (`make pin-compare`);
+  the floorplan windows taken per level (`make narrow-flow-check`, seen to
+  fail on the first stepping's windows); five floorplan trials judged at
+  global route (`make narrow-route-figures`), which found that detailed
+  placement moves the slice registers out of the channels' soft blockages;
+  the tree aimed at the first stepping's port-register arrivals; its views
+  and own checks,
+* `make lint` at every level, with the cell and macro models read as a
+  library and the five allowed unread input bits waived by name.
 
 Open:
 
@@ -338,7 +369,20 @@ Open:
   show.
 * The channels' soft blockages stay in the first stepping's database after
   placement, and later legalization moves cells out of them (run 18). The
-  derivative removes them; the frozen steppings keep them.
+  derivative and the narrower outline remove them; the frozen steppings
+  and the low-power revision keep them, and with them most of their slice
+  registers at the channels' mouths (87% of the write registers and 71%
+  of the row registers in the low-power revision, run 23).
+* The narrower outline's bottom-tier channel mouths stand within a few
+  tracks of their vertical capacity at global route: the layout has 1
+  track over in all and none in a channel, but trials with the east port
+  registers aimed 3 ps earlier or with 12.8 um channels ran 2 and 3 tracks
+  over at one mouth (run 23). Its core reset synchronizer sits at the south
+  edge, 270 um from `rst_n`, so the pin's release arc is 84 ps longer than
+  the low-power revision's at SS. Its north and south pins moved along
+  their edges, so a neighbor there takes their places from its abstract,
+  and the chip must bring `clk` to the moved pin at the first stepping's
+  latency.
 
 Targets and results
 -------------------
@@ -360,37 +404,40 @@ the whole sign-off run of `mxu_seq_w256_b2` on the database that
 c68ee97), with its own checks from `make checks-mxu_seq_w256_b2`. The
 low-power revision: the whole sign-off run of `mxu_seq_lp` on the layout
 that `make signoff` rebuilds at 0140454 (run 22, recorded at 69912c3),
-with its own checks from `make checks-mxu_seq_lp`. The derivative of
+with its own checks from `make checks-mxu_seq_lp`. The narrower outline:
+the whole sign-off run of `mxu_seq_narrow` on the layout that `make
+signoff` rebuilds at 47f7411 (run 23, recorded at 0e28912), with its own
+checks from `make checks-mxu_seq_narrow`. The derivative of
 release 1.3 is run 18. The `shift` setup and the port register skew of the
 first stepping are those of the whole runs of a clean checkout of 41c7e5b
 (run 15 says where the +4,238 ps given before came from). Slack is in the
 `func` mode unless named.
 
-| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | low-power revision, 1.15 ns (run 22) | source |
-|---|---|---|---|---|---|---|---| --- |---|
-| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +57.0 ps, TNS 0 | sign-off slack |
-| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | +230.5, +277.7 ps | +203.0, +271.9 ps | sign-off slack |
-| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | +27.9, +14.8, +8.3 ps | +29.4, +17.8, +7.5 ps | sign-off slack |
-| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | +4,204.4 ps, +9.1 ps | +4,236.3 ps, +7.4 ps | sign-off slack |
-| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | 295.7 ps | 304.6 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
-| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | 327.3 ps (the 32 gated flops) | 276.8 ps | same |
-| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | 45.4 ps (`clk`), 3.4 ps (`csr_clk`) | same |
-| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | 21.0 ps | sign-off clocks |
-| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | within 1.1 ps (`clk`), 1.3 ps (`csr_clk`) | `make port-arrivals` |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | 0.97%, 0.98% | sign-off ir |
-| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | 53.18% | `make checks` |
-| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | sign-off goals |
-| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | 1.24% | `make checks`, `make eco-checks-LEVEL` |
-| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | 304 cells added (271 of the register, 33 spares), 280 fill and decap cells out and 455 in; 0 resized or moved | n/a | `make eco-checks-LEVEL`, sign-off frozen |
-| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
-| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
-| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
-| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | 128 | 128 | bench |
-| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench |
-| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | 100% (713 lines, 324 branches) with the `ERROR_AT` bench; 99.7% and 99.4% by the locked testbench alone | 100% (712 lines, 325 branches) | sign-off coverage |
-| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 (29 of 30 by the locked testbench alone, the other caught by the `ERROR_AT` bench) | 30 of 30, control 20 of 20 | sign-off mutants |
-| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | 19,206 after synthesis of the patched RTL, 29,119 routed | 19,380 after synthesis, 31,399 routed without taps and fill | sign-off size, `make checks` |
-| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 97.2 mW (goal 105), 88.5 of it macros | sign-off power |
+| target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | low-power revision, 1.15 ns (run 22) | narrower outline, 1.15 ns (run 23) | source |
+|---|---|---|---|---|---|---|---| --- |---|---|
+| setup at SS | 0 ps | +48.9 ps, TNS 0 | +60.7 ps, TNS 0 | +11.2 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +99.3 ps, TNS 0 | +57.0 ps, TNS 0 | +43.3 ps, TNS 0 | sign-off slack |
+| setup at TT, FF | 0 ps | +164.9, +226.1 ps | +162.2, +217.1 ps | +116.0, +170.9 ps | +231.2, +277.7 ps | +231.1, +277.5 ps | +230.5, +277.7 ps | +203.0, +271.9 ps | +174.9, +251.1 ps | sign-off slack |
+| hold at SS, TT, FF | 0 ps (6 ps kept at FF) | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +25.4, +15.0, +8.2 ps | +28.0, +14.0, +8.3 ps | +29.2, +14.0, +8.1 ps | +27.9, +14.8, +8.3 ps | +29.4, +17.8, +7.5 ps | +36.2, +23.9, +9.0 ps | sign-off slack |
+| `shift` at 100 MHz, setup at SS and hold at FF | 0 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,186.9 ps, +8.3 ps | +4,204.6 ps, +9.0 ps | +4,204.5 ps, +8.5 ps | +4,204.4 ps, +9.1 ps | +4,236.3 ps, +7.4 ps | +4,218.4 ps, +9.0 ps | sign-off slack |
+| `clk` insertion at SS | 350 ps (300 aimed) | 297.3 ps | 297.3 ps | 297.3 ps | 296.2 ps | 295.7 ps | 295.7 ps | 304.6 ps | 289.6 ps | `make checks`, `make eco-checks-LEVEL`, `make checks-LEVEL` |
+| `csr_clk` insertion at SS | 420 ps | 274.2 ps | 274.2 ps | 274.2 ps | 279.8 ps | 280.0 ps | 327.3 ps (the 32 gated flops) | 276.8 ps | 271.2 ps | same |
+| skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | 45.4 ps (`clk`), 3.4 ps (`csr_clk`) | 30.5 ps (`clk`), 2.7 ps (`csr_clk`) | same |
+| port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | 21.0 ps | 12.1 ps | sign-off clocks |
+| mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | within 1.1 ps (`clk`), 1.3 ps (`csr_clk`) | within 3.0 ps (`clk`), 0.8 ps (`csr_clk`) | `make port-arrivals` |
+| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | 0.97%, 0.98% | 0.83%, 0.89% (the block's share of the chip's 3% is 1.7%) | sign-off ir |
+| utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | 53.18% | 59.15% (its own target, 59%) | `make checks` |
+| die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 48,853 um2 (goal at most 48,878 um2) | sign-off goals |
+| SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | 1.24% | 1.53% | `make checks`, `make eco-checks-LEVEL` |
+| instances touched by the ECO | 2% | n/a | 374 of 29,256 (1.28%) | 374 of 29,256 (1.28%) | n/a | 38 spares and 5 ties connected; 0 cells added, removed, resized or moved | 304 cells added (271 of the register, 33 spares), 280 fill and decap cells out and 455 in; 0 resized or moved | n/a | n/a | `make eco-checks-LEVEL`, sign-off frozen |
+| router violations, DRC, LVS | 0, stock classes only, clean | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | 0, pass, pass | sign-off |
+| `stream_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `workload` |
+| `preload_busy_pct` | 99 or more | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | 100.00 | bench `preload` |
+| `tile_load_cycles` | 128 or fewer | 128 | 128 | 128 | 128 | 128 | 128 | 128 | 128 | bench |
+| `shift_latency_cycles` | 8 or fewer | 4 | 4 | 4 | 4 | 4 | 4 | 4 | 4 | bench |
+| line and branch coverage | 90% | 100% (704 lines, 319 branches) | same | same | 100% (704 lines, 319 branches) | 100% (705 lines, 320 branches) with the `REVISION` bench; 99.9% and 99.7% by the locked testbench alone, which binds at a release | 100% (713 lines, 324 branches) with the `ERROR_AT` bench; 99.7% and 99.4% by the locked testbench alone | 100% (712 lines, 325 branches) | 100% (712 lines, 325 branches) | sign-off coverage |
+| mutants caught | all drawn | 30 of 30, control 20 of 20 | same | same | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 (29 of 30 by the locked testbench alone, the other caught by the `ERROR_AT` bench) | 30 of 30, control 20 of 20 | 30 of 30, control 20 of 20 | sign-off mutants |
+| cells | 40,000 ceiling | 19,266 after synthesis, 29,238 routed without taps and fill | same | same | 18,952 after synthesis, 28,815 routed without taps and fill (308 spares) | 19,075 after synthesis of the patched RTL, 28,815 routed | 19,206 after synthesis of the patched RTL, 29,119 routed | 19,380 after synthesis, 31,399 routed without taps and fill | the low-power revision's netlist, 30,852 routed without taps and fill | sign-off size, `make checks` |
+| power on the workload | none | 125.6 mW, 116.7 of it macros | 127.6 mW, 118.4 of it macros | 134.0 mW, 123.8 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 104.4 mW, 96.6 of it macros | 97.2 mW (goal 105), 88.5 of it macros | 97.2 mW (goal 105), 88.5 of it macros | sign-off power |
 
 Run 18 gave the derivative of release 1.3 +56.3 ps of setup at SS, +8.0 ps
 of hold at FF, 57.4 ps of skew, 24.3 ps of port register skew and its port
@@ -403,11 +450,13 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, regenerates the bench cases and checks
+It lints the RTL of every level and sees the lint fail on a planted fault,
+runs the reference model's tests, regenerates the bench cases and checks
 that they are unchanged, runs the sign-off command on the lock, the design
 description, the bench, the coverage and the mutants of the first stepping,
 of its low-power revision and of the derivative, and on the lock, the design description and the
-bench of the metal fix and of revision 2 (each on its patched RTL),
+bench of the metal fix and of revision 2 (each on its patched RTL), and
+on the lock and the design description of the narrower outline,
 synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
@@ -431,7 +480,7 @@ Other targets:
 | `make eco-classes-LEVEL` | the paths that miss setup at SS at the level's period in a round (round 0, the base, by default), by class |
 | `make eco-masks-LEVEL` | the GDS layers on which the level's database differs from the base's, with each layer's XOR area |
 | `make eco-checks-LEVEL`, `make eco-checks-negative-LEVEL` | an ECO level's own checks, and each on a spoiled input |
-| `make handoff` | the hand-off views of all seven levels, into `build/handoff/` |
+| `make handoff` | the hand-off views of all eight levels, into `build/handoff/` |
 | `make views-check`, `make views-check-negative` | each level's Liberty views against flat timing of its routed database, and the check on a spoiled view |
 | `make views-check-before`, `make views-check-before-LEVEL` | the same check on the timing models as their writer gives them, before the reset pins' recovery arcs (release 1.5's views): it must fail on the reset pins alone |
 | `make reset-arcs-negative` | the step that writes the reset pins' recovery arcs, on spoiled copies of the first stepping's release paths: each must stop |
@@ -455,9 +504,16 @@ Other targets:
 | `make gate-edges`, `make gate-edges-negative` | each macro clock pin's rising edges on the workload's simulation of the final netlist against its gate's enabled cycles, within 1%, and the check on a bypassed and a held-open gate |
 | `make gated-clock-equiv`, `make gated-clock-equiv-negative` | the low-power RTL against the first stepping's with each macro a stub of registers loaded under its enables, and the comparison on two spoiled copies |
 | `make power-breakdown`, `make gate-map` | a sign-off run's power by part (`POWER_RUN`), and the low-power layout's picture with its gates circled |
+| `make narrow-TARGET` | any target above for the narrower outline, into `build/narrow/` (`make narrow-flow-final`, `make narrow-flow-check`, `make narrow-checks`, `make narrow-doc-pictures`) |
+| `make checks-mxu_seq_narrow`, `make checks-negative-mxu_seq_narrow` | the narrower outline's own checks (those of `make checks`, its floorplan windows, its global-route figures, the pin comparison, the port-register arrivals, `macro-clocks` and `gate-edges` on its final netlist), and each on a spoiled input |
+| `make narrow-route-figures`, `make route-figures-negative` | a floorplan's global route: vertical edges over the adjusted capacity in the channels, edges over the real capacity, and the total against 38 tracks; and the check on three spoiled inputs |
+| `make pin-compare`, `make pin-compare-negative` | the narrower outline's east and west pins against the first stepping's from their own edge, and its M9 supply shapes from the east edge; and the check on four moved shapes |
+| `make flow-check-negative-windows` | the narrower outline's placed layout held to the first stepping's floorplan windows, which must fail |
+| `make strip-figures` | each strip's and channel's cells and vertical wire on a routed DEF |
+| `make lint`, `make lint-negative` | the RTL of every level linted, and the lint on a planted width mismatch |
 | `make timing-at-PERIOD`, `make w256-timing-at-PERIOD` | a routed database timed in every mode and corner at PERIOD ps with no ECO round, TNS included |
-| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1`, `make signoff-mxu_seq_w256_b2` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
-| `make signoff` | all seven levels from a clean checkout, as the targets above |
+| `make signoff-base`, `make signoff-LEVEL`, `make signoff-mxu_seq_w256`, `make signoff-mxu_seq_w256_m1`, `make signoff-mxu_seq_w256_b2`, `make signoff-mxu_seq_lp`, `make signoff-mxu_seq_narrow` | one level to GDS with its views, its whole sign-off run, its own checks and its views against flat timing |
+| `make signoff` | all eight levels from a clean checkout, as the targets above |
 | `make release` | `make signoff` with the sign-off's release bars (`--release`) |
 
 Every result goes to `build/`, which may be a link to a cache folder.
@@ -469,8 +525,9 @@ Hand-off views
 `build/handoff/LEVEL/`, for the first stepping (`mxu_seq`, 1.15 ns), the
 second stepping at 1.11 ns (`mxu_seq_eco`) and at 1.00 ns
 (`mxu_seq_1ghz`), the derivative (`mxu_seq_w256`, 1.15 ns), its metal
-fix (`mxu_seq_w256_m1`, 1.15 ns) and its revision 2 (`mxu_seq_w256_b2`,
-1.15 ns), in about a minute for each. The two levels of the
+fix (`mxu_seq_w256_m1`, 1.15 ns), its revision 2 (`mxu_seq_w256_b2`,
+1.15 ns), the low-power revision (`mxu_seq_lp`, 1.15 ns) and the narrower
+outline (`mxu_seq_narrow`, 1.15 ns), in about a minute for each. The two levels of the
 second stepping have the same database, GDS and abstract, and timing
 views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 `views/LEVEL/`, and the sign-off's `rebuilt` check compares them with the
@@ -501,13 +558,17 @@ fix's database with the patched RTL (logs in `build/checks-w256_m1/`), and
 adds the `REVISION` bench on the fix's synthesized and final netlists and
 the port-register arrivals. `make checks-mxu_seq_w256_b2` does the same for
 revision 2 with the `ERROR_AT` bench (logs in `build/checks-w256_b2/`).
+`make checks-mxu_seq_narrow` runs them on the narrower outline's database
+(logs in `build/checks-narrow/`), with its own utilization target, and
+adds its floorplan windows, the global-route figures, the pin comparison,
+the port-register arrivals and the macro clock checks.
 
 | target | judges | limit |
 |---|---|---|
 | `check-scan` | a random pattern shifted through all eight chains of the layout netlist, compared bit by bit at `scan_out` | every bit, chains within one flop |
 | `check-four-state-rtl`, `check-four-state-netlist` | power-up from an unknown state with a short program, in the four-state simulator | no control output X or Z after reset |
 | `check-clocks` | insertion delay and skew at SS over every register and macro clock pin, for `clk` and `csr_clk`, on extracted wires once routed | 350, 420 and 80 ps |
-| `check-utilization` | standard cells (taps, tree and hold buffers) plus macros over the core, on the routed design | 52%, within 49 to 55% |
+| `check-utilization` | standard cells (taps, tree and hold buffers) plus macros over the core, on the routed design | 52% within 3% (59% for the narrower outline) |
 | `check-vt` | SLVT share of the standard cells | 28% |
 | `port-arrivals` | mean `clk` and `csr_clk` arrival at each edge's port registers against the first stepping's, both extracted as the sign-off extracts them, at SS, TT and FF | 5 ps |
 | `revision-netlists` | the `REVISION` bench (value and OKAY, a write ignored, byte offsets, neighbouring offsets SLVERR) on the fix's synthesized and final netlists | every check |
