@@ -712,7 +712,8 @@ edge kept:
 The weight bus and the clock wire to the west edge end 19.116 um shorter.
 The supply pins keep their x from the east edge, so the chip's grid over
 the block lines up with them as with the first stepping's, and no VDD pin
-lands where a VSS pin stood. The first stepping's westmost VDD and VSS
+lands where a VSS pin stood. The M8 stripes run east to west at the first
+stepping's y. The first stepping's westmost VDD and VSS
 pins (x = 8.658 and 5.458 um) fall outside the narrower die. North and
 south pins are placed by the layout's script, so a neighbor takes their
 places from the abstract (``views/mxu_seq_narrow/mxu_seq_narrow.lef``).

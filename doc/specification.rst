@@ -1707,7 +1707,8 @@ layer and shape and moves with its own edge:
 * The M9 stripes, and with them the M9 supply pins, keep their x from the
   east edge, so that no VDD pin lands where a VSS pin stood in chip
   coordinates. The grid script offsets them by the width returned. One VDD
-  and one VSS stripe of the first stepping fall west of the die.
+  and one VSS stripe of the first stepping fall west of the die. M8 runs
+  east to west, so its stripes keep their y and reach the same east edge.
 
 ``make pin-compare`` holds each east and west pin and each supply shape to
 the first stepping's from its own edge. The sign-off's frozen check keeps

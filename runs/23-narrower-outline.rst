@@ -174,3 +174,26 @@ What failed or went unchecked
   timing with the moved ``clk`` pin was not run.
 * The macros have typical-only views, so the power and the drop are
   estimates, as at every level.
+
+Release 1.8
+-----------
+
+``make release`` ran once on a clean clone of a1ce24e with an empty HOME
+and ended with success (exit 0) in 106 minutes. All eight levels gave
+SIGNOFF PASS under ``--release`` (29, 30, 30, 30, 31, 31, 31 and 31 checks
+passed), and every own check, ``make port-arrivals`` and ``make
+views-check`` passed at every level. The seven earlier levels' synthesized
+netlists, DEFs and routed netlists came out byte for byte as in release
+1.7, and the narrower outline's DEF and routed netlist (69c6c641 and
+aa71c8e3) as in the working build. The 48 committed view files equal the
+rebuilt ones, and the GDS files differ only in their record dates.
+Excerpt of the run's log::
+
+  SIGNOFF PASS mxu_seq_lp: 31 passed; not applicable: lock, antenna, levels
+  PASS  0 of 15 edge means over 5 ps, farthest +1.3 ps (north csr_clk at SS)
+  PASS  mxu_seq_lp: views agree with flat timing within 1.00 ps at SS, TT, FF
+  SIGNOFF PASS mxu_seq_narrow: 31 passed; not applicable: lock, antenna, levels
+  PASS  0 of 15 edge means over 5 ps, farthest +3.0 ps (east clk at SS)
+  PASS  mxu_seq_narrow: views agree with flat timing within 1.00 ps at SS, TT, FF
+  real	105m57.245s
+  exit 0

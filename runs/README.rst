@@ -229,7 +229,7 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 0
      - 28,008 (53.18%)
    * - `23 <23-narrower-outline.rst>`_
-     - 47f7411, recorded at 0e28912
+     - 47f7411, recorded at 0e28912; release 1.8 at a1ce24e
      - ``mxu_seq_narrow``: the low-power revision's netlist in a die 19.116 um narrower (48,853 um2), five floorplan trials judged at global route; the whole sign-off (PASS, ``frozen``, ``faults``, the die-area and power goals included, recorded), its own checks, ``port-arrivals`` and the views check
      - 0 (worst +43.3)
      - 0

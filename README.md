@@ -102,11 +102,32 @@ and the macro clock gates' report and edge count on its final netlist.
 At every level the project's check of
 the Liberty views against flat timing passes since run 21, which carries
 each reset pin's release bound in the views as a recovery arc. The design
-is signed off as a whole at release 1.7 (commit 69912c3): a clean-checkout
-`make release` gave SIGNOFF PASS at all seven levels and passed every own
+is signed off as a whole at release 1.8 (commit a1ce24e): a clean-checkout
+`make release` gave SIGNOFF PASS at all eight levels and passed every own
 check and the views check, and ended with success.
 
-Release 1.7 is commit 69912c3 (later commits change documents only). It
+Release 1.8 is commit a1ce24e (later commits change documents only). It
+adds the narrower outline `mxu_seq_narrow` and `make lint` at every level,
+and leaves the RTL, netlists, layouts and views of the seven levels of
+release 1.7 (69912c3) byte for byte as they were. On a clean clone of
+a1ce24e with an empty HOME, `make release` built all eight levels to GDS
+with their views in 106 minutes and ended with success (exit 0). The
+synthesized netlists, DEFs and routed netlists of the seven earlier levels
+came out byte for byte as in release 1.7 (the checksums below), and the
+narrower outline's DEF and routed netlist (69c6c641 and aa71c8e3) as in
+the working build. All 48 committed view files equal the rebuilt ones, and
+the GDS files differ from the working build's only in the dates of their
+library and structure records. The narrower outline's sign-off figures
+equal the working build's but for the run time of the RTL simulation.
+Under the release bars all eight levels gave SIGNOFF PASS: `mxu_seq` (29
+passed), `mxu_seq_eco` (30), `mxu_seq_1ghz` (30), `mxu_seq_w256` (30),
+`mxu_seq_w256_m1` (31), `mxu_seq_w256_b2` (31), `mxu_seq_lp` (31) and
+`mxu_seq_narrow` (31, `frozen`, `faults`, the die-area goal at
+48,853 um2 and the power goal at 97.19 mW included). Every own check,
+`make port-arrivals` at every level that has it (+4.2, +4.5, +4.9, +1.3 and
++3.0 ps at worst) and `make views-check` at all eight levels passed.
+
+Release 1.7 is commit 69912c3. It
 adds the low-power revision `mxu_seq_lp` and leaves the RTL, netlists,
 layouts and views of the six levels of release 1.6 (e52918b) byte for
 byte as they were. On a clean clone of 69912c3 with an empty HOME,
@@ -461,7 +482,7 @@ synthesizes the RTL, runs the flow
 through global and detailed placement, checks the placed design against the
 floorplan and scan targets and its constraints for unconstrained endpoints
 and unmatched names, proves the placed netlist equal to the RTL, and runs
-the early sign-off on the placed DEF. At 69912c3 it took 7.8 minutes on a
+the early sign-off on the placed DEF. At a1ce24e it took 6.6 minutes on a
 clean clone with the release run beside it.
 
 Other targets:
