@@ -5,18 +5,11 @@ import os
 import re
 import sys
 
+from congestion_map import read_sizes
+
 VERTICAL_LAYERS = {"M3": 0.036, "M5": 0.048, "M7": 0.064}
 MACRO = re.compile(r"u_slice_(\d)\.u_macro_([ab])\.u_ram$")
 SKIPPED = ("TAPCELL", "FILLER", "DECAP")
-
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        text = open(path).read()
-        for name, width, height in re.findall(r"^MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M):
-            sizes[name] = (float(width), float(height))
-    return sizes
 
 
 def segments(route, layer_pattern):
