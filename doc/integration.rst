@@ -778,8 +778,8 @@ Views
 -----
 
 ``make handoff`` builds the views of every level from its routed database
-into ``build/handoff/LEVEL/``, for each of the eight levels, in about two
-minutes for each. The abstract, the
+into ``build/handoff/LEVEL/``, for each of the eight levels, in about a
+minute for each. The abstract, the
 Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty
 figures within 1%).
@@ -838,20 +838,142 @@ hold the same parasitics.
 Open items
 ----------
 
-* The clock pin's own arcs in the Liberty views (clock-tree paths, minimum
-  period and pulse width) are not compared with flat timing.
+These items are open at release 1.8. The README lists each of them in one
+line, with a link to its group here.
+
+Open at the chip
+~~~~~~~~~~~~~~~~
+
+* No chip has been timed with the views, and the chip's flat timing has not
+  been run.
 * The reset pins' recovery arcs hold the block's OCV derate. A chip that
   puts a ``-cell_check`` derate on the block's instance scales them a
-  second time.
-* The abstract was not tried in a chip's floorplan, and the flat timing
-  with the chip's tree is not run.
-* The macros are black boxes in DRC and LVS, and the DRC deck judged 116
-  of the die's 580 windows in each sign-off run.
-* The AXI4-Lite ports need the two-cycle exceptions above at the chip.
-  Nothing in the views enforces them.
-* The derivative's abstract, like the steppings', has not been tried in a
-  chip's floorplan, and a chip that swaps it in has not been timed flat
-  with the derivative's port-register arrivals.
-* The DRC deck's draw of 116 windows need not include the metal fix's
-  wires. The router's own check and the sign-off's ``routing`` check found
-  no fault on them.
+  second time, so it counts the derate twice.
+* A chip that times flat must replace the block's reset exception, as
+  *Resets* says.
+* Hold at FF has 8.2 ps left in both steppings (runs 14 and 17) against the
+  6 ps that we keep for flat timing at the chip. The other levels keep
+  8.3 ps (the derivative), 8.1 ps (its metal fix), 8.3 ps (revision 2),
+  7.5 ps (the low-power revision) and 9.0 ps (the narrower outline), as the
+  README's targets table gives them.
+* The second stepping keeps 11.2 ps of setup at SS at 1.00 ns.
+* 1,724 of the first stepping's 2,308 hold buffers sit on input ports held
+  against the specification's minimum external delay of 0 at the mean
+  arrival.
+* The abstract has not been tried in a chip's floorplan. The derivative's
+  abstract, like the steppings', has not been tried either, and a chip that
+  swaps it in has not been timed flat with the derivative's port-register
+  arrivals.
+* The clock pin's own arcs in the Liberty views (clock-tree paths, minimum
+  period and pulse width) are not compared with flat timing.
+* The AXI4-Lite ports need the two-cycle exceptions of *Clocks* at the
+  chip. Nothing in the views enforces them.
+* Figures that rest on the SRAM macros (their timing, power and IR drop)
+  are estimates, because the macros have typical-only views (see
+  *Estimates*). The IR drop is fed from the block's M9 pins, as the plan
+  defines it.
+
+Open in the checks and proofs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The equivalence checker cannot compare the routed netlist with the RTL
+  directly, because the H-tree's per-region copies of the clock gates leave
+  its search without a relation between the registers. Each ECO round is
+  therefore proved equal to the frozen base's netlist, which the sign-off's
+  equiv check proves equal to the synthesized netlist, which ``make equiv``
+  proves equal to the RTL (run 15).
+* The sign-off's RTL comparison proves 25,226 of 25,237 points and covers
+  the other 11 (bits of the decoder's ``stage_offset``) by 20,000 random
+  cycles. The equivalence checker proves the synthesized and the placed
+  netlists equal to the RTL in full.
+* Some guard checks inside the bench's newest scenarios were not seen to
+  fail on their own, because an earlier check fires first on every fault
+  tried. They are the timing guards of the refused-command scenario in
+  ``errors``, the STATUS check that a stray ``ub_done`` leaves its entry
+  held, and the count of ``ub_done`` at the earliest legal cycle (which
+  ``random1`` meets once).
+* Neither protocol model shows that the array port needs five queue
+  entries (two passed). The depth rests on the timing argument in the
+  specification and an assertion in ``array_out``.
+* The macros are black boxes in DRC and LVS. The DRC deck judges 116 of
+  the die's 580 windows in a run, and the windows that no run drew are
+  unchecked. The draw need not include the metal fix's wires, which the
+  router's own check and the sign-off's ``routing`` check found clean.
+* The planned size of about 50,000 cells was corrected to about 20,000
+  (the specification's *First cell counts*), because the function needs no
+  more.
+
+Open in the derivative and its revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The derivative's ``frozen`` check cannot read the first stepping's routed
+  DEF with the derivative's macros, so its start is that DEF without the
+  sixteen 256x128 macros and their connections
+  (``make w256-frozen-start``). Ports, pins, pin order and outline are
+  compared in full.
+* The derivative keeps 8.3 ps of hold at FF (8.1 ps in the fix) with a hold
+  margin of 19 ps (16 in the steppings).
+* The derivative's port registers spread 17.5 ps around the mean (14.3 in
+  the steppings).
+* The derivative's ``csr_clk`` port registers land 4.2 ps (4.5 ps in the
+  fix) after the first stepping's at FF, near the 5 ps bound, because the
+  balance has no delay chain in front of the divider's gate.
+* The derivative's weight FIFO repeats the base's control line for line,
+  because the base's RTL is not edited after its freeze.
+* The metal fix's farthest spares stand 93 um from the registers they
+  serve, because the north strip has four groups and the fix takes five
+  groups. A finer grid of groups in the north strip would keep a later fix
+  within about 50 um.
+* The metal fix's ``[[fault]]``, which leaves the patch out, is judged on
+  the synthesized netlist alone, because a final netlist without the patch
+  would mean making the whole fix again. Revision 2's ``[[fault]]`` is
+  judged on the synthesized netlist alone, as the metal fix's is.
+* Revision 2's north ``csr_clk`` port registers land 4.9 ps after the first
+  stepping's at FF, 0.1 ps inside the 5 ps bound. Every ``csr_clk`` leaf
+  drives ``csr_`` port registers, so the clock gate hangs off the leaf with
+  the fewest (four). The plan's knob of moving other CSR registers onto
+  that leaf made the row worse (+5.2 ps with six moved, run 20).
+* After a full clear ``ERROR_AT`` keeps its old count until the next error.
+  The specification says so, and software reads it while ``ERROR`` is not
+  zero.
+
+Open in the low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The read gate takes a non-empty queue, a superset of the read enable
+  made from registers alone. It is open in 77% of the workload's cycles for
+  25 reads, about 3.6 mW that a finer superset could save.
+* The weight macros' lead over their registers ranges from -0.6 to
+  +23.1 ps against the built 15 ps, with +18.0 ps of hold into the macros
+  at FF.
+* Its synthesis takes no full adder, because the timing model writer
+  leaves out the adder's arcs from ``CON`` to ``SN`` (4.3 ps optimistic on
+  ``inst_valid`` in the first layout). The other levels keep the adder, and
+  their views pass the check, but a layout that puts such an arc on a
+  port's worst path would show the same miss.
+* The gate-edge count runs without cell delays, so its 1% bound never
+  binds. The trace and the every-cycle rule are what catch a fault there.
+* Its supply current now steps with the access pattern, by up to 46.8 mW
+  from one cycle to the next, which the chip's decoupling must take and the
+  static drop does not show.
+* The channels' soft blockages stay in the first stepping's database after
+  placement, and later legalization moves cells out of them (run 18). The
+  derivative and the narrower outline remove them. The frozen steppings and
+  the low-power revision keep them, and with them most of their slice
+  registers at the channels' mouths (87% of the write registers and 71% of
+  the row registers in the low-power revision, run 23).
+
+Open in the narrower outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The bottom tier's channel mouths stand within a few tracks of their
+  vertical capacity at global route. The layout has 1 track over in all
+  and none in a channel, but trials with the east port registers aimed
+  3 ps earlier or with 12.8 um channels ran 2 and 3 tracks over at one
+  mouth (run 23).
+* Its core reset synchronizer sits at the south edge, 270 um from
+  ``rst_n``, so the pin's release arc is 84 ps longer than the low-power
+  revision's at SS (241.8 against 157.9 ps at a sharp edge).
+* Its north and south pins moved along their edges, so a neighbor there
+  takes their places from its abstract. The chip must bring ``clk`` to the
+  moved pin at the first stepping's latency.

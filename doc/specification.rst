@@ -558,7 +558,8 @@ slot at x = 68.0 and 107.1 um, on the M5 track grid. Utilization is 52.93% on th
 .. figure:: layout.png
    :width: 60%
 
-   Routed base layout, run 14.
+   The routed base layout of run 14 (netlist freeze, commit 21d631b), drawn
+   from its DEF with ``make doc-pictures``.
 
 Pins
 ~~~~
@@ -645,7 +646,8 @@ the trunk from the west pin adds about 80 um.
 .. figure:: clock_tree.png
    :width: 60%
 
-   Clock nets and macros of the routed base layout, run 14.
+   The clock nets and macros of the routed base layout of run 14 (commit
+   21d631b), drawn with ``make doc-pictures``.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1239,8 +1241,11 @@ Two groups of the middle band's top row stand aside for the queue macros
 
 .. figure:: spares_w256.png
 
-   The spared derivative of run 19 with its spare groups circled, drawn with
-   ``make spare-map``.
+   The routed spared derivative ``mxu_seq_w256`` of run 19 (commit e2eb56e)
+   with its 28 spare groups circled. The eight wide weight macros stand in
+   two pair columns in the north and south tiers, and the queue macros and
+   the control in the middle band. Drawn from its DEF with
+   ``make w256-doc-pictures`` and ``make spare-map``.
 
 What a metal fix may change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1320,6 +1325,13 @@ the read select and bit 0's to a tie-low net. Its own changes then use
 spares that this fix left free (242 of the 280). A new set of base layers
 gives [15:8] its next value and starts [7:0] again at 0, and a new variant
 gives [23:16] its own value.
+
+.. figure:: metal_fix_w256_m1.png
+
+   The north part of the metal fix ``mxu_seq_w256_m1`` of run 19 (commit
+   277051e). The wires of its 73 nets are white, and the five spare groups
+   whose spares it connects are circled in yellow. Drawn with
+   ``make metal-fix-map`` on the fix's DEF.
 
 Base-layer revision 2
 ---------------------
@@ -1475,8 +1487,16 @@ What the ECO may change
 
 .. figure:: spares_w256_b2.png
 
-   Revision 2 of run 20 with its 31 spare groups circled, the three new
-   ones in the north strip, drawn with ``make spare-map-b2``.
+   Revision 2 of run 20 (commit c68ee97) with its 31 spare groups circled,
+   the three new ones in the north strip, drawn with
+   ``make spare-map-b2``.
+
+.. figure:: error_at_w256_b2.png
+
+   The north strip of revision 2 ``mxu_seq_w256_b2`` of run 20 (commit
+   c68ee97). Its 304 new cells are orange (fill and decap left out), the
+   wires of its 418 changed nets white and its three new spare groups red.
+   Drawn with ``make error-at-map`` on its DEF.
 
 Its sign-off keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
 ``base_layers``, ``placement`` and ``clock_tree`` against the metal fix's
@@ -1556,6 +1576,13 @@ and its synthesized netlist is unchanged.
   and the macros see the clocks and enables of the first stepping.
 * Each wrapper asserts at every edge that the macro's enable implies its
   gate's enable.
+
+.. figure:: layout_lp.png
+   :width: 60%
+
+   The routed low-power revision ``mxu_seq_lp`` of run 22 (commit 0140454),
+   the base floorplan with its twenty macro clock gates circled beside
+   their macros' clock pins. Drawn from its DEF with ``make gate-map``.
 
 Clock tree
 ~~~~~~~~~~
@@ -1655,6 +1682,15 @@ gap, ran 2 tracks over its vertical capacity at global route, so the
 channels take 12.2 um and the east strip, the emptiest part, gives up the
 1.8 um (run 23).
 
+.. figure:: layout_narrow.png
+   :width: 54%
+
+   The routed narrower outline ``mxu_seq_narrow`` of run 23 (commit
+   47f7411), 171.18 um wide, at the scale of the base layout in *Floorplan*
+   (190.30 um). The same three tiers of slice pairs stand with 12.2 um
+   channels and narrower west and east strips. Drawn from its DEF with
+   ``make narrow-doc-pictures``.
+
 Floorplan windows
 ~~~~~~~~~~~~~~~~~
 
@@ -1723,3 +1759,10 @@ cluster at the low-power revision's arrival targets, so every edge's port
 registers land within 3 ps of the first stepping's (``make
 port-arrivals``). The ``csr_clk`` root keeps the low-power revision's
 sizing to the first stepping's arrival.
+
+.. figure:: clock_tree_narrow.png
+   :width: 54%
+
+   The clock nets and macros of the routed narrower outline of run 23
+   (commit 47f7411), at the scale of the base's clock tree in *Clocks*,
+   drawn with ``make narrow-doc-pictures``.
