@@ -778,8 +778,8 @@ Views
 -----
 
 ``make handoff`` builds the views of every level from its routed database
-into ``build/handoff/LEVEL/``, for each of the eight levels, in about a
-minute for each. The abstract, the
+into ``build/handoff/LEVEL/``, for each of the eight levels, in about two
+minutes for each. The abstract, the
 Liberty views and the SDCs of each level are kept in ``views/LEVEL/``, and the
 sign-off compares them with a fresh build (check ``rebuilt``, Liberty
 figures within 1%).
@@ -838,24 +838,22 @@ hold the same parasitics.
 Open items
 ----------
 
-These items are open at release 1.8. The README lists each of them in one
-line, with a link to its group here.
+These items are open at release 1.8.
 
 Open at the chip
 ~~~~~~~~~~~~~~~~
 
-* No chip has been timed with the views, and the chip's flat timing has not
-  been run.
+* No chip has been timed with the views, and the chip's flat timing with
+  the chip's tree has not been run.
 * The reset pins' recovery arcs hold the block's OCV derate. A chip that
   puts a ``-cell_check`` derate on the block's instance scales them a
-  second time, so it counts the derate twice.
+  second time.
 * A chip that times flat must replace the block's reset exception, as
   *Resets* says.
 * Hold at FF has 8.2 ps left in both steppings (runs 14 and 17) against the
   6 ps that we keep for flat timing at the chip. The other levels keep
   8.3 ps (the derivative), 8.1 ps (its metal fix), 8.3 ps (revision 2),
-  7.5 ps (the low-power revision) and 9.0 ps (the narrower outline), as the
-  README's targets table gives them.
+  7.5 ps (the low-power revision) and 9.0 ps (the narrower outline).
 * The second stepping keeps 11.2 ps of setup at SS at 1.00 ns.
 * 1,724 of the first stepping's 2,308 hold buffers sit on input ports held
   against the specification's minimum external delay of 0 at the mean

@@ -100,15 +100,16 @@ unchanged.
      - passed
      - 0
 
-Release 1.0's exit status is read from its run's log. The others are as they
-were recorded when each release was stated.
+The exit status of releases 1.0 to 1.2 and the checks passed in releases 1.0
+and 1.1 are read from their runs' logs. The others are as they were recorded
+when each release was stated.
 
 Release 1.0
 -----------
 
-Release 1.0 is commit bd0a61f. It holds the base, the first stepping at 1.15
-ns (run 14), and the ECO revision at 1.11 ns, which was the base unchanged
-because the base already met 1.11 ns (run 15). It added the following.
+Release 1.0 is commit bd0a61f. It holds the base (the first stepping,
+1.15 ns, run 14) and the ECO revision at 1.11 ns, which was the base
+unchanged because the base already met 1.11 ns (run 15). It added the following.
 
 * The specification, the ports and registers note, the design review (R1 to
   R19), the two Murphi models and the Python reference model.
@@ -197,8 +198,9 @@ proves. It has its own H-tree (296.5 ps of insertion, 57.4 ps of skew),
 eight chains of 885 and 886 flops, its hand-off views and its own checks
 (run 18). Run 18 gave it +56.3 ps of setup at SS, +8.0 ps of hold at FF,
 57.4 ps of skew, 24.3 ps of port register skew, and its port registers 7 to
-23 ps earlier than the first stepping's. Later releases rebuild this
-derivative from 62c9242.
+23 ps earlier than the first stepping's. A checkout of 62c9242 still rebuilds
+this derivative, and later releases build the spared derivative in its
+place.
 
 On a clean clone of 62c9242 with an empty HOME, ``make release`` built the
 first stepping, the second stepping once and the derivative to GDS with the
@@ -394,10 +396,9 @@ levels passed.
 Checks passed
 -------------
 
-The number of sign-off checks that passed at each level under the release
-bars. The second column names the checks that the count includes beyond
-those that every level runs. The counts of release 1.0 are those of its
-run's log, and release 1.1's base count is that of its run's log.
+The table gives the number of sign-off checks that passed at each level
+under the release bars. The second column names the checks that the count
+includes beyond those that every level runs.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +507,9 @@ run's log, and release 1.1's base count is that of its run's log.
 Checksums
 ---------
 
-The md5 sums of each level's synthesized netlist, routed DEF and routed
-netlist, as the release runs gave them, with the first release that recorded
-them. Each later release that builds the level gave the same sums. Releases
+The table gives the md5 sums of each level's synthesized netlist, routed DEF
+and routed netlist, as the release runs gave them, with the first release
+that recorded them. Each later release that builds the level gave the same sums. Releases
 1.0 and 1.1 recorded none, and release 1.2 recorded the two DEFs alone.
 
 ==================================  ===========  ========  ========  ================

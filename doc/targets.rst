@@ -5,7 +5,7 @@ Josselin-SEQ (``mxu_seq``) builds from its own checkout with GNU make, from
 the RTL through synthesis, the layout flow, the timing ECO, the hand-off
 views and the sign-off of each of its eight levels. Every result goes to
 ``build/``, which may be a link to a cache folder. The tools that run each
-step are named in `tools/README.rst <../tools/README.rst>`_.
+step are named in `the tools notes <../tools/README.rst>`_.
 
 Continuous integration
 ----------------------

@@ -86,7 +86,7 @@ clean clone with an empty HOME, `make release` built all eight levels to
 GDS with their views in 106 minutes. All eight gave SIGNOFF PASS under the
 sign-off's release bars (`--release`), every own check and the views check
 passed at every level, and the run ended with success (exit 0). Later
-commits change documents only, and the report script
+commits change only documents and the report script
 `scripts/strip_figures.py`, whose output is unchanged. The sign-off is the
 installed `signoff` command, which the project needs, and only SIGNOFF PASS
 from it counts as signed off. [The release history](doc/releases.rst) gives
@@ -100,10 +100,10 @@ Each item is set out in full in the *Open items* section of
 
 | open item | where |
 |---|---|
-| No chip has been timed with the views, and the chip's flat timing has not been run. | [at the chip](doc/integration.rst#open-at-the-chip) |
+| No chip has been timed with the views, and the chip's flat timing with its tree has not been run. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | The reset pins' recovery arcs hold the block's OCV derate, which a chip's `-cell_check` derate on the block would count twice. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | A chip that times flat must replace the block's reset exception. | [at the chip](doc/integration.rst#open-at-the-chip) |
-| Hold at FF keeps 8.2 ps in the steppings and 7.5 ps in the low-power revision, against the 6 ps kept for the chip. | [at the chip](doc/integration.rst#open-at-the-chip) |
+| Hold at FF keeps 8.2 ps in the steppings, 7.5 ps in the low-power revision and 8.1 to 9.0 ps at the other levels, against the 6 ps kept for the chip. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | The second stepping keeps 11.2 ps of setup at SS at 1.00 ns. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | 1,724 of the first stepping's 2,308 hold buffers sit on input ports held at the minimum external delay of 0. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | The abstract has not been tried in a chip's floorplan, at any level. | [at the chip](doc/integration.rst#open-at-the-chip) |
@@ -112,7 +112,7 @@ Each item is set out in full in the *Open items* section of
 | Figures that rest on the SRAM macros (timing, power, IR drop) are estimates from typical-only views. | [at the chip](doc/integration.rst#open-at-the-chip) |
 | The routed netlist is proved equal to the RTL through the frozen base's netlist, not directly (run 15). | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
 | The sign-off's RTL comparison proves 25,226 of 25,237 points and covers 11 by 20,000 random cycles. | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
-| Three guard checks in the bench's newest scenarios were not seen to fail on their own. | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
+| Some guard checks in the bench's newest scenarios were not seen to fail on their own. | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
 | Neither protocol model shows that the array port needs five queue entries (two passed). | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
 | The DRC deck judges 116 of the die's 580 windows in a run, and the macros are black boxes in DRC and LVS. | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
 | The planned size of about 50,000 cells was corrected to about 20,000. | [checks and proofs](doc/integration.rst#open-in-the-checks-and-proofs) |
@@ -130,7 +130,7 @@ Each item is set out in full in the *Open items* section of
 | The low-power revision takes no full adder, because the views leave out its `CON` to `SN` arcs (4.3 ps optimistic in its first layout). | [low-power revision](doc/integration.rst#open-in-the-low-power-revision) |
 | The gate-edge count runs without cell delays, so its 1% bound never binds. | [low-power revision](doc/integration.rst#open-in-the-low-power-revision) |
 | The low-power revision's supply current steps by up to 46.8 mW from one cycle to the next. | [low-power revision](doc/integration.rst#open-in-the-low-power-revision) |
-| The steppings and the low-power revision keep the channels' soft blockages, and 87% of lp's write registers and 71% of its row registers stand at the mouths. | [low-power revision](doc/integration.rst#open-in-the-low-power-revision) |
+| The steppings and the low-power revision keep the channels' soft blockages, and 87% of the low-power revision's write registers and 71% of its row registers stand at the mouths. | [low-power revision](doc/integration.rst#open-in-the-low-power-revision) |
 | The narrower outline's bottom-tier channel mouths are within a few tracks of capacity, 1 track over in all, and two trials ran 2 and 3 over. | [narrower outline](doc/integration.rst#open-in-the-narrower-outline) |
 | The narrower outline's `rst_n` release arc is 84 ps longer than the low-power revision's at SS. | [narrower outline](doc/integration.rst#open-in-the-narrower-outline) |
 | The narrower outline's north and south pins moved, and `clk` must reach the moved pin at the first stepping's latency. | [narrower outline](doc/integration.rst#open-in-the-narrower-outline) |
@@ -165,7 +165,7 @@ Tools
 -----
 
 The project needs the `signoff` command (1.6d), which is its sign-off.
-[tools/README.rst](tools/README.rst) names the synthesis, place-and-route,
+[The tools notes](tools/README.rst) name the synthesis, place-and-route,
 simulation and equivalence tools, with their versions and the step that
 each runs. The project also needs OpenROAD-flow-scripts with its ASAP7
 platform in `$FLOW_HOME`, OpenROAD for pictures and extraction,
