@@ -138,7 +138,7 @@ second stepping at 1.11 ns (``mxu_seq_eco``) and at 1.00 ns
 (``mxu_seq_1ghz``), the derivative (``mxu_seq_w256``, 1.15 ns), its metal
 fix (``mxu_seq_w256_m1``, 1.15 ns), its revision 2 (``mxu_seq_w256_b2``,
 1.15 ns), the low-power revision (``mxu_seq_lp``, 1.15 ns) and the narrower
-outline (``mxu_seq_narrow``, 1.15 ns), in about a minute for each. The two levels of the
+outline (``mxu_seq_narrow``, 1.15 ns), in one to two minutes for each. The two levels of the
 second stepping have the same database, GDS and abstract, and timing
 views and SDCs of their own. The abstract, the timing models and the SDCs are kept in
 ``views/LEVEL/``, and the sign-off's ``rebuilt`` check compares them with the
