@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 40000                       # ceiling: twice the corrected estimate of about 20,000
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 2                     # the block's share of the 3% per rail; the chip's grid above the M9 pins takes the other 1%
 
 [routing]
 top_layer = "M7"
