@@ -77,9 +77,10 @@ in ``runs/``.
        stalled inside the first request, the second could not issue, and
        the multiply behind it never freed a slot.
      - high
-     - A request queue of four takes read-weights without waiting, one
-       ``wt_req`` per tile goes out only while a slot is free, and a stuck
-       read-weights raises ``err_prefetch`` and is dropped.
+     - A request queue that holds four read-weights besides the one whose
+       tiles the request engine is requesting takes read-weights without
+       waiting, one ``wt_req`` per tile goes out only while a slot is free,
+       and a stuck read-weights raises ``err_prefetch`` and is dropped.
      - ``prefetch`` (that program runs to the end, then a read-weights of
        258 tiles), ``errors`` (a program past the limit raises
        ``err_prefetch``), both models (deadlock freedom)
@@ -569,7 +570,8 @@ Points taken without a failing case:
 * Write-host reads check the scoreboard.
 * The synchronized release is timed as a single-cycle path, and
   ``scan_mode`` holds synchronizer outputs inactive.
-* The block's own IR drop is designed for 2% of the 3% limit.
+* The block's own IR drop is designed for 2% of the 3% per rail, the split
+  that the integration notes give under *Power*.
 
 Not taken: an SLVERR response for core-side registers during a core reset.
 All registers sit on ``csr_clk``, so the AXI4-Lite slave keeps working

@@ -399,8 +399,9 @@ nine M9 pin shapes as ideal supplies, since the configuration names no
 other sources, and counted the macros at 4 mW for each weight macro and
 1.5 mW for each queue macro (the specification's estimates). The
 specification's limit is 3% per rail for the block and the chip's grid
-above it together, because their drops add. The block takes about 1.7%,
-which leaves about 1.3% for the chip's grid down to the M9 pins.
+above it together, because their drops add. The block takes up to 2% per
+rail, the bar of every level's sign-off, and the chip's grid above the M9
+pins has 1%.
 
 The first stepping draws 125.6 mW on the sign-off workload at 1.15 ns,
 116.7 mW of it in the macros (run 14). The second stepping draws 127.6 mW
@@ -750,7 +751,7 @@ Power and timing
 
 The level draws 97.2 mW on the sign-off workload at 1.15 ns, 88.5 mW of
 it in the macros, as the low-power revision does. Its static drop is
-0.83% on VDD and 0.89% on VSS (6.2 mV) at TT, under the block's 1.7% share of the chip's 3% and
+0.83% on VDD and 0.89% on VSS (6.2 mV) at TT, under the block's 2% and
 the low-power revision's 0.98%, though the same power now flows through
 eight M9 pins of each net instead of nine. The ``rst_n`` release arc is 84 ps
 longer at SS than the low-power revision's (241.8 against 157.9 ps at a

@@ -103,7 +103,8 @@ The queue holds 128 instructions. ``inst_ready`` is registered: it is high
 when the queue, counting the instructions already accepted, has at least one
 free entry. A pop in the same cycle does not make room for a push in that
 cycle. An empty queue delivers a pushed instruction to the decoder a few
-cycles later; the order of instructions is kept.
+cycles later; the order of instructions is kept. With the head stalled,
+the block takes 130 instructions: 128 in the queue and two in the decoder.
 
 Instruction format
 ~~~~~~~~~~~~~~~~~~
@@ -164,6 +165,9 @@ These instructions are dropped, and set their error bit:
 * a read-weights that finds the request queue full when no slot, shadow
   tile or request can move (``err_prefetch``).
 
+An instruction with several faults sets only the bit of the first in this
+list.
+
 The last three are detected at issue, because only the issue stage knows
 the tile state.
 
@@ -220,7 +224,9 @@ port                     dir  width  meaning
 
 Each instruction's rows go out in order, one command a row, at addresses
 ``ub_base + i * stride``. Activation reads (matrix-multiply) go ahead of
-host reads (write-host) when both wait. The UB executes writes in
+host reads (write-host) when both wait. The choice is made for each row:
+a host row goes in any cycle in which the activation engine has no row to
+send, such as the two cycles between its streams. The UB executes writes in
 acceptance order and serves an accepted read before any write that it
 accepts later. It returns ``ub_done`` once for each write stream, no
 earlier than the cycle after it accepts that stream's last ``ub_wr``,
@@ -313,9 +319,11 @@ port                     dir  width  meaning
 The slave takes one write and one read at a time. Address and data of a
 write may arrive in either order or together; the response follows once
 both are in. An unmapped address answers SLVERR, reads returning 0. A write
-to a read-only register is ignored and answers OKAY. A read and a write of
-the same register accepted at the same edge: the read returns the value
-from before the write.
+to a read-only register is ignored and answers OKAY. A read returns the
+register as it stands after the ``csr_clk`` edge that accepts its address.
+A write takes effect at the ``csr_clk`` edge after the one that accepts the
+last of its address and data. So a read accepted at the same edge as a
+write to the same register returns the value from before the write.
 
 Registers
 ~~~~~~~~~
@@ -324,8 +332,10 @@ Registers
 offset   name             type  content
 =======  ===============  ====  ===========================================
 0x000    ``ID``           RO    0x4A534551
-0x004    ``CONTROL``      RW    [0] pause: no instruction issues while set.
-                                Reset 0.
+0x004    ``CONTROL``      RW    [0] pause: while set, the head instruction
+                                neither issues nor is dropped (stall cause
+                                8). The decoder still drops its errors, and
+                                tile shifts go on. Reset 0.
 0x008    ``STATUS``       RO    [7:0] queue level, [13:8] scoreboard
                                 entries in use, [21:14] slot states (two
                                 bits a slot: 0 free, 1 filling, 2 full,
@@ -334,10 +344,18 @@ offset   name             type  content
 0x00C    ``ERROR``        W1C   sticky error bits, listed below
 0x010    ``IRQ_ENABLE``   RW    one enable for each ``ERROR`` bit. Reset 0.
 0x020    ``ISSUED``       RO    instructions issued (wraps)
-0x024    ``BUSY``         RO    ``clk`` cycles in which the array computes
+0x024    ``BUSY``         RO    ``clk`` cycles of array work as the issue
+                                unit predicts them, ``rows`` cycles from
+                                each command's port cycle. A core reset
+                                ends the count after the cycle in which
+                                ``rst_n`` falls, and that cycle counts.
 0x028    ``STALLED``      RO    ``clk`` cycles in which the head
                                 instruction could not issue
-0x02C    ``TILES``        RO    tiles shifted into the array
+0x02C    ``TILES``        RO    tile shifts issued, counted in their
+                                ``arr_wt_start`` cycle. A shift that issues
+                                in the cycle in which ``rst_n`` falls
+                                counts, though ``arr_wt_start`` is then
+                                held low.
 0x040    ``REVISION``     RO    [7:0] metal fix, [15:8] base layers,
                                 [23:16] variant, [31:24] 0: 0x00010101 in
                                 ``mxu_seq_w256_m1``, 0x00010200 in
@@ -348,6 +366,8 @@ offset   name             type  content
                                 first error since ``ERROR`` was all clear.
                                 Reset 0. Unmapped at the other levels.
 =======  ===============  ====  ===========================================
+
+Bits that no field names read 0, and writes to them are ignored.
 
 ``REVISION`` exists in the derivative's first metal fix
 (``mxu_seq_w256_m1``) and in its base-layer revision 2
@@ -425,14 +445,16 @@ asserted                                  and ready outputs are already low
 a transfer in the first cycle after a     taken normally
 reset is released
 an error event at the ``csr_clk`` edge    the event's bit stays set, and
-of the write that clears the last set     ``ERROR_AT`` takes its count
-``ERROR`` bits (``mxu_seq_w256_b2``)
-an error event at the edge of a write     ``ERROR_AT`` keeps its value
-that leaves an ``ERROR`` bit set
+at which a write that clears the last     ``ERROR_AT`` takes its count
+set ``ERROR`` bits takes effect
+(``mxu_seq_w256_b2``)
+an error event at the edge at which a     ``ERROR_AT`` keeps its value
+write that leaves an ``ERROR`` bit set
+takes effect
 an error event and an issue in the same   the issue is not counted in
 ``clk`` cycle                             ``ERROR_AT``
 error events in both ``clk`` cycles of    ``ERROR_AT`` takes the count of
 one ``csr_clk`` period                    the first cycle
-a read of ``ERROR_AT`` at the edge that   the read returns the value from
-loads it                                  before
+a read of ``ERROR_AT`` at the edge that   the read returns the new count
+loads it
 ========================================  ==================================

@@ -67,6 +67,10 @@ figure                    run                                     goal
                                                                   design)
 ========================  ======================================  ==========
 
+The ``stream_busy_pct`` run ends before the activation read queue fills.
+A long run of 256-row fresh multiplies settles at 256/258 of the cycles,
+99.2%, by the read rate given in *UB scoreboard and parked reads*.
+
 The preloaded case runs as below, with tile ``t`` shifted at cycle ``S``.
 Every 128-row multiply follows the previous one with no idle cycle.
 
@@ -191,8 +195,9 @@ Issue rules
 
 At most one instruction issues per cycle, in program order. An instruction
 that cannot issue holds the head, and the stall cause names the first
-condition in the order listed that stopped it. Nothing issues while
-``CONTROL.pause`` is set (stall cause 8).
+condition in the order listed that stopped it. While ``CONTROL.pause`` is
+set, the head instruction neither issues nor is dropped (stall cause 8).
+The decoder still drops its errors, and tile shifts go on.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +207,8 @@ condition in the order listed that stopped it. Nothing issues while
      - issues when
      - stall cause
    * - read-weights
-     - the request queue (4 entries) has room
+     - the request queue has room. It holds four read-weights besides the
+       one whose tiles the request engine is requesting.
      - 6
    * - fresh multiply
      - the shadow is loaded and its age counter reads 127 or more
@@ -224,19 +230,19 @@ condition in the order listed that stopped it. Nothing issues while
      - ``array_wait`` is 0 and no command waits at the port
      - 3
    * -
-     - a scoreboard entry is free and the write stream queue (2 entries)
-       has room
-     - 4
-   * -
      - its range overlaps no earlier read stream still being sent and no
        parked read
      - 5
-   * - read-host
-     - scoreboard entry and write queue as for an activate
-     - 4
    * -
+     - a scoreboard entry is free and the write stream queue (2 entries)
+       has room
+     - 4
+   * - read-host
      - read streams and parked reads as for an activate
      - 5
+   * -
+     - scoreboard entry and write queue as for an activate
+     - 4
    * - write-host
      - the parked-read buffer (2 entries) has room
      - 7
@@ -309,12 +315,13 @@ state          meaning
 3, shifting    being read by the shift, and free again after its last read
 =============  ==========================================================
 
-Slots are used in ring order 0, 1, 2, 3. The request engine sends the
-request of the head of the request queue only when the next slot in ring
-order is free, and reserves it. So a requested tile always has a slot and
-the controller does not stall inside a tile for lack of space. Beats fill the
-oldest reserved slot in ring order. The shift always takes the oldest full
-slot, so tiles are swapped in in delivery order, which is request order.
+Slots are used in ring order 0, 1, 2, 3. The request engine takes the
+oldest read-weights from the queue and requests its tiles one at a time,
+each only when the next slot in ring order is free, and reserves that
+slot. So a requested tile always has a slot and the controller does not
+stall inside a tile for lack of space. Beats fill the oldest reserved slot
+in ring order. The shift always takes the oldest full slot, so tiles are
+swapped in in delivery order, which is request order.
 
 Fill and shift meet on the single-port macros when the filling slot shares
 the shifting slot's group. The shift wins and keeps its latency. A fill
@@ -360,7 +367,10 @@ stride, because the decoder gives both ends before issue.
 
 The write stream engine sends one stream at a time from a queue of two, at
 one row a cycle while ``ub_wr_ready`` is high. Activation reads go ahead of
-host reads on ``ub_rd``.
+host reads on ``ub_rd``, row by row, as the ports note gives. Each read
+engine sends one row a cycle while ``ub_rd_ready`` is high, with two idle
+cycles between its streams, so a long run of back-to-back multiplies of N
+rows keeps the array busy N/(N+2) of the time (99.2% at 256 rows).
 
 The rules are enough on their own because a later write cannot overlap
 an earlier parked read, so a parked read only waits for writes that are
@@ -861,10 +871,12 @@ Left out
 * Two cycles that only delay the block: a read-weights waits a cycle after
   the previous push, and ``err_prefetch`` needs its condition in two cycles
   running.
-* Sizes: four slots, a request queue of four, up to 32 entries, read and
-  write queues of two, and 128-row tiles. The rules use these sizes only as
-  bounds and in the ring order, which two slots exercise, but a fault that
-  needs three outstanding writes or three slots in flight is not seen.
+* Sizes: four slots, a request queue that holds four read-weights besides
+  the one whose tiles the request engine is requesting, up to 32 entries,
+  read and write queues of two, and 128-row tiles. The rules use these
+  sizes only as bounds and in the ring order, which two slots exercise,
+  but a fault that needs three outstanding writes or three slots in flight
+  is not seen.
 * The depth of the port queue. The models never hold more than two waiting
   commands, so the five entries rest on the timing in *Array interface*.
 
@@ -1368,10 +1380,10 @@ which its bit leaves the unit that detects it (table below).
 * It is armed again only when software has cleared every ``ERROR`` bit. A
   write that leaves any bit set, whether it names only some of the set bits
   or its byte strobes miss them, does not arm it.
-* An event sampled at the ``csr_clk`` edge of the write that clears the
-  last set bits is taken. Its bit stays set in ``ERROR``, because an event
-  wins over a clear of the same bit, and ``ERROR_AT`` is loaded with its
-  count.
+* An event sampled at the ``csr_clk`` edge at which the write that clears
+  the last set bits takes effect is taken. Its bit stays set in
+  ``ERROR``, because an event wins over a clear of the same bit, and
+  ``ERROR_AT`` is loaded with its count.
 * A full clear arms the register but does not change it. Until the next
   error it still reads the old count, so software reads ``ERROR_AT`` while
   ``ERROR`` is not zero.
