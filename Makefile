@@ -3,6 +3,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Python with KLayout's module, for the scripts that read GDS: the machine's
+# PYTHON_EXE where it is set, else python3.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 include tools/tools.mk
 include tools/gated_equiv.mk
 include model/model.mk

@@ -177,7 +177,7 @@ eco-masks: $(ECO_DIR)/mask_layers.txt
 	@cat $<
 
 $(ECO_DIR)/mask_layers.txt: $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds scripts/mask_layers.py
-	python3 scripts/mask_layers.py $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds --top mxu_seq \
+	$(KLAYOUT_PYTHON) scripts/mask_layers.py $(ECO_START_GDS) $(ECO_RESULTS)/6_final.gds --top mxu_seq \
 	  --names $(ECO_LAYER_NAMES) > $@.tmp
 	mv $@.tmp $@
 

@@ -229,7 +229,7 @@ error-at-timing: $(B2_TIMING) $(METAL_DIR)/timing.txt
 # MASKS
 # The GDS layers on which revision 2 differs from the metal fix.
 $(B2_DIR)/mask_layers.txt: $(B2_START_GDS) $(B2_RESULTS)/6_final.gds scripts/mask_layers.py
-	python3 scripts/mask_layers.py $(B2_START_GDS) $(B2_RESULTS)/6_final.gds --top mxu_seq \
+	$(KLAYOUT_PYTHON) scripts/mask_layers.py $(B2_START_GDS) $(B2_RESULTS)/6_final.gds --top mxu_seq \
 	  --names $(ECO_LAYER_NAMES) > $@.tmp
 	mv $@.tmp $@
 
@@ -273,4 +273,4 @@ B2_DRC_AREA ?= 52 244 153 285.4
 
 .PHONY: error-at-drc-windows
 error-at-drc-windows:
-	python3 scripts/drc_windows.py $(B2_DRC_RUN)/drc $(B2_DRC_AREA)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py $(B2_DRC_RUN)/drc $(B2_DRC_AREA)

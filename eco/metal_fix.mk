@@ -191,7 +191,7 @@ metal-fix-timing: $(METAL_DIR)/timing.txt $(METAL_DIR)/start/timing.txt
 # layer must keep its area within 1%, which a DEF streamed without its via
 # definitions would not.
 $(METAL_DIR)/mask_layers.txt: $(METAL_START_GDS) $(METAL_RESULTS)/6_final.gds scripts/mask_layers.py
-	python3 scripts/mask_layers.py $(METAL_START_GDS) $(METAL_RESULTS)/6_final.gds --top mxu_seq \
+	$(KLAYOUT_PYTHON) scripts/mask_layers.py $(METAL_START_GDS) $(METAL_RESULTS)/6_final.gds --top mxu_seq \
 	  --names $(ECO_LAYER_NAMES) > $@.tmp
 	mv $@.tmp $@
 

@@ -170,8 +170,9 @@ simulation and equivalence tools, with their versions and the step that
 each runs. The project also needs OpenROAD-flow-scripts with its ASAP7
 platform in `$FLOW_HOME`, OpenROAD for pictures and extraction,
 ImageMagick's `convert` for the pictures, Verilator 5, rumur, Python 3
-with pytest (and with the klayout module for `make eco-masks-LEVEL`,
-`make metal-fix-masks` and `make error-at-masks`), jq, GNU patch and GNU
+with pytest, KLayout's Python module for the steps that read GDS (the
+ECOs' mask layers and revision 2's DRC windows: `$PYTHON_EXE` where it is
+set, else `python3`, or `make KLAYOUT_PYTHON=...`), jq, GNU patch and GNU
 make. `.ci/run` installs the Debian and Python packages that CI needs.
 
 Documents
