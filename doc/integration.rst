@@ -401,7 +401,8 @@ other sources, and counted the macros at 4 mW for each weight macro and
 specification's limit is 3% per rail for the block and the chip's grid
 above it together, because their drops add. The block takes up to 2% per
 rail, the bar of every level's sign-off, and the chip's grid above the M9
-pins has 1%.
+pins has 1%. Run 24 measured every level again under that bar, with the
+same figures.
 
 The first stepping draws 125.6 mW on the sign-off workload at 1.15 ns,
 116.7 mW of it in the macros (run 14). The second stepping draws 127.6 mW
@@ -839,7 +840,7 @@ hold the same parasitics.
 Open items
 ----------
 
-These items are open at release 1.8.
+These items are open at release 1.9.
 
 Open at the chip
 ~~~~~~~~~~~~~~~~

@@ -9,11 +9,9 @@ whole sign-off under the sign-off's release bars (``--release``, which take
 no pending row), and runs the project's own checks and the check of the
 views against flat timing. A release is signed off as a whole only when
 every level gives SIGNOFF PASS, every own check and the views check pass,
-and the run ends with success. Release 1.8 (commit a1ce24e) holds eight
+and the run ends with success. Release 1.9 (commit 9bc15f2) holds eight
 levels and is signed off as a whole. When each release was stated, the
-commits after it had changed documents only. After release 1.8 they also
-change the report script ``scripts/strip_figures.py``, whose output is
-unchanged.
+commits after it had changed documents and run records only.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +94,14 @@ unchanged.
      - the narrower outline ``mxu_seq_narrow`` and ``make lint``
      - 8
      - 106 minutes
+     - all eight
+     - passed
+     - 0
+   * - 1.9
+     - 9bc15f2
+     - the static IR-drop bar of 2% per rail at every level
+     - 8
+     - 124 minutes
      - all eight
      - passed
      - 0
@@ -393,6 +399,29 @@ own check, ``make port-arrivals`` at every level that has it (+4.2, +4.5,
 +4.9, +1.3 and +3.0 ps at worst) and ``make views-check`` at all eight
 levels passed.
 
+Release 1.9
+-----------
+
+Release 1.9 is commit 9bc15f2. It holds the eight levels of release 1.8
+unchanged, and signs them off under the specification's bar of 2% static
+IR drop per rail, the block's share of the 3%, in place of the whole 3%
+(run 24). The chip's grid above the M9 pins has the other 1%. The GDS-layer
+scripts of the metal fix and revision 2 take their Python from
+``KLAYOUT_PYTHON``, the machine's ``PYTHON_EXE`` where it is set.
+
+On a clean clone of 9bc15f2 with an empty HOME, ``make release`` built all
+eight levels to GDS with their views in 124 minutes and ended with success
+(exit 0). The synthesized netlists, DEFs and routed netlists of every level
+came out byte for byte as in release 1.8 (checksums below), and all 48
+committed view files equal the rebuilt ones. Under the release bars all
+eight levels gave SIGNOFF PASS, with the counts of *Checks passed* below,
+and the worst drop was 1.90% on VSS in the second stepping at 1.00 ns.
+Every own check, ``make port-arrivals`` (+4.2, +4.5, +4.9, +1.3 and
++3.0 ps at worst) and ``make views-check`` at all eight levels passed. An
+earlier attempt on a clean clone of a5b7f44, whose ``python3`` had no
+KLayout module, stopped the metal fix and revision 2 at their mask step
+(exit 2), and gave SIGNOFF PASS at the other six levels.
+
 Checks passed
 -------------
 
@@ -414,8 +443,10 @@ includes beyond those that every level runs.
      - 1.6
      - 1.7
      - 1.8
+     - 1.9
    * - ``mxu_seq``
      - none
+     - 29
      - 29
      - 29
      - 29
@@ -436,9 +467,11 @@ includes beyond those that every level runs.
      - 30
      - 30
      - 30
+     - 30
    * - ``mxu_seq_1ghz``
      - ``frozen``
      - not a level
+     - 30
      - 30
      - 30
      - 30
@@ -458,12 +491,14 @@ includes beyond those that every level runs.
      - 30
      - 30
      - 30
+     - 30
    * - ``mxu_seq_w256_m1``
      - ``frozen``, ``faults``
      - not a level
      - not a level
      - not a level
      - not a level
+     - 31
      - 31
      - 31
      - 31
@@ -480,6 +515,7 @@ includes beyond those that every level runs.
      - 31
      - 31
      - 31
+     - 31
    * - ``mxu_seq_lp``
      - ``frozen``, ``faults``, the power goal (97.24 mW in 1.7)
      - not a level
@@ -489,6 +525,7 @@ includes beyond those that every level runs.
      - not a level
      - not a level
      - not a level
+     - 31
      - 31
      - 31
    * - ``mxu_seq_narrow``
@@ -502,6 +539,7 @@ includes beyond those that every level runs.
      - not a level
      - not a level
      - not a level
+     - 31
      - 31
 
 Checksums
@@ -575,7 +613,7 @@ derivative's, changed by ``make metal-fix`` alone. Revision 2's RTL adds
 ``make error-at-eco`` alone. None of these touches the first stepping's RTL,
 netlist or layout.
 
-Levels at release 1.8
+Levels at release 1.9
 ---------------------
 
 .. list-table::
@@ -644,6 +682,7 @@ Levels at release 1.8
        their vertical capacity, and the ``rst_n`` release arc 84 ps longer
        than the low-power revision's
 
-The own checks of each level are those of *Josselin-SEQ make targets and own
+Each level's SIGNOFF PASS holds its static IR drop within 2% per rail. The
+own checks of each level are those of *Josselin-SEQ make targets and own
 checks*, and the open items are set out in full in the *Open items* section
 of *Josselin-SEQ integration notes*.

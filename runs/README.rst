@@ -237,3 +237,12 @@ routed standard-cell area plus the macros, over the core of 52,667 um2.
      - 1 (global route)
      - 0
      - 27,974 (59.15% of its core of 47,294 um2)
+   * - `24 <24-ir-drop-share.rst>`_
+     - a5b7f44 (stopped before the metal fix's and revision 2's sign-off), then 9bc15f2; release 1.9 at 9bc15f2
+     - every level rebuilt byte for byte and its whole sign-off with the static IR-drop bar at 2% per rail (PASS at all eight, worst 1.90%), its own checks and the views check
+     - n/a (unchanged)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a (unchanged)

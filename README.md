@@ -49,8 +49,12 @@ is in the `func` mode unless named.
 
 The `shift` setup and the port register skew of the first stepping are
 those of the whole runs of a clean checkout of 41c7e5b (run 15 says where
-the +4,238 ps given before came from). Release 1.3's derivative is run 18,
-in [the release history](doc/releases.rst).
+the +4,238 ps given before came from). The static IR drop of every column
+was measured again in run 24, under the bar of 2% per rail, with the same
+figures, since every database rebuilt byte for byte. The chip's grid above
+the M9 pins has the other 1% ([the integration notes](doc/integration.rst),
+*Power*). Release 1.3's derivative is run 18, in
+[the release history](doc/releases.rst).
 
 | target | limit | first stepping, 1.15 ns (run 14) | second stepping, 1.11 ns (run 17) | second stepping, 1.00 ns (runs 16, 17) | derivative, 1.15 ns (run 19) | derivative's metal fix, 1.15 ns (run 19) | revision 2, 1.15 ns (run 20) | low-power revision, 1.15 ns (run 22) | narrower outline, 1.15 ns (run 23) | source |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -63,7 +67,7 @@ in [the release history](doc/releases.rst).
 | skew over every sink, macros included | 80 ps (60 aimed) | 45.5 ps (`clk`), 2.9 ps (`csr_clk`) | same | same | 38.3 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 2.0 ps (`csr_clk`) | 38.4 ps (`clk`), 48.5 ps (`csr_clk`) | 45.4 ps (`clk`), 3.4 ps (`csr_clk`) | 30.5 ps (`clk`), 2.7 ps (`csr_clk`) | same |
 | port register skew | 5% of the period | 14.3 ps | 14.3 ps | 14.3 ps | 17.5 ps | 17.5 ps | 17.5 ps (`clk`), 37.6 ps (`csr_clk`, with the new flops that drive `scan_out`) | 21.0 ps | 12.1 ps | sign-off clocks |
 | mean arrival at each edge's port registers against the first stepping's | 5 ps | reference | same database | same database | within 2.1 ps (`clk`), 4.2 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.5 ps (`csr_clk`) | within 2.1 ps (`clk`), 4.9 ps (`csr_clk`) | within 1.1 ps (`clk`), 1.3 ps (`csr_clk`) | within 3.0 ps (`clk`), 0.8 ps (`csr_clk`) | `make port-arrivals` |
-| static IR drop, VDD and VSS | 3% | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | 0.97%, 0.98% | 0.83%, 0.89% (the block's share of the chip's 3% is 1.7%) | sign-off ir |
+| static IR drop, VDD and VSS | 2%, the block's share of the 3% per rail | 1.69%, 1.71% | 1.73%, 1.76% | 1.87%, 1.90% | 1.26%, 1.27% | 1.26%, 1.27% | 1.26%, 1.27% | 0.97%, 0.98% | 0.83%, 0.89% | sign-off ir, and again in run 24 under the 2% bar |
 | utilization, routed | 52% | 52.93% | 52.93% | 52.93% | 52.36% | 52.36% | 52.43% | 53.18% | 59.15% (its own target, 59%) | `make checks` |
 | die area (goal) | 54,000 to 56,000 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 54,309 um2 | 48,853 um2 (goal at most 48,878 um2) | sign-off goals |
 | SLVT share of cells | 28% | 1.23% | 2.51% | 2.51% | 2.79% | 2.79% | 2.76% | 1.24% | 1.53% | `make checks`, `make eco-checks-LEVEL` |
@@ -81,16 +85,17 @@ in [the release history](doc/releases.rst).
 Status
 ------
 
-The design is signed off as a whole at release 1.8, commit a1ce24e. On a
-clean clone with an empty HOME, `make release` built all eight levels to
-GDS with their views in 106 minutes. All eight gave SIGNOFF PASS under the
-sign-off's release bars (`--release`), every own check and the views check
-passed at every level, and the run ended with success (exit 0). Later
-commits change only documents and the report script
-`scripts/strip_figures.py`, whose output is unchanged. The sign-off is the
-installed `signoff` command, which the project needs, and only SIGNOFF PASS
-from it counts as signed off. [The release history](doc/releases.rst) gives
-every release from 1.0, with its run and checksums.
+The design is signed off as a whole at release 1.9, commit 9bc15f2, which
+holds every level's static IR drop to 2% per rail. On a clean clone with an
+empty HOME, `make release` built all eight levels to GDS with their views
+in 124 minutes (run 24), byte for byte as in release 1.8. All eight gave
+SIGNOFF PASS under the sign-off's release bars (`--release`), every own
+check and the views check passed at every level, and the run ended with
+success (exit 0). Later commits change only documents and run records. The
+sign-off is the installed `signoff` command, which the project needs, and
+only SIGNOFF PASS from it counts as signed off.
+[The release history](doc/releases.rst) gives every release from 1.0, with
+its run and checksums.
 
 Open items
 ----------
@@ -184,6 +189,6 @@ Documents
 | [Ports and registers](doc/interface.rst) | every port and register |
 | [Design review](doc/design_review.rst) | the faults found in the plan and the layout, with their fixes and tests |
 | [Integration notes](doc/integration.rst) | what a chip needs to use each level, and the open items in full |
-| [Releases](doc/releases.rst) | releases 1.0 to 1.8, their runs and checksums, and the freezes |
+| [Releases](doc/releases.rst) | releases 1.0 to 1.9, their runs and checksums, and the freezes |
 | [Make targets and own checks](doc/targets.rst) | every target, every own check, the timing ECO and the repository's folders |
 | [Runs](runs/README.rst) | the table of layout runs and a record of each that decided something |
